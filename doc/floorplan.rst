@@ -1,0 +1,99 @@
+Floorplan, clocking and power
+=============================
+
+Revati-TVR is laid out as a north-south spine of top-level logic with the
+two stamp SRAMs, flanked by four copies of the hardened partition. Samples
+enter on the west and east edges, next to the SRAMs that store them. The
+write bus, the control port and the servo inputs enter on the north edge,
+and the write bus and the detector outputs leave on the south edge. Signals
+use Metal1 to Metal5 and never cross a partition or an SRAM.
+
+Partition
+---------
+
+The partition holds two SRAMs of 685.49 x 219.77 um (301,300 um2 together)
+and about 15,000 cells. Its core area is sized for 52% utilization::
+
+    core area = (macro area + placed cell area) / 0.52
+
+With about 17 um2 a cell, scan flops and about 15% for the clock tree and
+repair, the placed cell area is about 340,000 um2, so the first core is about
+1.23 mm2 (1,100 x 1,120 um). The outline is recomputed from the synthesized
+area at RTL freeze, and the figure in use is in runs/.
+
+u_ram_lo sits on the north edge (R0, pins facing south) and u_ram_hi on the
+south edge (MX, pins facing north), both flush with the outer (west) edge, so
+that their pin rows face one logic band between them. The read registers sit
+along each pin row, the Farrow lanes of tracks 0 to 3 along u_ram_lo's row
+and those of tracks 4 to 7 along u_ram_hi's. The phase accumulator sits
+midway between the two address pin groups, because it picks the next read
+address in one cycle. The write side sits at the outer edge beside the
+sample pins. On the spine edge, the fit and configuration pins take the upper
+half and det_data the lower half.
+
+Top level
+---------
+
+The die is about 3,360 x 2,360 um. From west to east:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band
+     - Width (um)
+   * - edge margin with the power ring and port buffers
+     - 40
+   * - west partitions (u_part0 above u_part2)
+     - 1,100
+   * - channel
+     - at most 40
+   * - spine
+     - about 1,000
+   * - channel
+     - at most 40
+   * - east partitions, mirrored about the vertical axis (u_part1 above u_part3)
+     - 1,100
+   * - edge margin
+     - 40
+
+The two partition rows are separated by a channel of at most 40 um, and the
+height is 40 + 1,120 + 40 + 1,120 + 40 um. Mirroring the east pair puts every
+partition's sample pins on the die edge and its core-side pins on the spine.
+
+The spine holds, north to south: the write bus's first register, the register
+port and the servo detectors next to their pins; the two stamp SRAMs
+(u_stamp_ram0 R0 above, u_stamp_ram1 MX below, pins facing the solver lanes
+between them); the fit broadcast register and the time base just below them,
+level with the north partitions' fit pins; then the detector output registers
+and the write bus's second register next to the south pins. A stamp SRAM is
+784.48 um wide, so the corridors beside it are about 108 um wide plus the
+channels, and carry only the write bus (72 bits on each side) and the clock
+and reset trunks.
+
+Clocking
+--------
+
+Each clock has its own tree. Insertion delay is at most 5.1 ns on clk_core
+(top pin to partition flops), 4.6 ns on clk_adc and 2.7 ns on clk_svo, and
+skew at most 0.7 ns on clk_core and 0.5 ns on the others, measured flat
+across both levels. The partition's own clk_core insertion is budgeted at
+2.0 ns, and the top balances its flops and SRAM clock pins to the
+partitions' clock pins plus that latency. An SRAM's B_CLK must never be later
+than its read registers' clock, because the 6.6 ns read access leaves about
+0.8 ns at the slow corner.
+
+The setup uncertainty is 3% of each period (0.25 ns on clk_core, 0.334 ns on
+clk_adc, 0.75 ns on clk_svo, 1.2 ns on clk_test) and the hold uncertainty 50
+ps. In shift mode every clock port carries clk_test at 40 ns.
+
+Power
+-----
+
+The 2% static IR-drop budget is shared as 1.0% at the top and 1.0% in the
+partition. The partition grid has Metal1 rails, Metal5 horizontal straps
+(crossing the SRAMs' Metal4 supply pins) and TopMetal1 vertical straps, which
+are the partition's supply pins. The top grid has Metal1 rails in the spine,
+TopMetal1 vertical and TopMetal2 horizontal straps and a TopMetal1/TopMetal2
+ring. Over a partition only TopMetal2 is used, joined to the partition's
+TopMetal1 pins. Any TopMetal2 line wider than 5 um keeps 5 um from a parallel
+neighbour over 50 um (the kit's TM2.bR), rings included.
