@@ -127,8 +127,7 @@ clk_adc edges after that signal.
      - status for the read side of partition N
 
 A status that crosses into clk_core (rst_svo_n, rst_adcN_n) passes through
-the reset synchronizer and then through two plain clk_core flops (without a
-reset of their own) before any logic uses it. The status therefore reaches the logic no later than the
+the reset synchronizer and then through two plain clk_core flops before any logic uses it. The status therefore reaches the logic no later than the
 data of the crossing that the same reset clears (see Crossings). The servo
 side of a stamp crossing is cleared by either of its two synchronized resets.
 
@@ -539,8 +538,8 @@ is valid when the block stamp is valid, fit_valid is 1, ``0 < v < 2^32``,
 the take, long before the read side can reach block b.
 
 **Period.** The sample period is held in units of 2^-14 core cycles per
-sample (18 bits). The first take after the reset state sets the anchor to its
-block stamp, if that is valid. Every 256th take after the anchor measures
+sample (18 bits). The first take after the reset state whose block stamp is
+valid sets the anchor to that stamp. Every 256th take after the anchor measures
 ``period = (T - anchor) mod 2^40``, which is the period over 16,384 samples,
 keeps it if it is below 2^18 and T is valid, and moves the anchor to T.
 Until the first measurement the period is cfg_nom_period. A measurement over
@@ -734,7 +733,9 @@ the rise of reg_ack. reg_rdata changes only at a read access. The requester
 may raise reg_req again once reg_ack has fallen. The register map is in
 *Revati-TVR interface*.
 
-irq is a register that holds the OR of ``STATUS & IRQ_EN``.
+irq is a register loaded at every core edge with the OR of
+``STATUS & IRQ_EN`` as held before that edge, so it rises one edge after the
+status bit that causes it.
 
 Crossings
 ---------

@@ -317,7 +317,7 @@ module tvr_model
 
       // lanes
       for (int b = 0; b < 2; b++) begin
-        drop_events[b] = (drop_sync2[b] != drop_sync3[b]) ? 1 : 0;
+        drop_events[b] = (drop_sync2[b] != drop_sync3[b] && !svo_in_reset) ? 1 : 0;
         clear_events[b] = 0;
 
         // Drop a result in flight while the servo reset status clears the lanes.
@@ -573,20 +573,27 @@ module tvr_model
       svo_drop_toggle <= '0;
       svo_ack_sync1 <= '0;
       svo_ack_sync2 <= '0;
-      for (int b = 0; b < 2; b++) svo_hold[b] <= '0;
     end else begin
       svo_ack_sync1 <= sack;
       svo_ack_sync2 <= svo_ack_sync1;
       for (int b = 0; b < 2; b++) begin
         if (det_stamp_valid[b]) begin
           if (!svo_req[b] && !svo_ack_sync2[b]) begin
-            svo_hold[b] <= det_stamp[b];
             svo_req[b] <= 1'b1;
           end else begin
             svo_drop_toggle[b] <= ~svo_drop_toggle[b];
           end
         end
         if (svo_req[b] && svo_ack_sync2[b]) svo_req[b] <= 1'b0;
+      end
+    end
+  end
+
+  // Holding register, which no reset clears
+  always_ff @(posedge clk_svo) begin
+    for (int b = 0; b < 2; b++) begin
+      if (svo_cross_rst_n && det_stamp_valid[b] && !svo_req[b] && !svo_ack_sync2[b]) begin
+        svo_hold[b] <= det_stamp[b];
       end
     end
   end
@@ -960,12 +967,14 @@ module tvr_model
               first_take_done = 1'b1;
               follow_known = 1'b1;
               follow_block = block;
+            end
+            if (!anchor_known) begin
               if (block_valid[block[2:0]]) begin
                 anchor_known = 1'b1;
                 anchor = block_time[block[2:0]];
                 takes_since_anchor = 0;
               end
-            end else if (anchor_known) begin
+            end else begin
               takes_since_anchor++;
               if (takes_since_anchor == 256) begin
                 measured = block_time[block[2:0]] - anchor;

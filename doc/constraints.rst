@@ -1,0 +1,350 @@
+Revati-TVR constraints and floorplan
+====================================
+
+Revati-TVR is implemented as a top level (the spine, ``tvr_top``) and one
+hardened partition (``tvr_part``) that the top places four times. Each level
+is timed in two modes, ``func`` and ``shift``, so ``constraints/`` holds four
+SDC files. Settings that every file shares are kept in
+``constraints/tvr_common.sdc``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Level
+     - Mode
+   * - ``constraints/tvr_part.func.sdc``
+     - partition
+     - functional
+   * - ``constraints/tvr_part.shift.sdc``
+     - partition
+     - scan shift
+   * - ``constraints/tvr_top.func.sdc``
+     - top
+     - functional
+   * - ``constraints/tvr_top.shift.sdc``
+     - top
+     - scan shift
+
+The files are read from the project's root, because each one sources
+``constraints/tvr_common.sdc`` by a relative path. Sign-off reads them there,
+and the flow (``flow/flow.mk``) runs from there for the same reason.
+
+Clocks
+------
+
+Every clock is defined on its port. Setup uncertainty is 3% of the period and
+hold uncertainty is 0.05 ns, on every clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Level
+     - Mode
+     - Period (ns)
+     - Setup uncertainty (ns)
+   * - ``clk_core``
+     - both
+     - func
+     - 8.333
+     - 0.250
+   * - ``clk_adc`` (partition), ``clk_adc0`` to ``clk_adc3`` (top)
+     - both
+     - func
+     - 11.111
+     - 0.334
+   * - ``clk_svo``
+     - top
+     - func
+     - 25.0
+     - 0.750
+   * - ``clk_test``, on every clock port
+     - both
+     - shift
+     - 40.0
+     - 1.200
+
+In ``func`` the clocks are asynchronous to each other. In ``shift`` the tester
+drives one clock into every clock port, so a single clock ``clk_test`` is
+defined on all of them. Both modes derate every cell and net by 5% (0.95
+early, 1.05 late). Every input is driven by ``sg13g2_buf_2`` and every output
+carries 20 fF.
+
+The clocks are ideal until the clock tree is built. The flow then sets
+``clock_tree_built`` and reads the SDC again, so that the clocks become
+propagated and every port budget is counted from the mean clock arrival at
+the registers (``at_mean_arrival`` of ``/opt/signoff/sdc.tcl``).
+
+Test ports
+----------
+
+``scan_en`` and ``test_mode`` are held at 0 in ``func`` and at 1 in ``shift``
+by case analysis. Note that ``test_mode`` at 1 hands every region's reset net
+to its reset port. The flow sets ``TVR_FREE_TEST_PORTS``, which leaves both
+ports free. The shift paths of the chains are then timed at the functional
+clocks and get hold repair. In that case both ports are bounded by one
+``clk_core`` period, like an asynchronous input.
+
+Top-level port budgets
+----------------------
+
+The top's budgets are the specification's. They are counted from the mean
+clock arrival at the registers, with no outside delay for hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay, max (ns)
+     - Output delay, max (ns)
+   * - ``adc0_data`` to ``adc3_data``
+     - ``clk_adc0`` to ``clk_adc3``
+     - 5.0
+     -
+   * - ``svo_band0``, ``svo_band1``
+     - ``clk_svo``
+     - 10.0
+     -
+   * - ``wbus_in``
+     - ``clk_core``
+     - 3.8
+     -
+   * - ``wbus_out``
+     - ``clk_core``
+     -
+     - 3.8
+   * - ``det0_data`` to ``det3_data``, ``det0_valid`` to ``det3_valid``
+     - ``clk_core``
+     -
+     - 4.2
+   * - ``reg_ack``, ``reg_rdata``, ``irq``
+     - ``clk_core``
+     -
+     - 4.2
+   * - ``scan_in[N]``, ``scan_out[N]``
+     - the chain's clock
+     - half its period
+     - half its period
+
+The register port's outputs have no budget in the specification. They leave
+core registers next to the north pins, and the requester samples them
+through its own synchronizer, so they take the detector outputs' 4.2 ns.
+Scan chain N runs on the clock of the flops that it links (chains 0 to 7
+through partition N/2, even chains on ``clk_core`` and odd ones on that
+partition's ``clk_adc``, chain 8 on ``clk_core``, chain 9 on ``clk_svo``).
+
+Partition port budgets
+----------------------
+
+The partition registers every ``clk_core`` input next to its pin and drives
+every ``clk_core`` output from a register. A path across its boundary is
+therefore one register at the top, the spine's wire, and a port buffer and a
+short wire in the partition. The specification gives the spine's share: the
+fit broadcast reaches the partitions in one cycle over up to about 1.3 mm,
+and the detector outputs reach the south registers in one cycle over about
+1.2 mm. The top also balances its registers to the partition's clock pins
+plus the partition's own 2.0 ns of insertion, so both ends see the same
+edge and the budgets need no skew term.
+
+Of the 8.083 ns that remain of a ``clk_core`` cycle after uncertainty, the
+top keeps 5.0 ns, about twice what a launch register (0.4 ns at the slow
+corner) and 1.3 mm of buffered wire take. The partition keeps 3.08 ns for
+its port buffer, its wire and the register's setup, which take about 0.7 ns
+after placement. The sample inputs arrive 5.0 ns after the edge at the top's
+pins, and the top's port buffer and 40 um margin add up to 0.5 ns, so they
+arrive 5.5 ns after the edge at the partition's pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition ports
+     - Clock
+     - Input delay, max (ns)
+     - Output delay, max (ns)
+   * - ``rst_core_n``, ``tbase_gray``, ``fit_*``, ``cfg_*``, ``scan_in[0]``
+     - ``clk_core``
+     - 5.0
+     -
+   * - ``det_data``, ``det_valid``, ``sts_*``, ``scan_out[0]``
+     - ``clk_core``
+     -
+     - 5.0
+   * - ``adc_data``, ``scan_in[1]``
+     - ``clk_adc``
+     - 5.5
+     -
+   * - ``scan_out[1]``
+     - ``clk_adc``
+     -
+     - 5.5
+
+``rst_core_n`` is a ``clk_core`` input here, because the top has already
+synchronized it. Every minimum delay is 0.0 ns. In ``shift`` every port but
+the clocks and the test ports, resets included, is timed on ``clk_test``
+with 10.0 ns (a quarter of the period) outside, at both levels.
+
+Exceptions
+----------
+
+Every exception bounds a path instead of removing it. A crossing or an
+asynchronous input gets ``set_max_delay -ignore_clock_latency`` and a
+``set_false_path -hold``. No clock groups and no full false paths are used.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Exception
+     - Level
+     - Bound (ns)
+     - Reason
+   * - ``clk_core`` to ``clk_adc`` and back
+     - partition
+     - 8.333
+     - Gray pointers and time stamps cross through two-flop synchronizers,
+       and the words that they qualify (SRAM words, block stamps) are held
+       until the qualifying pointer has crossed.
+   * - ``clk_core`` to ``clk_svo`` and back
+     - top
+     - 8.333
+     - The time base crosses in Gray code, a stamp through a four-phase
+       handshake with a held word, and the detector settings are static while
+       a band is enabled.
+   * - ``clk_core`` to ``clk_adc0`` to ``clk_adc3``
+     - top
+     - 8.333
+     - The time base and the synchronized core reset reach each partition's
+       ``clk_adc`` synchronizers.
+   * - ``rst_adc_n``
+     - partition
+     - 8.333
+     - Asserted at any time and released through synchronizers on both
+       clocks.
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``, ``rst_*``
+     - top
+     - 8.333
+     - A four-phase handshake whose data are held while ``reg_req`` is high,
+       and resets that are released through synchronizers.
+   * - ``scan_en``, ``test_mode``
+     - both, flow only
+     - 8.333
+     - Static in each mode.
+
+One ``clk_core`` period bounds every crossing, because it is the shortest
+period and each scheme tolerates a skew of at least one destination or
+source cycle. The asynchronous inputs also get a zero input delay on
+``clk_core``. It only gives the timer a start for the bound, since a register
+input reached from a port without one counts as unconstrained.
+
+Partition floorplan
+-------------------
+
+The partition's core is sized for 52% utilization, (macro area + placed cell
+area) / 0.52. The two SRAMs take 2 x 685.49 x 219.77 = 301,301 um2. The
+specification's first estimate of 340,000 um2 of cells gave a core of about
+1,100 x 1,120 um. The RTL as synthesized has 31,113 cells without buffers
+(397,192 um2). After scan insertion, port buffering and placement repair the
+placed cells take 475,726 um2, and 5% is added for the clock tree and hold
+repair. The core is therefore
+
+   (301,301 + 1.05 x 475,726) / 0.52 = 1,540,000 um2,
+
+which is laid out as 1,240.80 x 1,239.84 um (2,585 sites by 328 rows). The die
+adds 6.72 um at the sides and 7.56 um at the bottom and top, which keeps the
+core's corners on the routing tracks and the rows, so the outline is
+1,254.24 x 1,254.96 um. The placed design fills 50.5% of the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Object
+     - Place
+   * - ``u_ram_lo``
+     - north-west corner of the core, R0, pins facing south
+   * - ``u_ram_hi``
+     - south-west corner of the core, MX, pins facing north
+   * - SRAM keep-outs
+     - no rows within 10 um of an SRAM's side or 20 um of its top and bottom
+   * - ``clk_adc``, ``rst_adc_n``, ``adc_data``
+     - west edge, between the SRAMs, tracks 4 to 7 to the south
+   * - ``fit_*``, ``cfg_*``
+     - east edge, upper half
+   * - ``clk_core``, ``rst_core_n``, ``scan_*``, ``test_mode``
+     - east edge, middle
+   * - ``det_*``, ``sts_*``, ``tbase_gray``
+     - east edge, lower half
+
+Signals use Metal2 to Metal5, and none passes over an SRAM. The grid has
+Metal1 rails under the rows, and TopMetal1 straps (4 um wide, 75.6 um pitch)
+that are the partition's supply pins. Metal5 straps (3 um wide, 20 um pitch)
+over each SRAM cross its Metal4 supply pins and join the TopMetal1 straps.
+
+Top floorplan
+-------------
+
+The top's outline follows from the partition's. From west to east it is a
+40.32 um margin, the west partitions, a 40.32 um channel, a 1,000.32 um spine,
+a 40.32 um channel, the mirrored east partitions and a 40.32 um margin,
+3,670.08 um in all. From south to north it is a margin, a partition row, a
+channel, a partition row and a margin, 2,630.88 um in all. The margin and
+channel widths are multiples of both track pitches (0.48 um and 0.42 um),
+so that every partition's pins fall on the top's tracks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Object
+     - Place
+   * - ``u_part0``, ``u_part2``
+     - west, north and south row, R0
+   * - ``u_part1``, ``u_part3``
+     - east, north and south row, MY
+   * - ``u_stamp_ram0``
+     - centred in the spine, top 200 um below the north margin, R0
+   * - ``u_stamp_ram1``
+     - 150 um below ``u_stamp_ram0``, MX, pins facing ``u_stamp_ram0``
+   * - ``wbus_in``
+     - north edge, bits 0 to 71 in the west third of the spine, 72 to 143 in
+       the east third
+   * - clocks, resets, ``svo_band*``, ``reg_*``, ``irq``, ``scan_in``,
+       ``scan_en``, ``test_mode``
+     - north edge, middle of the spine
+   * - ``wbus_out``, ``det*``, ``scan_out``
+     - south edge: write bus at the ends, the west quads' outputs, the scan
+       outputs and the east quads' outputs between them
+   * - quads 0 and 2, quads 1 and 3
+     - west and east edges, level with each partition's sample pins
+
+The stamp SRAMs leave corridors of about 108 um on each side of the spine,
+where the two halves of the write bus pass. The grid has a TopMetal1 and
+TopMetal2 ring (10 um wide, 5 um apart), Metal1 rails and TopMetal1 and
+TopMetal2 straps (4 um wide, 75.6 um pitch) in the spine. Over a partition
+only the TopMetal2 straps pass, joined to its TopMetal1 supply pins. The
+ring's TopMetal2 sides are wider than 5 um and keep 5 um apart, and the
+straps are narrower than 5 um, which keeps the grid within TM2.bR.
+
+Running the flow
+----------------
+
+The flow is OpenROAD-flow-scripts with the project's hooks in ``flow/``.
+``flow/flow.mk`` gives each level a target per stage, and each stage starts
+from the database that the previous one saved under ``build/flow``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Does
+   * - ``make tvr_part-synth``, ``-floorplan``, ``-place``
+     - runs the partition to that stage
+   * - ``make tvr_part-ci``
+     - places the partition and runs ``flow/ci_checks.tcl`` and
+       ``scripts/check_floorplan.tcl`` on it
+   * - ``make tvr_part-abstract``
+     - writes the partition's LEF and one Liberty view per corner, each in
+       its own session
+   * - ``make tvr_top-synth``, ``-floorplan``, ``-place``
+     - runs the top on the partition's abstract
+   * - ``make tvr_part-check``, ``tvr_top-check``
+     - holds a placed level to its floorplan and scan targets
