@@ -240,13 +240,12 @@ input reached from a port without one counts as unconstrained.
 Partition floorplan
 -------------------
 
-The partition's core is sized for 52% utilization, (macro area + placed cell
-area) / 0.52. The two SRAMs take 2 x 685.49 x 219.77 = 301,301 um2. The
-specification's first estimate of 340,000 um2 of cells gave a core of about
-1,100 x 1,120 um. The RTL as synthesized has 31,113 cells without buffers
-(397,192 um2). After scan insertion, port buffering and placement repair the
-placed cells take 475,726 um2, and 5% is added for the clock tree and hold
-repair. The core is therefore
+The arrangement is the one that *Floorplan, clocking and power*
+describes. The core is sized for 52% utilization, (macro area + placed cell
+area) / 0.52. The two SRAMs take 301,301 um2. The RTL as synthesized has
+31,113 cells without buffers (397,192 um2). After scan insertion, port
+buffering and placement repair the placed cells take 475,726 um2, and 5% is
+added for the clock tree and hold repair. The core is therefore
 
    (301,301 + 1.05 x 475,726) / 0.52 = 1,540,000 um2,
 
@@ -255,74 +254,50 @@ adds 6.72 um at the sides and 7.56 um at the bottom and top, which keeps the
 core's corners on the routing tracks and the rows, so the outline is
 1,254.24 x 1,254.96 um. The placed design fills 50.5% of the core.
 
-.. list-table::
-   :header-rows: 1
+The flow places ``u_ram_lo`` in the core's north-west corner (R0) and
+``u_ram_hi`` in its south-west corner (MX). No row lies within 10 um of an
+SRAM's side or 20 um of its top and bottom, which leaves room for the pin
+escapes and the tie cells of the unused inputs. The sample pins lie on the
+west edge between the two SRAMs, tracks 4 to 7 to the south. On the east edge
+the fit and configuration pins take the upper half, the detector outputs,
+status and time base the lower half, and the clocks, resets and test ports a
+60 um band in the middle.
 
-   * - Object
-     - Place
-   * - ``u_ram_lo``
-     - north-west corner of the core, R0, pins facing south
-   * - ``u_ram_hi``
-     - south-west corner of the core, MX, pins facing north
-   * - SRAM keep-outs
-     - no rows within 10 um of an SRAM's side or 20 um of its top and bottom
-   * - ``clk_adc``, ``rst_adc_n``, ``adc_data``
-     - west edge, between the SRAMs, tracks 4 to 7 to the south
-   * - ``fit_*``, ``cfg_*``
-     - east edge, upper half
-   * - ``clk_core``, ``rst_core_n``, ``scan_*``, ``test_mode``
-     - east edge, middle
-   * - ``det_*``, ``sts_*``, ``tbase_gray``
-     - east edge, lower half
-
-Signals use Metal2 to Metal5, and none passes over an SRAM. The grid has
-Metal1 rails under the rows, and TopMetal1 straps (4 um wide, 75.6 um pitch)
-that are the partition's supply pins. Metal5 straps (3 um wide, 20 um pitch)
-over each SRAM cross its Metal4 supply pins and join the TopMetal1 straps.
+The grid has Metal1 rails under the rows, and TopMetal1 straps (4 um wide,
+75.6 um pitch) that are the partition's supply pins. Metal5 straps (3 um wide,
+20 um pitch) over each SRAM cross its Metal4 supply pins and join the
+TopMetal1 straps. A Metal5 routing blockage over each SRAM keeps signals off
+it.
 
 Top floorplan
 -------------
 
 The top's outline follows from the partition's. From west to east it is a
-40.32 um margin, the west partitions, a 40.32 um channel, a 1,000.32 um spine,
-a 40.32 um channel, the mirrored east partitions and a 40.32 um margin,
-3,670.08 um in all. From south to north it is a margin, a partition row, a
-channel, a partition row and a margin, 2,630.88 um in all. The margin and
-channel widths are multiples of both track pitches (0.48 um and 0.42 um),
-so that every partition's pins fall on the top's tracks.
+40.32 um margin, the west partitions, a 36.96 um channel, a 1,000.32 um spine,
+a 36.96 um channel, the mirrored east partitions and a 40.32 um margin,
+3,663.36 um in all. From south to north it is a 40.32 um margin, a partition
+row, a 36.54 um channel, a partition row and a 40.32 um margin, 2,627.10 um in
+all, which is a whole number of rows. The margins and channels are
+multiples of the track pitches (0.48 um across, 0.42 um up), so that every
+partition's pins fall on the top's tracks. The core lies 30.24 um inside the
+die, so its rows reach 10.08 um beyond the partitions for the port buffers,
+and the ring sits in between.
 
-.. list-table::
-   :header-rows: 1
+``u_stamp_ram0`` is centred in the spine with its top 200 um below the north
+margin, and ``u_stamp_ram1`` lies 150 um below it, mirrored, so that their pin
+rows face each other. The corridors beside them are about 108 um wide. On the
+north edge each half of ``wbus_in`` lies above one corridor, with the other
+north pins between them. On the south edge the two halves of ``wbus_out`` lie
+at the ends, with the west quads' outputs, the scan outputs and the east
+quads' outputs between them. Each quad's sample pins lie level with its
+partition's sample pins.
 
-   * - Object
-     - Place
-   * - ``u_part0``, ``u_part2``
-     - west, north and south row, R0
-   * - ``u_part1``, ``u_part3``
-     - east, north and south row, MY
-   * - ``u_stamp_ram0``
-     - centred in the spine, top 200 um below the north margin, R0
-   * - ``u_stamp_ram1``
-     - 150 um below ``u_stamp_ram0``, MX, pins facing ``u_stamp_ram0``
-   * - ``wbus_in``
-     - north edge, bits 0 to 71 in the west third of the spine, 72 to 143 in
-       the east third
-   * - clocks, resets, ``svo_band*``, ``reg_*``, ``irq``, ``scan_in``,
-       ``scan_en``, ``test_mode``
-     - north edge, middle of the spine
-   * - ``wbus_out``, ``det*``, ``scan_out``
-     - south edge: write bus at the ends, the west quads' outputs, the scan
-       outputs and the east quads' outputs between them
-   * - quads 0 and 2, quads 1 and 3
-     - west and east edges, level with each partition's sample pins
-
-The stamp SRAMs leave corridors of about 108 um on each side of the spine,
-where the two halves of the write bus pass. The grid has a TopMetal1 and
-TopMetal2 ring (10 um wide, 5 um apart), Metal1 rails and TopMetal1 and
-TopMetal2 straps (4 um wide, 75.6 um pitch) in the spine. Over a partition
-only the TopMetal2 straps pass, joined to its TopMetal1 supply pins. The
-ring's TopMetal2 sides are wider than 5 um and keep 5 um apart, and the
-straps are narrower than 5 um, which keeps the grid within TM2.bR.
+The grid has a TopMetal1 and TopMetal2 ring (10 um wide, 5 um apart), and
+Metal1 rails and TopMetal1 and TopMetal2 straps (4 um wide, 75.6 um pitch) in
+the spine. Over a partition only the TopMetal2 straps pass, joined to its
+TopMetal1 supply pins. The ring's TopMetal2 sides are wider than 5 um and
+keep 5 um apart, and the straps are narrower than 5 um, which keeps the grid
+within TM2.bR.
 
 Running the flow
 ----------------

@@ -283,10 +283,18 @@ are then rebuilt from the next stamp, so their old values do not matter.
 The window is emptied by the core reset, while the servo reset status is
 asserted, at an edge at which ``idle_cycles`` (as held) is at least
 FIT_CFG.timeout with ``count > 0``, and by the two stamp rules below. A
-stamp captured at that same edge starts the new window. While the servo
-reset status is asserted, a lane result still in the pipeline is discarded.
-Every effect of a stamp on the lane state (count, slot, positions, idle
-count, lane_clear, FIT_STAT counts) takes place at its capture edge.
+stamp accepted at that same edge starts the new window. A lane result is
+discarded if the servo reset status is asserted at any edge from the one
+after its capture edge to its result edge.
+
+The lane takes a stamp into its state at the *accept edge*, 10 core edges
+after the capture edge, with the values held before that edge. Emptying is
+applied first at that edge. Every effect of the stamp on the lane state
+(count, positions, interval, sums, idle count, FIT_STAT lane counts) appears
+at the accept edge, and STATUS.lane_clear and the clear count are set one
+edge later. A stamp captured 1 to 63 edges after the last accepted capture
+finds the lane busy and is dropped. STATUS.stamp_drop and the drop count are
+then set 2 edges after its capture edge.
 
 Accepting a stamp
 ~~~~~~~~~~~~~~~~~
@@ -301,10 +309,10 @@ mod 2^40`` and ``n = (s - last_stripe) mod 2^24``.
 2. **Missed stripes.** Otherwise the number of stripe intervals ``m`` that
    the gap spans is found.
 
-   * If ``interval`` is not known: if ``n == 1``, ``m = 1`` and
-     ``interval = gap``. Otherwise the stamp is *uncertain*.
-   * If ``interval`` is known (``I``): ``m`` is the value from 1 to 4 for
-     which ``(4m - 1) * I <= 4 * gap <= (4m + 1) * I``. If no value fits,
+   * If ``interval`` is not known: if ``n == 1`` and ``gap < 2^25``,
+     ``m = 1`` and ``interval = gap``. Otherwise the stamp is *uncertain*.
+   * If ``interval`` is known (``I``): ``m`` is the smallest value from 1 to
+     4 for which ``(4m - 1) * I <= 4 * gap <= (4m + 1) * I``. If no value fits,
      or ``m < n``, or ``gap >= 2^25``, the stamp is uncertain. If ``m == 1``,
      ``interval = gap``.
 

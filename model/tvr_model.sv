@@ -44,6 +44,7 @@ module tvr_model
   localparam int L = (TAPS - 1) / 2;
   localparam int LAG_LIMIT = 512 - TAPS - 8;
   localparam int LANE_LATENCY = 64;
+  localparam int ACCEPT_DELAY = 10;
 
   // Testbench view
   model_word_t det_q[4][$];
@@ -152,6 +153,14 @@ module tvr_model
   logic [24:0]  idle_cycles [2];
   logic [1:0]   pend_valid;
   longint unsigned pend_start [2];
+  logic [1:0]   started;
+  longint unsigned start_edge [2];
+  logic [1:0]   accept_valid;
+  longint unsigned accept_edge [2];
+  logic [63:0]  accept_stamp [2];
+  logic [1:0]   drop_delay1;
+  logic [1:0]   drop_delay2;
+  logic [1:0]   clear_delay;
   logic [1:0]   pend_ok;
   logic [31:0]  pend_vel [2];
   logic [31:0]  pend_acc [2];
@@ -278,6 +287,9 @@ module tvr_model
         lane[b] <= '0;
         idle_cycles[b] <= '0;
         pend_start[b] <= 0;
+        start_edge[b] <= 0;
+        accept_edge[b] <= 0;
+        accept_stamp[b] <= '0;
         pend_vel[b] <= '0;
         pend_acc[b] <= '0;
         pend_tref[b] <= '0;
@@ -286,6 +298,11 @@ module tvr_model
         lane_tref[b] <= '0;
       end
       pend_valid <= '0;
+      started <= '0;
+      accept_valid <= '0;
+      drop_delay1 <= '0;
+      drop_delay2 <= '0;
+      clear_delay <= '0;
       pend_ok <= '0;
       lane_done <= '0;
       bc_vel <= '0;
@@ -349,30 +366,45 @@ module tvr_model
         else if (capture) sack[b] <= 1'b1;
         else if (!sreq_seen[b]) sack[b] <= 1'b0;
 
-        busy = pend_valid[b] && (core_edges - pend_start[b] < longint'(LANE_LATENCY));
-        if (capture && busy) begin
-          drop_events[b]++;
-          idle_cycles[b] <= (idle_cycles[b] == '1) ? idle_cycles[b] : idle_cycles[b] + 25'd1;
-        end else if (capture) begin
-          stamp_t = svo_hold[b][63:24];
-          stamp_s = svo_hold[b][23:0];
+        // A capture within LANE_LATENCY edges of the last accepted one is dropped.
+        // The lane takes the stamp into its state ACCEPT_DELAY edges after capture.
+        busy = started[b] && (core_edges - start_edge[b] < longint'(LANE_LATENCY));
+        drop_delay1[b] <= capture && busy;
+        drop_delay2[b] <= drop_delay1[b];
+        if (drop_delay2[b]) drop_events[b]++;
+        if (capture && !busy) begin
+          started[b] <= 1'b1;
+          start_edge[b] <= core_edges;
+          accept_valid[b] <= 1'b1;
+          accept_edge[b] <= core_edges + longint'(ACCEPT_DELAY);
+          accept_stamp[b] <= svo_hold[b];
+          pend_valid[b] <= 1'b1;
+          pend_start[b] <= core_edges;
+          pend_ok[b] <= 1'b0;
+          stamp_entry.\time = longint'(core_time);
+          stamp_entry.stamp_time = svo_hold[b][63:24];
+          stamp_entry.stripe = svo_hold[b][23:0];
+          stamp_entry.band = (b == 1);
+          stamp_log.push_back(stamp_entry);
+        end
+        clear_delay[b] <= 1'b0;
+        if (clear_delay[b]) clear_events[b] = 1;
+        if (accept_valid[b] && core_edges == accept_edge[b]) begin
+          stamp_t = accept_stamp[b][63:24];
+          stamp_s = accept_stamp[b][23:0];
           updated = lane_accept(next_lane, stamp_t, stamp_s, stamp_ring[b][next_lane.slot], fit_scale,
                                 uncertain, solved, solved_vel, solved_acc);
           stamp_ring[b][next_lane.slot] <= {stamp_t, updated.last_pos};
           next_lane = updated;
           idle_cycles[b] <= '0;
-          if (uncertain) clear_events[b] = 1;
-          pend_valid[b] <= 1'b1;
-          pend_start[b] <= core_edges;
-          pend_ok[b] <= solved;
-          pend_vel[b] <= solved_vel;
-          pend_acc[b] <= solved_acc;
-          pend_tref[b] <= stamp_t;
-          stamp_entry.\time = longint'(core_time);
-          stamp_entry.stamp_time = stamp_t;
-          stamp_entry.stripe = stamp_s;
-          stamp_entry.band = (b == 1);
-          stamp_log.push_back(stamp_entry);
+          clear_delay[b] <= uncertain;
+          accept_valid[b] <= 1'b0;
+          if (!svo_in_reset) begin
+            pend_ok[b] <= solved;
+            pend_vel[b] <= solved_vel;
+            pend_acc[b] <= solved_acc;
+            pend_tref[b] <= stamp_t;
+          end
         end else begin
           idle_cycles[b] <= (idle_cycles[b] == '1) ? idle_cycles[b] : idle_cycles[b] + 25'd1;
         end

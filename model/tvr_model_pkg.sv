@@ -288,7 +288,7 @@ package tvr_model_pkg;
     // find missed stripes
     if (!fresh) begin
       if (!ln.interval_known) begin
-        if (stripes == 24'd1) begin
+        if (stripes == 24'd1 && gap < 40'h2000000) begin
           m = 1;
           n.interval = gap[24:0];
           n.interval_known = 1;
@@ -297,7 +297,7 @@ package tvr_model_pkg;
         end
       end else begin
         interval = longint'(ln.interval);
-        for (longint c = 1; c <= 4; c++) begin
+        for (longint c = 4; c >= 1; c--) begin
           if ((4 * c - 1) * interval <= 4 * longint'(gap) && 4 * longint'(gap) <= (4 * c + 1) * interval)
             m = c;
         end
