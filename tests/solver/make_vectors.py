@@ -270,6 +270,8 @@ class Lane:
     def edge(self, e, stamp, svo_reset, cfg):
         """One core edge; stamp is (t, s) if stamp_valid was high before it."""
         events = []
+        if self.pending is not None and svo_reset:
+            self.pending['aborted'] = True
         empty = svo_reset or (self.count != 0 and self.idle >= cfg['timeout'])
         accepting = self.pending is not None and e == self.pending['capture'] + ACCEPT_DELAY
         if accepting:
@@ -292,12 +294,13 @@ class Lane:
             note('busy drop')
             events.append((e, 'drop', self.band))
         if self.pending is not None and e == self.pending['capture'] + LANE_LATENCY:
-            if self.pending['result'] is not None:
+            if self.pending['result'] is not None and not self.pending['aborted']:
                 vel, acc = self.pending['result']
                 events.append((e, 'done', self.band, vel, acc, self.pending['t']))
             self.pending = None
         if stamp is not None and not dropped:
-            self.pending = {'capture': e - 1, 't': stamp[0], 's': stamp[1], 'result': None}
+            self.pending = {'capture': e - 1, 't': stamp[0], 's': stamp[1], 'result': None,
+                            'aborted': bool(svo_reset)}
         return events
 
 
