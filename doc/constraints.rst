@@ -69,7 +69,9 @@ In ``func`` the clocks are asynchronous to each other. In ``shift`` the tester
 drives one clock into every clock port, so a single clock ``clk_test`` is
 defined on all of them. Both modes derate every cell and net by 5% (0.95
 early, 1.05 late). Every input is driven by ``sg13g2_buf_2`` and every output
-carries 20 fF.
+carries 20 fF. While the partition's timing views are written, the flow sets
+``TVR_IDEAL_CLOCK_PORTS``, which drops the driver from the clock ports,
+because ``write_timing_model`` would add its delay to every arc.
 
 The clocks are ideal until the clock tree is built. The flow then sets
 ``clock_tree_built`` and reads the SDC again, so that the clocks become
@@ -148,11 +150,12 @@ and the detector outputs reach the south registers in one cycle over about
 plus the partition's own 2.0 ns of insertion, so both ends see the same
 edge and the budgets need no skew term.
 
-Of the 8.083 ns that remain of a ``clk_core`` cycle after uncertainty, the
-top keeps 5.0 ns, about twice what a launch register (0.4 ns at the slow
-corner) and 1.3 mm of buffered wire take. The partition keeps 3.08 ns for
-its port buffer, its wire and the register's setup, which take about 0.7 ns
-after placement. The sample inputs arrive 5.0 ns after the edge at the top's
+Of the 8.083 ns that remain of a ``clk_core`` cycle after uncertainty, the top
+keeps 5.0 ns, about twice what a launch register (0.4 to 0.5 ns at the slow
+corner) and 1.3 mm of buffered wire take. The partition keeps 3.08 ns for its
+port buffer, its wire and the register's setup, which take about 0.6 ns after
+placement (the setup time of its timing view at ``fit_vel[0]`` is 0.52 ns at
+the slow corner). The sample inputs arrive 5.0 ns after the edge at the top's
 pins, and the top's port buffer and 40 um margin add up to 0.5 ns, so they
 arrive 5.5 ns after the edge at the partition's pins.
 
@@ -243,16 +246,17 @@ Partition floorplan
 The arrangement is the one that *Floorplan, clocking and power*
 describes. The core is sized for 52% utilization, (macro area + placed cell
 area) / 0.52. The two SRAMs take 301,301 um2. The RTL as synthesized has
-31,113 cells without buffers (397,192 um2). After scan insertion, port
-buffering and placement repair the placed cells take 475,726 um2, and 5% is
+30,310 cells without buffers (394,629 um2). After scan insertion, port
+buffering and placement repair the placed cells take 473,256 um2, and 5% is
 added for the clock tree and hold repair. The core is therefore
 
-   (301,301 + 1.05 x 475,726) / 0.52 = 1,540,000 um2,
+   (301,301 + 1.05 x 473,256) / 0.52 = 1,535,000 um2,
 
-which is laid out as 1,240.80 x 1,239.84 um (2,585 sites by 328 rows). The die
-adds 6.72 um at the sides and 7.56 um at the bottom and top, which keeps the
-core's corners on the routing tracks and the rows, so the outline is
-1,254.24 x 1,254.96 um. The placed design fills 50.5% of the core.
+which is laid out as 1,240.80 x 1,239.84 um (2,585 sites by 328 rows,
+1,538,400 um2). The die adds 6.72 um at the sides and 7.56 um at the bottom
+and top, which keeps the core's corners on the routing tracks and the rows,
+so the outline is 1,254.24 x 1,254.96 um. The placed design fills 50.3% of
+the core.
 
 The flow places ``u_ram_lo`` in the core's north-west corner (R0) and
 ``u_ram_hi`` in its south-west corner (MX). No row lies within 10 um of an

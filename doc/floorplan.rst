@@ -16,10 +16,14 @@ and about 15,000 cells. Its core area is sized for 52% utilization::
 
     core area = (macro area + placed cell area) / 0.52
 
-With about 17 um2 a cell, scan flops and about 15% for the clock tree and
-repair, the placed cell area is about 340,000 um2, so the first core is about
-1.23 mm2 (1,100 x 1,120 um). The outline is recomputed from the synthesized
-area at RTL freeze, and the figure in use is in runs/.
+The plan's estimate (15,000 cells at about 17 um2, scan flops and about 15%
+for the clock tree and repair) gave a first core of about 1.23 mm2 (1,100 x
+1,120 um). The first synthesis at TAPS 4, the smallest accepted value, gave
+about 30,300 cells and a placed cell area near 474,000 um2, so the core was
+recomputed from the placed area to 1,240.80 x 1,239.84 um (die 1,254.24 x
+1,254.96 um), which places at 50.3% and leaves room for the tree and hold
+repair inside the 52% target. The outline is recomputed again at RTL freeze.
+runs/ records each figure with its run.
 
 u_ram_lo sits on the north edge (R0, pins facing south) and u_ram_hi on the
 south edge (MX, pins facing north), both flush with the outer (west) edge, so
@@ -34,7 +38,9 @@ half and det_data the lower half.
 Top level
 ---------
 
-The die is about 3,360 x 2,360 um. From west to east:
+The plan's die was about 3,360 x 2,360 um. With the larger partition it is
+3,663.36 x 2,627.10 um, with channels of 36.96 um between the columns and
+36.54 um between the rows. From west to east:
 
 .. list-table::
    :header-rows: 1
@@ -44,7 +50,7 @@ The die is about 3,360 x 2,360 um. From west to east:
    * - edge margin with the power ring and port buffers
      - 40
    * - west partitions (u_part0 above u_part2)
-     - 1,100
+     - 1,254
    * - channel
      - at most 40
    * - spine
@@ -52,12 +58,12 @@ The die is about 3,360 x 2,360 um. From west to east:
    * - channel
      - at most 40
    * - east partitions, mirrored about the vertical axis (u_part1 above u_part3)
-     - 1,100
+     - 1,254
    * - edge margin
      - 40
 
 The two partition rows are separated by a channel of at most 40 um, and the
-height is 40 + 1,120 + 40 + 1,120 + 40 um. Mirroring the east pair puts every
+height is the two partitions, the channel and the two edge margins. Mirroring the east pair puts every
 partition's sample pins on the die edge and its core-side pins on the spine.
 
 The spine holds, north to south: the write bus's first register, the register

@@ -19,6 +19,49 @@ lef = "build/flow/results/ihp-sg13g2/tvr_part/base/tvr_part.lef"
 gds = "build/flow/results/ihp-sg13g2/tvr_part/base/6_final.gds"
 lib = { slow = "build/flow/results/ihp-sg13g2/tvr_part/base/tvr_part_slow.lib", fast = "build/flow/results/ihp-sg13g2/tvr_part/base/tvr_part_fast.lib", typical = "build/flow/results/ihp-sg13g2/tvr_part/base/tvr_part_typ.lib" }
 
+[[timing.port]]
+name = "reg_ack"
+modes = ["func"]
+output_ns = [0.0, 4.2]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "reg_rdata*"
+modes = ["func"]
+output_ns = [0.0, 4.2]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "irq"
+modes = ["func"]
+output_ns = [0.0, 4.2]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 4.1]
+output_ns = [0.0, 4.1]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
 [[mode]]
 name = "func"
 sdc = ["constraints/tvr_top.func.sdc"]

@@ -1,0 +1,40 @@
+# Revati-TVR
+
+SHELL := /bin/bash
+ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+SIGNOFF ?= signoff
+SIGNOFF_OUT ?= build/signoff-runs
+
+include flow/flow.mk
+
+.PHONY: all ci test bench early lock lint place signoff clean
+
+all: place
+
+# Source checks: lock, design description and bench on the RTL
+bench:
+	$(SIGNOFF) run signoff/tvr_top.toml --only lock,design,bench,mutants
+	$(SIGNOFF) run signoff/tvr_part.toml --only lock,design
+
+# Lint every RTL file with the top
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM \
+		--top-module tvr_top $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(f for f in json.load(open("design.json"))["files"]))') \
+		$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+		$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
+		tests/cells/sg13g2_slgcp_1.v
+
+# Constraints and taps before routing, on each level
+early: tvr_part-place tvr_top-synth
+	$(SIGNOFF) run signoff/tvr_part.toml --early $(PART_RESULTS)/3_place.odb
+	$(SIGNOFF) run signoff/tvr_top.toml --early $(FLOW_WORK)/results/ihp-sg13g2/tvr_top/base/1_2_yosys.v
+
+# Both levels through placement
+place: tvr_part-place tvr_part-check tvr_top-place tvr_top-check
+
+# What CI runs
+ci test:
+	bash scripts/ci.sh
+
+clean:
+	rm -rf build/*

@@ -1,0 +1,22 @@
+# Partition abstract and timing view
+
+# Load the placed partition at the one corner that CORNERS names
+# A session with several corners would give every view the slow corner's
+# clock-to-output times, which hides hold misses at the top.
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/3_place.odb
+
+# Read the constraints with undriven clock ports
+# write_timing_model would count a clock port's driver into every arc.
+set ::env(TVR_IDEAL_CLOCK_PORTS) 1
+read_sdc $::env(TVR_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+# Write the view for this corner and the abstract
+set corner $::env(CORNERS)
+write_timing_model -scene $corner -library_name $::env(DESIGN_NAME)_$corner \
+    $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
+write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
+puts "Abstract: wrote $::env(DESIGN_NAME)_$corner.lib and $::env(DESIGN_NAME).lef"

@@ -1,0 +1,86 @@
+# Revati-TVR flow targets
+
+FLOW_MAKEFILE := $(abspath $(lastword $(MAKEFILE_LIST)))
+FLOW_ROOT := $(abspath $(dir $(FLOW_MAKEFILE))..)
+FLOW_WORK ?= $(FLOW_ROOT)/build/flow
+FLOW_CORES ?= 8
+FLOW_PLATFORM = ihp-sg13g2
+
+# ORFS runs from the project's root, where the SDC finds its shared file
+ORFS = cd $(FLOW_ROOT) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_CORES)
+PART = DESIGN_CONFIG=$(FLOW_ROOT)/flow/tvr_part/config.mk
+TOP = DESIGN_CONFIG=$(FLOW_ROOT)/flow/tvr_top/config.mk
+PART_RESULTS = $(FLOW_WORK)/results/$(FLOW_PLATFORM)/tvr_part/base
+
+.PHONY: tvr_part-synth tvr_part-floorplan tvr_part-place tvr_part-ci tvr_part-check \
+	tvr_part-abstract tvr_part-image tvr_part-clean
+
+# Partition stages
+tvr_part-synth:
+	$(ORFS) $(PART) synth
+
+tvr_part-floorplan:
+	$(ORFS) $(PART) floorplan
+
+tvr_part-place:
+	$(ORFS) $(PART) place
+
+# Partition through placement, held to the flow's checks
+# Detailed placement follows global placement, so that the supply check sees
+# every cell on its rails.
+tvr_part-ci:
+	$(ORFS) $(PART) place
+	$(ORFS) $(PART) run RUN_SCRIPT=$(FLOW_ROOT)/flow/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks \
+		TVR_CHECK_STAGE=3_place
+	$(ORFS) $(PART) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
+		TVR_CHECK_STAGE=3_place
+
+# Placed partition held to the floorplan and scan targets
+tvr_part-check:
+	$(ORFS) $(PART) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
+		TVR_CHECK_STAGE=$(or $(TVR_STAGE),3_place)
+
+# Partition abstract for the top, one timing view per session
+tvr_part-abstract:
+	$(ORFS) $(PART) run RUN_SCRIPT=$(FLOW_ROOT)/flow/abstract.tcl RUN_LOG_NAME_STEM=abstract_slow CORNERS=slow
+	$(ORFS) $(PART) run RUN_SCRIPT=$(FLOW_ROOT)/flow/abstract.tcl RUN_LOG_NAME_STEM=abstract_fast CORNERS=fast
+	$(ORFS) $(PART) run RUN_SCRIPT=$(FLOW_ROOT)/flow/abstract.tcl RUN_LOG_NAME_STEM=abstract_typ CORNERS=typ
+
+# Placement picture
+tvr_part-image:
+	$(ORFS) $(PART) run RUN_SCRIPT=$(FLOW_ROOT)/flow/image.tcl RUN_LOG_NAME_STEM=image \
+		TVR_IMAGE=$(FLOW_WORK)/tvr_part_placed.png
+
+tvr_part-clean:
+	$(ORFS) $(PART) clean_all
+
+.PHONY: tvr_part-views tvr_top-synth tvr_top-floorplan tvr_top-place tvr_top-check tvr_top-image \
+	tvr_top-clean
+
+# Partition views, written again whenever the partition is placed again
+tvr_part-views: tvr_part-place
+	if [ ! -f $(PART_RESULTS)/tvr_part.lef ] || [ $(PART_RESULTS)/3_place.odb -nt $(PART_RESULTS)/tvr_part.lef ]; then \
+		$(MAKE) -f $(FLOW_MAKEFILE) tvr_part-abstract; \
+	fi
+
+# Top stages, on the partition's abstract
+tvr_top-synth: tvr_part-views
+	$(ORFS) $(TOP) synth
+
+tvr_top-floorplan: tvr_part-views
+	$(ORFS) $(TOP) floorplan
+
+tvr_top-place: tvr_part-views
+	$(ORFS) $(TOP) place
+
+tvr_top-check:
+	$(ORFS) $(TOP) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
+		TVR_CHECK_STAGE=3_place
+
+tvr_top-image:
+	$(ORFS) $(TOP) run RUN_SCRIPT=$(FLOW_ROOT)/flow/image.tcl RUN_LOG_NAME_STEM=image \
+		TVR_IMAGE=$(FLOW_WORK)/tvr_top_placed.png
+
+tvr_top-clean:
+	$(ORFS) $(TOP) clean_all

@@ -1,0 +1,36 @@
+# Revati-TVR partition flow
+
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+export DESIGN_NAME = tvr_part
+export DESIGN_NICKNAME = tvr_part
+export VERILOG_FILES ?= $(call rtl_files,$(PROJECT_ROOT)/designs/tvr_part.json tvr_part)
+export SDC_FILE = $(PROJECT_ROOT)/constraints/tvr_part.func.sdc
+export TVR_SDC = $(SDC_FILE)
+
+# Read-buffer SRAMs
+SRAM = RM_IHPSG13_2P_512x32_c2_bm_bist
+export ADDITIONAL_LEFS = $(call sram_lef,$(SRAM))
+export ADDITIONAL_TYP_LIBS = $(call sram_lib,$(SRAM),typ_1p20V_25C)
+export ADDITIONAL_SLOW_LIBS = $(call sram_lib,$(SRAM),slow_1p08V_125C)
+export ADDITIONAL_FAST_LIBS = $(call sram_lib,$(SRAM),fast_1p32V_m55C)
+export ADDITIONAL_LIBS = $(ADDITIONAL_TYP_LIBS)
+
+# Floorplan
+# The outline is derived in the constraints guide from the synthesized area.
+export DIE_AREA = 0 0 1254.24 1254.96
+export CORE_AREA = 6.72 7.56 1247.52 1247.40
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/tvr_part/macros.tcl
+export MACRO_PLACE_HALO = 10 20
+export PDN_TCL = $(FLOW_DIR)/tvr_part/pdn.tcl
+
+# Place the pins with the floorplan
+# The flow then skips its own pin placer.
+export FOOTPRINT_TCL = $(FLOW_DIR)/tvr_part/pins.tcl
+
+# Link the scan chains by clock port, numbered as the interface numbers them
+export TVR_SCAN_CHAINS = clk_core 0 clk_adc 1
+export TVR_SCAN_PATH = loop
+
+# Place
+export PLACE_DENSITY = 0.55

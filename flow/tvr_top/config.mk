@@ -1,0 +1,38 @@
+# Revati-TVR top flow
+
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+export DESIGN_NAME = tvr_top
+export DESIGN_NICKNAME = tvr_top
+export VERILOG_FILES ?= $(call rtl_files,$(PROJECT_ROOT)/design.json tvr_top tvr_part)
+export SDC_FILE = $(PROJECT_ROOT)/constraints/tvr_top.func.sdc
+export TVR_SDC = $(SDC_FILE)
+
+# Stamp SRAMs and the hardened partition
+# The partition's views come from its own run, one Liberty file per corner.
+SRAM = RM_IHPSG13_1P_64x64_c2_bm_bist
+PART_VIEWS = $(WORK_HOME)/results/$(PLATFORM)/tvr_part/base
+export ADDITIONAL_LEFS = $(call sram_lef,$(SRAM)) $(PART_VIEWS)/tvr_part.lef
+export ADDITIONAL_TYP_LIBS = $(call sram_lib,$(SRAM),typ_1p20V_25C) $(PART_VIEWS)/tvr_part_typ.lib
+export ADDITIONAL_SLOW_LIBS = $(call sram_lib,$(SRAM),slow_1p08V_125C) $(PART_VIEWS)/tvr_part_slow.lib
+export ADDITIONAL_FAST_LIBS = $(call sram_lib,$(SRAM),fast_1p32V_m55C) $(PART_VIEWS)/tvr_part_fast.lib
+export ADDITIONAL_LIBS = $(ADDITIONAL_TYP_LIBS)
+
+# Floorplan
+# The outline is derived in the constraints guide from the partition's.
+export DIE_AREA = 0 0 3663.36 2627.10
+export CORE_AREA = 30.24 30.24 3633.12 2596.86
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/tvr_top/macros.tcl
+export MACRO_PLACE_HALO = 10 10
+export PDN_TCL = $(FLOW_DIR)/tvr_top/pdn.tcl
+
+# Place the pins with the floorplan
+# The flow then skips its own pin placer.
+export FOOTPRINT_TCL = $(FLOW_DIR)/tvr_top/pins.tcl
+
+# Link the scan chains by clock port, numbered as the interface numbers them
+export TVR_SCAN_CHAINS = clk_core 8 clk_svo 9
+export TVR_SCAN_PATH = straight
+
+# Place
+export PLACE_DENSITY = 0.55

@@ -1,0 +1,33 @@
+# Top power grid
+
+# Connect every supply pin
+# The SRAMs' periphery (VDD!) and array (VDDARRAY!) both take VDD.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Ring the core on TopMetal1 and TopMetal2, and strap the spine on both
+# The ring is 10 um wide, so its parallel TopMetal2 sides keep 5 um apart
+# (TM2.bR). The straps stay at 4 um, below the rule's 5 um width.
+define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
+add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 5.0 -core_offsets 4.0
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 75.6 -offset 20.0 -extend_to_core_ring
+add_pdn_stripe -grid core -layer TopMetal2 -width 4.0 -pitch 75.6 -offset 20.0 -extend_to_core_ring
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
+
+# Join the partitions' TopMetal1 supply pins from the TopMetal2 straps above
+define_pdn_grid -name partition -macro -cells tvr_part -voltage_domains CORE
+add_pdn_connect -grid partition -layers {TopMetal1 TopMetal2}
+
+# Cross the stamp SRAMs' Metal4 supply pins with Metal5 straps
+define_pdn_grid -name sram -macro -cells RM_IHPSG13_1P_64x64_c2_bm_bist -voltage_domains CORE
+add_pdn_stripe -grid sram -layer Metal5 -width 3.0 -pitch 20.0 -offset 4.0
+add_pdn_connect -grid sram -layers {Metal4 Metal5}
+add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
