@@ -14,6 +14,7 @@ rtl_files = $(if $(1),$(shell $(PYTHON_EXE) $(FLOW_DIR)/rtl_files.py $(1)))
 # Kit SRAMs
 SRAM_HOME = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 sram_lef = $(SRAM_HOME)/lef/$(1).lef
+sram_gds = $(SRAM_HOME)/gds/$(1).gds
 sram_lib = $(SRAM_HOME)/lib/$(1)_$(2).lib
 
 # Synthesis
@@ -59,3 +60,9 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+
+# Route and finish
+# Decap cells placed by the filler break the kit's M1.b rule, so fill with
+# filler cells alone.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export SKIP_REPORT_METRICS = 1

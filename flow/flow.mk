@@ -13,7 +13,7 @@ PART = DESIGN_CONFIG=$(FLOW_ROOT)/flow/tvr_part/config.mk
 TOP = DESIGN_CONFIG=$(FLOW_ROOT)/flow/tvr_top/config.mk
 PART_RESULTS = $(FLOW_WORK)/results/$(FLOW_PLATFORM)/tvr_part/base
 
-.PHONY: tvr_part-synth tvr_part-floorplan tvr_part-place tvr_part-ci tvr_part-check \
+.PHONY: tvr_part-synth tvr_part-floorplan tvr_part-place tvr_part-route tvr_part-finish tvr_part-ci tvr_part-check \
 	tvr_part-abstract tvr_part-image tvr_part-clean
 
 # Partition stages
@@ -41,6 +41,12 @@ tvr_part-check:
 	$(ORFS) $(PART) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
 		TVR_CHECK_STAGE=$(or $(TVR_STAGE),3_place)
 
+tvr_part-route:
+	$(ORFS) $(PART) route
+
+tvr_part-finish:
+	$(ORFS) $(PART) finish
+
 # Partition abstract for the top, one timing view per session
 tvr_part-abstract:
 	$(ORFS) $(PART) run RUN_SCRIPT=$(FLOW_ROOT)/flow/abstract.tcl RUN_LOG_NAME_STEM=abstract_slow CORNERS=slow
@@ -55,7 +61,7 @@ tvr_part-image:
 tvr_part-clean:
 	$(ORFS) $(PART) clean_all
 
-.PHONY: tvr_part-views tvr_top-synth tvr_top-floorplan tvr_top-place tvr_top-check tvr_top-image \
+.PHONY: tvr_part-views tvr_top-synth tvr_top-floorplan tvr_top-place tvr_top-route tvr_top-finish tvr_top-check tvr_top-image \
 	tvr_top-clean
 
 # Partition views, written again whenever the partition is placed again
@@ -73,6 +79,12 @@ tvr_top-floorplan: tvr_part-views
 
 tvr_top-place: tvr_part-views
 	$(ORFS) $(TOP) place
+
+tvr_top-route: tvr_part-views
+	$(ORFS) $(TOP) route
+
+tvr_top-finish: tvr_part-views
+	$(ORFS) $(TOP) finish
 
 tvr_top-check:
 	$(ORFS) $(TOP) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \

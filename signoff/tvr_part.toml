@@ -2,10 +2,13 @@ include = "signoff/tvr_part.limits.toml"
 design = "designs/tvr_part.json"
 patience = 2
 
+[vars]
+work = "build/flow"
+
 [files]
-synth = "build/flow/results/ihp-sg13g2/tvr_part/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/tvr_part/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/tvr_part/base/6_final.gds"
+synth = "$work/results/ihp-sg13g2/tvr_part/base/1_2_yosys.v"
+odb = "$work/results/ihp-sg13g2/tvr_part/base/6_final.odb"
+gds = "$work/results/ihp-sg13g2/tvr_part/base/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
@@ -48,3 +51,9 @@ sdc = ["constraints/tvr_part.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/tvr_part.shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement; scan_en at 0 is functional mode"

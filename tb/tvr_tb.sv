@@ -55,6 +55,7 @@ module tvr_tb;
   // Servo pulse shapes
   localparam logic [7:0] STRONG_PULSE [5] = '{8'd70, 8'd140, 8'd230, 8'd140, 8'd70};
   localparam logic [7:0] WEAK_PULSE [5] = '{8'd40, 8'd80, 8'd112, 8'd80, 8'd40};
+  localparam logic [7:0] HUMP_PULSE [3] = '{8'd110, 8'd160, 8'd110};
 
   // Design inputs
   logic clk_core;
@@ -294,6 +295,15 @@ module tvr_tb;
   longint unsigned weak_peaks [2];
   realtime peak_time [2];
   bit svo_noise;
+  bit humps_on;
+  int hump_wait [2];
+  int hump_index [2];
+  longint unsigned humps_sent [2];
+
+  // Fixed peak schedule, in servo samples from one pulse start to the next
+  bit scripted [2];
+  int unsigned script_gaps [2][$];
+  int unsigned script_count [2];
 
   // Reset driver
   logic [63:0] reset_queue [$];
@@ -448,11 +458,23 @@ module tvr_tb;
     if (svo_noise) begin
       return 8'(random32());
     end
-    if (pulse_index[band] < 0 && tape_speed > 0.0 && tape_position + 2.0 * tape_speed >= next_peak[band]) begin
+    if (scripted[band]) begin
+      script_count[band] = script_count[band] + 1;
+      if (script_gaps[band].size() != 0 && script_count[band] >= script_gaps[band][0]) begin
+        void'(script_gaps[band].pop_front());
+        script_count[band] = 0;
+        pulse_index[band] = 0;
+        pulse_weak[band] = 1'b0;
+        hump_wait[band] = -1;
+        hump_index[band] = -1;
+      end
+    end else if (pulse_index[band] < 0 && tape_speed > 0.0 && tape_position + 2.0 * tape_speed >= next_peak[band]) begin
       pulse_index[band] = 0;
       pulse_weak[band] = weak_request[band];
       weak_request[band] = 1'b0;
       next_peak[band] = next_peak[band] + 1.0;
+      hump_wait[band] = -1;
+      hump_index[band] = -1;
 
       // Drift band 1 by a few percent of a stripe at a time, so the lane never loses count
       if (band == 1 && band1_shift > 0.0) begin
@@ -460,6 +482,16 @@ module tvr_tb;
         band1_shift = band1_shift > 0.04 ? band1_shift - 0.04 : 0.0;
       end
     end
+
+    // Start a pending hump once its wait is over
+    if (pulse_index[band] < 0 && hump_wait[band] >= 0) begin
+      if (hump_wait[band] == 0) begin
+        hump_index[band] = 0;
+        humps_sent[band] = humps_sent[band] + 1;
+      end
+      hump_wait[band] = hump_wait[band] - 1;
+    end
+
     if (pulse_index[band] >= 0) begin
       value = pulse_weak[band] ? WEAK_PULSE[pulse_index[band]] : STRONG_PULSE[pulse_index[band]];
       if (pulse_index[band] == 2) begin
@@ -470,7 +502,16 @@ module tvr_tb;
           peak_time[band] = $realtime;
         end
       end
+
+      // Follow a quarter of the strong pulses by a hump above the threshold, 4 to 33 samples
+      // after the peak. The dead time must suppress it.
+      if (pulse_index[band] == 4 && humps_on && !pulse_weak[band] && !scripted[band] && random_below(4) == 0) begin
+        hump_wait[band] = int'(random_below(30));
+      end
       pulse_index[band] = pulse_index[band] == 4 ? -1 : pulse_index[band] + 1;
+    end else if (hump_index[band] >= 0) begin
+      value = HUMP_PULSE[hump_index[band]];
+      hump_index[band] = hump_index[band] == 2 ? -1 : hump_index[band] + 1;
     end else begin
       value = 8'(random_below(48));
     end
@@ -745,6 +786,7 @@ module tvr_tb;
         return;
       end
     end
+    read_registers();
   endtask
 
   task automatic wait_fit_valid(input logic level, input real limit_us);
@@ -1049,6 +1091,95 @@ module tvr_tb;
     expect_read(REG_TIME_HI, 32'hFFFF_FF00, 32'd0, "TIME_HI upper bits");
   endtask
 
+  // Read every register whose value the model predicts at the access edge
+  task automatic read_registers();
+    logic [7:0] numbers [21];
+    logic [31:0] data;
+    numbers = '{REG_STATUS, REG_COUNTS, REG_FIT_STAT, REG_FIT_VEL, REG_FIT_ACC, REG_FIT_TREF_LO, REG_FIT_TREF_HI,
+                REG_TIME_LO, REG_TIME_HI, REG_ID, REG_CTRL, REG_SVO_CFG, REG_FIT_CFG, REG_RD_DELAY, REG_PITCH, REG_IRQ_EN,
+                REG_NOM_PERIOD, REG_NOM_PERIOD + 8'd1, REG_NOM_PERIOD + 8'd2, REG_NOM_PERIOD + 8'd3, REG_STRIPE_PRESET};
+    for (int i = 0; i < 21; i++) begin
+      reg_read(numbers[i], data);
+    end
+  endtask
+
+  // Shift both bands by half a stripe at every third peak of band 0. The gap of one and a half
+  // intervals fits no count of missed stripes, so each shift clears both lanes once.
+  task automatic make_lane_clears(input int shifts);
+    logic [31:0] counts_before;
+    logic [31:0] counts_after;
+    note($sformatf("shifting both bands by half a stripe %0d times", shifts));
+    reg_read(REG_COUNTS, counts_before);
+    for (int k = 0; k < shifts; k++) begin
+      wait_strong_peaks(0, 3);
+      next_peak[0] = next_peak[0] + 0.5;
+      next_peak[1] = next_peak[1] + 0.5;
+    end
+    wait_strong_peaks(0, 3);
+    wait_core(150);
+    reg_read(REG_COUNTS, counts_after);
+    for (int band = 0; band < 2; band++) begin
+      check(CHECK_DIRECTED, counts_after[16 + 8 * band +: 8] - counts_before[16 + 8 * band +: 8] == 8'(shifts),
+            $sformatf("band %0d lane clear count moved from %0d to %0d over %0d shifts", band,
+                      counts_before[16 + 8 * band +: 8], counts_after[16 + 8 * band +: 8], shifts));
+    end
+    read_registers();
+  endtask
+
+  // Play a fixed schedule of 13 peaks on band 1 at time scale 3, after the lane has emptied. The
+  // last solve of this window has a determinant of exactly 2^-43 (mantissa 2^30), the one case
+  // in which the reciprocal reaches 2^32. Every stamp lies at least 2 core cycles from a scale
+  // boundary, so the phase of clk_svo against clk_core cannot move any term.
+  localparam int unsigned SCRIPT_GAPS [12] = '{108, 101, 102, 98, 110, 106, 102, 87, 83, 86, 72, 74};
+  localparam logic [31:0] SCRIPT_VELOCITY = 32'd285600720;
+
+  task automatic run_fixed_window();
+    logic [31:0] data;
+    int unsigned select_before;
+    int fits_before;
+    bit found;
+    note("band 1 from a fixed peak schedule at time scale 3");
+    select_before = fit_select;
+    scripted[1] = 1'b1;
+    fit_select = 1;
+    write_ctrl();
+    reg_write_word(REG_FIT_CFG, {fit_timeout[23:0], 4'd0, 4'd3});
+
+    // Let lane 1 time out, then queue the first peak at once
+    wait_core(2 * fit_timeout + 100);
+    reg_read(REG_FIT_STAT, data);
+    check(CHECK_DIRECTED, data[30:24] == 7'd0, $sformatf("lane 1 holds %0d stamps before the fixed schedule", data[30:24]));
+    fits_before = model.fit_log.size();
+    script_count[1] = 0;
+    script_gaps[1].push_back(1);
+    for (int i = 0; i < 12; i++) begin
+      script_gaps[1].push_back(SCRIPT_GAPS[i]);
+    end
+    while (script_gaps[1].size() != 0) begin
+      @(negedge clk_core);
+    end
+    wait_core(300);
+    read_registers();
+
+    // Confirm that the window was the one intended
+    found = 1'b0;
+    for (int i = fits_before; i < model.fit_log.size(); i++) begin
+      if (model.fit_log[i].band && model.fit_log[i].vel == SCRIPT_VELOCITY) begin
+        found = 1'b1;
+      end
+    end
+    check(CHECK_DIRECTED, found, "the fixed schedule did not give its band 1 fit");
+    reg_read(REG_FIT_VEL, data);
+    check(CHECK_DIRECTED, data == SCRIPT_VELOCITY, $sformatf("FIT_VEL %0d after the fixed schedule, expected %0d", data, SCRIPT_VELOCITY));
+
+    // Return band 1 to the tape
+    scripted[1] = 1'b0;
+    set_band_offset(band_offset);
+    reg_write_word(REG_FIT_CFG, {fit_timeout[23:0], 4'd0, fit_scale[3:0]});
+    fit_select = select_before;
+    write_ctrl();
+  endtask
+
   // Read the broadcast fit and hold its velocity to the tape speed
   task automatic check_velocity(input real tolerance, input string what, input bit band0_only);
     logic [31:0] status;
@@ -1095,6 +1226,7 @@ module tvr_tb;
   // End of a run
 
   task automatic final_checks(input bit allow_drops);
+    read_registers();
     wait_core(DELIVERY_SLACK + 100);
     delivery_check("end of run", allow_drops);
     for (int q = 0; q < 4; q++) begin
@@ -1106,6 +1238,7 @@ module tvr_tb;
     for (int band = 0; band < 2; band++) begin
       check(CHECK_DIRECTED, stamps_per_band[band] >= int'(min_stamps),
             $sformatf("band %0d made %0d stamps, fewer than the %0d this run needs", band, stamps_per_band[band], min_stamps));
+      check(CHECK_DIRECTED, !humps_on || humps_sent[band] > 0, $sformatf("band %0d sent no hump inside the dead time", band));
     end
     finish_run();
   endtask
@@ -1121,6 +1254,7 @@ module tvr_tb;
     $display("  stamps per band: %0d %0d, same-cycle pairs: %0d, fits: %0d %0d (%0d %0d of them same-cycle), worst fit delay: %0d core cycles",
              stamps_per_band[0], stamps_per_band[1], same_cycle_stamps, fits_per_band[0], fits_per_band[1],
              same_cycle_fits[0], same_cycle_fits[1], fit_delay_worst);
+    $display("  humps inside the dead time per band: %0d %0d", humps_sent[0], humps_sent[1]);
     if (restarts_measured > 0) begin
       $display("  restarts timed: %0d, worst: %0d core cycles", restarts_measured, restart_worst);
     end
@@ -1355,6 +1489,8 @@ module tvr_tb;
     wait_core(150);
     check_velocity(0.02, "after the tape stop", 1'b0);
     wait_us(5.0);
+    run_fixed_window();
+    wait_us(10.0);
     final_checks(1'b1);
   endtask
 
@@ -1509,6 +1645,10 @@ module tvr_tb;
     #0.001;
     compare_on = 1'b1;
     delivery_start();
+
+    // Skip the fits and stamps that the model logged from its random state before any reset acted
+    fits_seen = model.fit_log.size();
+    stamps_seen = model.stamp_log.size();
     fork
       begin
         #(minimum_reset_ps(RESET_CORE) / 1000.0);
@@ -1665,6 +1805,7 @@ module tvr_tb;
     set_tape(50.0, 1000.0);
     wait_us(25.0);
     wait_strong_peaks(0, 20);
+    make_lane_clears(10);
     final_checks(1'b1);
   endtask
 
@@ -1687,6 +1828,7 @@ module tvr_tb;
     part_enable = 4'hF;
     nominal_offset = 0;
     stripe_preset = 24'h00_1000;
+    humps_on = 1'b1;
     band_offset = 0.5;
     run_limit_ns = 200000.0;
     min_words = 2000;
@@ -1717,13 +1859,13 @@ module tvr_tb;
         fit_timeout = 1500;
         fit_select = 0;
         min_stamps = 65;
-        run_limit_ns = 200000.0;
+        run_limit_ns = 280000.0;
       end
       "overrun": begin
-        irq_enable = 32'h00F;
         run_limit_ns = 120000.0;
       end
       "resets": begin
+        stripe_preset = 24'h00_7FE0;
         run_limit_ns = 200000.0;
       end
       "reset_min": begin
@@ -1734,6 +1876,7 @@ module tvr_tb;
         step_target = 1.0 + real'(random_below(50)) / 100.0;
         nominal_offset = int'(random_below(101)) - 50;
         band_offset = real'(random_below(100)) / 100.0;
+        stripe_preset = random32() & 32'h00FF_FFFF;
         run_limit_ns = 150000.0;
         min_words = 1000;
       end
@@ -1804,6 +1947,11 @@ module tvr_tb;
       pulse_index[band] = -1;
       pulse_weak[band] = 1'b0;
       weak_request[band] = 1'b0;
+      hump_wait[band] = -1;
+      hump_index[band] = -1;
+      humps_sent[band] = 0;
+      scripted[band] = 1'b0;
+      script_count[band] = 0;
       strong_peaks[band] = 0;
       band1_shift = 0.0;
       weak_peaks[band] = 0;

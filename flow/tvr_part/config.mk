@@ -11,6 +11,7 @@ export TVR_SDC = $(SDC_FILE)
 # Read-buffer SRAMs
 SRAM = RM_IHPSG13_2P_512x32_c2_bm_bist
 export ADDITIONAL_LEFS = $(call sram_lef,$(SRAM))
+export ADDITIONAL_GDS = $(call sram_gds,$(SRAM))
 export ADDITIONAL_TYP_LIBS = $(call sram_lib,$(SRAM),typ_1p20V_25C)
 export ADDITIONAL_SLOW_LIBS = $(call sram_lib,$(SRAM),slow_1p08V_125C)
 export ADDITIONAL_FAST_LIBS = $(call sram_lib,$(SRAM),fast_1p32V_m55C)

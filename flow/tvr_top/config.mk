@@ -13,6 +13,7 @@ export TVR_SDC = $(SDC_FILE)
 SRAM = RM_IHPSG13_1P_64x64_c2_bm_bist
 PART_VIEWS = $(WORK_HOME)/results/$(PLATFORM)/tvr_part/base
 export ADDITIONAL_LEFS = $(call sram_lef,$(SRAM)) $(PART_VIEWS)/tvr_part.lef
+export ADDITIONAL_GDS = $(call sram_gds,$(SRAM)) $(PART_VIEWS)/6_final.gds
 export ADDITIONAL_TYP_LIBS = $(call sram_lib,$(SRAM),typ_1p20V_25C) $(PART_VIEWS)/tvr_part_typ.lib
 export ADDITIONAL_SLOW_LIBS = $(call sram_lib,$(SRAM),slow_1p08V_125C) $(PART_VIEWS)/tvr_part_slow.lib
 export ADDITIONAL_FAST_LIBS = $(call sram_lib,$(SRAM),fast_1p32V_m55C) $(PART_VIEWS)/tvr_part_fast.lib
