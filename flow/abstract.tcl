@@ -5,14 +5,28 @@
 # clock-to-output times, which hides hold misses at the top.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/3_place.odb
+# Take the routed partition with its extracted parasitics once it exists,
+# else the placed one with placement estimates.
+set routed [file exists $::env(RESULTS_DIR)/6_final.odb]
+if {$routed} {
+    read_db $::env(RESULTS_DIR)/6_final.odb
+} else {
+    read_db $::env(RESULTS_DIR)/3_place.odb
+}
 
 # Read the constraints with undriven clock ports
 # write_timing_model would count a clock port's driver into every arc.
 set ::env(TVR_IDEAL_CLOCK_PORTS) 1
+if {$routed} {
+    set ::clock_tree_built 1
+}
 read_sdc $::env(TVR_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {$routed} {
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+} else {
+    estimate_parasitics -placement
+}
 
 # Write the view for this corner and the abstract
 set corner $::env(CORNERS)

@@ -51,7 +51,11 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/supply_connect.tcl
 # The SDC leaves scan_en and test_mode free in the flow, so that the shift
 # paths get hold repair.
 export TVR_FREE_TEST_PORTS = 1
-export HOLD_SLACK_MARGIN = 0.03
+
+# Routing moved the SRAM write-port clock by up to 0.5 ns against its data
+# registers after a repair at 0.03 ns, and the port's hold time is 0.9 ns,
+# so hold is repaired with a wider margin.
+export HOLD_SLACK_MARGIN = 0.2
 
 # Clock tree
 # The kit's fanout limit of 8 binds the tree too. Port budgets follow the

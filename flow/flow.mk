@@ -66,7 +66,8 @@ tvr_part-clean:
 
 # Partition views, written again whenever the partition is placed again
 tvr_part-views: tvr_part-place
-	if [ ! -f $(PART_RESULTS)/tvr_part.lef ] || [ $(PART_RESULTS)/3_place.odb -nt $(PART_RESULTS)/tvr_part.lef ]; then \
+	if [ ! -f $(PART_RESULTS)/tvr_part.lef ] || [ $(PART_RESULTS)/3_place.odb -nt $(PART_RESULTS)/tvr_part.lef ] \
+		|| [ $(PART_RESULTS)/6_final.odb -nt $(PART_RESULTS)/tvr_part.lef ]; then \
 		$(MAKE) -f $(FLOW_MAKEFILE) tvr_part-abstract; \
 	fi
 

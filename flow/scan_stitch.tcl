@@ -82,7 +82,17 @@ proc scan_input_net {block chain} {
             return [$output getNet]
         }
     }
-    return $net
+
+    # Buffer a port that drove nothing before stitching, next to its pin
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] "scan_in${chain}_buffer"]
+    [$buffer findITerm A] connect $net
+    set buffered [odb::dbNet_create $block "scan_in${chain}_buffered"]
+    [$buffer findITerm X] connect $buffered
+    set pin [lindex [$port getBPins] 0]
+    set box [$pin getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    return $buffered
 }
 
 # Open the tie that holds scan_out low and return the net it drove
