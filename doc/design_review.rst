@@ -144,3 +144,19 @@ capture path has about 0.8 ns of slack at the slow corner only while B_CLK is
 not later than the read registers' clock, so the clock tree must keep that
 order. The restart chain at D = 384 and 60 MHz left almost none of the 800
 cycles, which the range of D (at most 256) removes.
+
+Changes to the plan since the review
+------------------------------------
+
+Two figures of the plan moved during design, and neither was put through a
+second review of the same kind:
+
+* The lane takes 64 core cycles a stamp instead of at most 60. The bench
+  measures at most 85 core cycles from a stamp's time value to the fit at the
+  partitions, inside the 100 required.
+* The first synthesis gave about 30,300 cells a partition (Farrow lanes of
+  about 2,600 cells each at TAPS 4, because the kit has no full-adder cell)
+  and about 42,000 at the top (two 33 x 33 multipliers and the normalized
+  arithmetic of the solver). TAPS 4 is the smallest accepted value. The
+  partition outline and the die were recomputed from these areas (see
+  *Floorplan, clocking and power*).

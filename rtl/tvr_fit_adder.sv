@@ -1,33 +1,48 @@
 // Fit lane normalized adder
 
 module tvr_fit_adder (
-  input  logic              clk,
+  input  logic               clk,
   input  logic signed [31:0] x_mantissa,
   input  logic signed [9:0]  x_exponent,
   input  logic signed [31:0] y_mantissa,
   input  logic signed [9:0]  y_exponent,
-  input  logic              y_zero,
-  input  logic              negate_x,
-  input  logic              negate_y,
-  input  logic              twice_y,
+  input  logic               y_zero,
+  input  logic               negate_x,
   output logic signed [31:0] sum_mantissa,
   output logic signed [9:0]  sum_exponent
 );
 
-  // Negate before alignment, so the floor of the shifted operand stays exact
-  logic              x_zero;
+  // Negate x before alignment, so the floor of the shifted operand stays
+  // exact. The sum is the same with the operands swapped, so the schedule
+  // places every negated operand on x.
+  logic               x_zero;
+  logic signed [32:0] x_wide;
   logic signed [32:0] x_signed;
-  logic signed [32:0] y_signed;
   logic signed [10:0] x_scale;
   logic signed [10:0] y_scale;
   logic signed [11:0] difference;
+  logic signed [11:0] reverse;
 
   assign x_zero = (x_mantissa == '0);
-  assign x_signed = negate_x ? -33'(x_mantissa) : 33'(x_mantissa);
-  assign y_signed = negate_y ? -33'(y_mantissa) : 33'(y_mantissa);
+  assign x_wide = 33'(x_mantissa);
+
+  // Negation flips each bit above the lowest one set. The prefix OR is
+  // built as a tree whose levels are kept, because area-oriented mapping
+  // otherwise folds it into a ripple chain.
+  (* keep *) logic [32:0] x_below [7];
+
+  always_comb begin
+    x_below[0] = x_wide;
+    for (int level = 0; level < 6; level++) begin
+      x_below[level+1] = x_below[level] | (x_below[level] << (1 << level));
+    end
+  end
+
+  assign x_signed = x_wide ^ ((x_below[6] << 1) & {33{negate_x}});
   assign x_scale = 11'(x_exponent);
-  assign y_scale = 11'(y_exponent) + 11'(twice_y);
+  assign y_scale = 11'(y_exponent);
   assign difference = 12'(x_scale) - 12'(y_scale);
+  assign reverse = 12'(y_scale) - 12'(x_scale);
 
   // Stage 1: negated operands, which one is greater and how far apart they
   // are; a zero operand is never the greater, so the other passes unchanged
@@ -39,12 +54,12 @@ module tvr_fit_adder (
 
   always_ff @(posedge clk) begin
     x_held <= x_signed;
-    y_held <= y_signed;
+    y_held <= 33'(y_mantissa);
     y_greater <= !y_zero && (x_zero || (difference < 0));
     if (difference >= 0) begin
       distance <= (difference > 64) ? 7'd64 : difference[6:0];
     end else begin
-      distance <= (difference < -64) ? 7'd64 : 7'(-difference);
+      distance <= (reverse > 64) ? 7'd64 : reverse[6:0];
     end
     if (y_zero) begin
       scale <= x_zero ? '0 : x_scale;
@@ -78,26 +93,28 @@ module tvr_fit_adder (
 
   assign upper = 34'(greater_held) + 34'($signed(aligned[64:32]));
 
+  // The top 32 of the 66 bits carry the greater exponent plus 2
   always_ff @(posedge clk) begin
     total <= {upper, aligned[31:0]};
-    total_scale <= aligned_scale;
+    total_scale <= aligned_scale + 11'sd2;
   end
 
-  // Stage 4: normalize, the result is read at the next edge
-  logic [31:0] normalized;
-  logic [6:0]  shift;
-  logic        total_zero;
+  // Stage 4: normalize into the output register
+  logic [31:0]       normalized;
+  logic signed [9:0] normalized_exponent;
 
   tvr_fit_normalize #(
     .WIDTH(66)
   ) u_normalize (
     .value(total),
+    .scale(total_scale),
     .mantissa(normalized),
-    .shift(shift),
-    .zero(total_zero)
+    .exponent(normalized_exponent)
   );
 
-  assign sum_mantissa = total_zero ? '0 : normalized;
-  assign sum_exponent = total_zero ? '0 : 10'(total_scale + 11'sd2 - $signed({4'd0, shift}));
+  always_ff @(posedge clk) begin
+    sum_mantissa <= normalized;
+    sum_exponent <= normalized_exponent;
+  end
 
 endmodule

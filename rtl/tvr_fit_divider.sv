@@ -45,29 +45,86 @@ module tvr_fit_divider (
   logic        [33:0] quotient;
   logic signed [9:0]  scale;
 
-  // Pick the largest digit whose multiple of m fits under 4r
-  logic        [32:0] shifted;
-  logic signed [33:0] less_one;
-  logic signed [33:0] less_two;
-  logic signed [33:0] less_three;
-  logic        [1:0]  digit;
-  logic        [30:0] remainder_next;
+  // Subtract each multiple of m from 4r. Carries ripple inside blocks of
+  // six bits, and the block carries come from a prefix tree whose levels
+  // are kept, because area-oriented mapping otherwise folds every carry
+  // chain of this step into a ripple.
+  localparam int BITS = 34;
+  localparam int BLOCK = 6;
+  localparam int BLOCKS = (BITS + BLOCK - 1) / BLOCK;
+  localparam int LEVELS = $clog2(BLOCKS);
+
+  logic [32:0]       shifted;
+  logic [BITS-1:0]   multiple [3];
+  logic [BITS-1:0]   less [3];
+  (* keep *) logic [BLOCKS-1:0] block_generate [3][LEVELS+1];
+  (* keep *) logic [BLOCKS-1:0] block_propagate [3][LEVELS+1];
 
   assign shifted = {remainder, 2'b00};
-  assign less_one = $signed({1'b0, shifted}) - $signed({3'b000, divisor});
-  assign less_two = $signed({1'b0, shifted}) - $signed({2'b00, divisor, 1'b0});
-  assign less_three = $signed({1'b0, shifted}) - $signed({1'b0, divisor_triple});
+  assign multiple[0] = {3'b000, divisor};
+  assign multiple[1] = {2'b00, divisor, 1'b0};
+  assign multiple[2] = {1'b0, divisor_triple};
 
   always_comb begin
-    if (less_three >= 0) begin
+    for (int k = 0; k < 3; k++) begin
+      logic [BITS-1:0] propagate;
+      logic [BITS-1:0] generate_bit;
+      logic [BITS-1:0] carry;
+      logic            group_generate;
+      logic            group_propagate;
+
+      // Add the complement and a carry-in of one, folded into bit 0
+      propagate = {1'b0, shifted} ^ ~multiple[k];
+      generate_bit = {1'b0, shifted} & ~multiple[k];
+      generate_bit[0] = generate_bit[0] | propagate[0];
+
+      for (int block = 0; block < BLOCKS; block++) begin
+        group_generate = 1'b0;
+        group_propagate = 1'b1;
+        for (int i = block * BLOCK; i < (block + 1) * BLOCK && i < BITS; i++) begin
+          group_generate = generate_bit[i] | (propagate[i] & group_generate);
+          group_propagate = group_propagate & propagate[i];
+        end
+        block_generate[k][0][block] = group_generate;
+        block_propagate[k][0][block] = group_propagate;
+      end
+
+      for (int level = 0; level < LEVELS; level++) begin
+        for (int block = 0; block < BLOCKS; block++) begin
+          if (block >= (1 << level)) begin
+            block_generate[k][level+1][block] = block_generate[k][level][block] | (block_propagate[k][level][block] & block_generate[k][level][block - (1 << level)]);
+            block_propagate[k][level+1][block] = block_propagate[k][level][block] & block_propagate[k][level][block - (1 << level)];
+          end else begin
+            block_generate[k][level+1][block] = block_generate[k][level][block];
+            block_propagate[k][level+1][block] = block_propagate[k][level][block];
+          end
+        end
+      end
+
+      for (int block = 0; block < BLOCKS; block++) begin
+        carry[block * BLOCK] = (block == 0) ? 1'b1 : block_generate[k][LEVELS][block-1];
+        for (int i = block * BLOCK + 1; i < (block + 1) * BLOCK && i < BITS; i++) begin
+          carry[i] = generate_bit[i-1] | (propagate[i-1] & carry[i-1]);
+        end
+      end
+      less[k] = propagate ^ carry;
+    end
+  end
+
+  // Pick the largest digit whose multiple of m fits under 4r
+  logic [1:0]  digit;
+  logic [30:0] remainder_next;
+
+  always_comb begin
+    if (!less[2][BITS-1]) begin
       digit = 2'd3;
-      remainder_next = less_three[30:0];
-    end else if (less_two >= 0) begin
+      remainder_next = less[2][30:0];
+    end else if (!less[1][BITS-1]) begin
       digit = 2'd2;
-      remainder_next = less_two[30:0];
-    end else if (less_one >= 0) begin
+      remainder_next = less[1][30:0];
+    end else if (!less[0][BITS-1]) begin
       digit = 2'd1;
-      remainder_next = less_one[30:0];
+      remainder_next = less[0][30:0];
     end else begin
       digit = 2'd0;
       remainder_next = shifted[30:0];

@@ -46,12 +46,16 @@ module tvr_fit_lane
   end
 
   // Control word of the current step
+  logic     read_on_x_next;
+  sum_t     read_index_next;
   control_t control;
 
   tvr_fit_schedule u_schedule (
     .clk(clk),
     .rst_n(rst_n),
     .step_next(step_next),
+    .read_on_x_next(read_on_x_next),
+    .read_index_next(read_index_next),
     .control(control)
   );
 
@@ -133,8 +137,9 @@ module tvr_fit_lane
 
   // Window sums
   logic [45:0] term;
-  logic [45:0] sum_value;
-  logic [45:0] last_sum;
+  logic [45:0] held_sum;
+  logic [2:0]  held_kind;
+  logic        held_new;
 
   always_comb begin
     case (control.term_source)
@@ -155,42 +160,43 @@ module tvr_fit_lane
     .rst_n(rst_n),
     .test_enable(scan_en),
     .x_set(x_set),
+    .read_on_x_next(read_on_x_next),
+    .read_index_next(read_index_next),
     .read_on_x(control.on_x),
     .read_index(control.sum_select),
     .update(control.update),
     .update_subtract(control.update_subtract),
     .term(term),
     .keep_last(control.keep_last),
+    .hold_read(control.norm_read),
+    .u_value(u_x),
     .restart_x(restart_x),
     .restart_y(restart_y),
     .clear_x(restart_now),
-    .read_value(sum_value),
-    .last_value(last_sum)
+    .held_value(held_sum),
+    .held_kind(held_kind),
+    .held_new(held_new)
   );
 
-  // Normalize a sum, or u of the new stamp, with its scale
-  logic [45:0]        norm_input;
+  // Normalize the held sum, or u of the new stamp, with its scale, into a
+  // register one edge after it is held. u enters the solve only as
+  // twice(mul(ref, n2)), which equals mul(twice(ref), n2), so u is
+  // normalized at -15 instead of -16 and the adder needs no doubling.
   logic [31:0]        norm_mantissa;
-  logic [5:0]         norm_shift;
-  logic               norm_zero;
-  logic signed [9:0]  norm_base;
   logic signed [9:0]  norm_exponent;
+  logic signed [9:0]  norm_base;
+  logic               norm_clock;
+  logic signed [31:0] norm_held_mantissa;
+  logic signed [9:0]  norm_held_exponent;
 
   always_comb begin
-    case (control.norm_source)
-      N_READ: norm_input = sum_value;
-      N_U_X: norm_input = 46'(u_x);
-      default: norm_input = last_sum;
-    endcase
-  end
-
-  always_comb begin
-    case (control.norm_kind)
+    case (held_kind)
       SUM_S2: norm_base = -10'sd32;
       SUM_S3: norm_base = -10'sd40;
       SUM_S4: norm_base = -10'sd40;
       SUM_P0: norm_base = 10'sd0;
       SUM_P2: norm_base = -10'sd24;
+      SUM_U: norm_base = -10'sd15;
       default: norm_base = -10'sd16;
     endcase
   end
@@ -198,30 +204,36 @@ module tvr_fit_lane
   tvr_fit_normalize #(
     .WIDTH(47)
   ) u_normalize_sum (
-    .value({1'b0, norm_input}),
+    .value({1'b0, held_sum}),
+    .scale(11'(norm_base) + 11'sd15),
     .mantissa(norm_mantissa),
-    .shift(norm_shift),
-    .zero(norm_zero)
+    .exponent(norm_exponent)
   );
 
-  assign norm_exponent = norm_zero ? '0 : (norm_base + 10'sd15 - $signed({4'd0, norm_shift}));
+  tvr_clock_gate u_norm_gate (
+    .clk(clk),
+    .enable(held_new),
+    .test_enable(scan_en),
+    .gclk(norm_clock)
+  );
+
+  always_ff @(posedge norm_clock) begin
+    norm_held_mantissa <= norm_mantissa;
+    norm_held_exponent <= norm_exponent;
+  end
 
   // Stamp count as a normalized number
   logic [31:0]        count_mantissa;
-  logic [2:0]         count_shift;
-  logic               count_zero;
   logic signed [9:0]  count_exponent;
 
   tvr_fit_normalize #(
     .WIDTH(8)
   ) u_normalize_count (
     .value({1'b0, solve_count}),
+    .scale(-11'sd24),
     .mantissa(count_mantissa),
-    .shift(count_shift),
-    .zero(count_zero)
+    .exponent(count_exponent)
   );
-
-  assign count_exponent = count_zero ? '0 : (-10'sd24 - $signed({7'd0, count_shift}));
 
   // Register file: bank A feeds operand a, bank B operand b, G and H the adder
   logic signed [31:0] bank_a_mantissa [2];
@@ -240,8 +252,8 @@ module tvr_fit_lane
   always_comb begin
     case (control.write_source)
       W_NORM: begin
-        write_mantissa = norm_mantissa;
-        write_exponent = norm_exponent;
+        write_mantissa = norm_held_mantissa;
+        write_exponent = norm_held_exponent;
       end
       W_PRODUCT: begin
         write_mantissa = product_mantissa;
@@ -313,7 +325,7 @@ module tvr_fit_lane
 
   tvr_clock_gate u_h_gate (
     .clk(clk),
-    .enable(control.hold_load),
+    .enable(control.hold_load || control.fix_velocity || control.fix_acceleration),
     .test_enable(scan_en),
     .gclk(h_clock)
   );
@@ -323,7 +335,7 @@ module tvr_fit_lane
     h_exponent <= product_exponent;
   end
 
-  // Reciprocal of the determinant, held in G when it starts
+  // Reciprocal of the determinant, taken from the adder's output register
   logic               det_positive;
   logic signed [31:0] recip_mantissa;
   logic signed [9:0]  recip_exponent;
@@ -333,8 +345,8 @@ module tvr_fit_lane
     .rst_n(rst_n),
     .test_enable(scan_en),
     .start(control.divide_start),
-    .det_mantissa(g_mantissa),
-    .det_exponent(g_exponent),
+    .det_mantissa(sum_mantissa),
+    .det_exponent(sum_exponent),
     .det_positive(det_positive),
     .recip_mantissa(recip_mantissa),
     .recip_exponent(recip_exponent)
@@ -352,8 +364,8 @@ module tvr_fit_lane
       A_Y_LEAVE: a_next = 33'(y_leave);
       A_PRODUCT: a_next = 33'(product[31:0]);
       A_NORM: begin
-        a_next = 33'($signed(norm_mantissa));
-        a_exponent_next = norm_exponent;
+        a_next = 33'(norm_held_mantissa);
+        a_exponent_next = norm_held_exponent;
       end
       A_COUNT: begin
         a_next = 33'($signed(count_mantissa));
@@ -379,8 +391,8 @@ module tvr_fit_lane
       B_U_LEAVE: b_next = 33'(u_leave);
       B_PRODUCT: b_next = 33'(product[31:0]);
       B_NORM: begin
-        b_next = 33'($signed(norm_mantissa));
-        b_exponent_next = norm_exponent;
+        b_next = 33'(norm_held_mantissa);
+        b_exponent_next = norm_held_exponent;
       end
       B_BANK0: begin
         b_next = 33'(bank_b_mantissa[0]);
@@ -402,8 +414,24 @@ module tvr_fit_lane
     endcase
   end
 
-  // Normalized adder; its pipeline runs while the lane is busy
-  logic adder_clock;
+  // Normalized adder; its pipeline runs while the lane is busy, and its
+  // first operand is G, H or its own last sum
+  logic               adder_clock;
+  logic signed [31:0] x_mantissa;
+  logic signed [9:0]  x_exponent;
+
+  always_comb begin
+    if (control.adder_from_sum) begin
+      x_mantissa = sum_mantissa;
+      x_exponent = sum_exponent;
+    end else if (control.adder_from_g) begin
+      x_mantissa = g_mantissa;
+      x_exponent = g_exponent;
+    end else begin
+      x_mantissa = h_mantissa;
+      x_exponent = h_exponent;
+    end
+  end
 
   tvr_clock_gate u_adder_gate (
     .clk(clk),
@@ -414,35 +442,70 @@ module tvr_fit_lane
 
   tvr_fit_adder u_adder (
     .clk(adder_clock),
-    .x_mantissa(control.adder_from_g ? g_mantissa : h_mantissa),
-    .x_exponent(control.adder_from_g ? g_exponent : h_exponent),
+    .x_mantissa(x_mantissa),
+    .x_exponent(x_exponent),
     .y_mantissa(product_mantissa),
     .y_exponent(product_exponent),
     .y_zero(product_zero),
     .negate_x(control.negate_x),
-    .negate_y(control.negate_y),
-    .twice_y(control.twice_y),
     .sum_mantissa(sum_mantissa),
     .sum_exponent(sum_exponent)
   );
 
-  // Fixed-point velocity and acceleration from the product
+  // Fixed-point velocity and acceleration in two edges: the first holds the
+  // product in H and decodes its shift, the second shifts
   logic signed [10:0] fix_shift;
+  logic               fix_clock;
+  logic [4:0]         fix_amount;
+  logic               fix_high;
+  logic               fix_one;
+  logic               fix_range;
+  logic               velocity_now;
+  logic               acceleration_now;
+
+  assign fix_shift = 11'(product_exponent) + (control.fix_velocity ? (11'sd20 - 11'($signed({1'b0, scale}))) : (11'sd25 - 11'($signed({1'b0, scale, 1'b0}))));
+
+  tvr_clock_gate u_fix_gate (
+    .clk(clk),
+    .enable(control.fix_velocity || control.fix_acceleration),
+    .test_enable(scan_en),
+    .gclk(fix_clock)
+  );
+
+  always_ff @(posedge fix_clock) begin
+    fix_amount <= (fix_shift < -11'sd31) ? 5'd31 : 5'(-fix_shift);
+    fix_high <= (fix_shift >= 11'sd1);
+    fix_one <= (fix_shift == 11'sd1);
+    fix_range <= (fix_shift <= 11'sd1) && (fix_shift >= -11'sd30);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      velocity_now <= 1'b0;
+      acceleration_now <= 1'b0;
+    end else begin
+      velocity_now <= control.fix_velocity;
+      acceleration_now <= control.fix_acceleration;
+    end
+  end
+
+  // A normalized mantissa is zero exactly when its top two bits agree
+  logic               h_zero;
   logic signed [31:0] fix_shifted;
   logic               velocity_ok;
   logic [31:0]        velocity;
   logic [31:0]        acceleration;
 
-  assign fix_shift = 11'(product_exponent) + (control.fix_velocity ? (11'sd20 - 11'($signed({1'b0, scale}))) : (11'sd25 - 11'($signed({1'b0, scale, 1'b0}))));
-  assign fix_shifted = product_mantissa >>> ((fix_shift < -11'sd31) ? 5'd31 : 5'(-fix_shift));
-  assign velocity_ok = !product_zero && !product_mantissa[31] && (fix_shift <= 11'sd1) && (fix_shift >= -11'sd30);
-  assign velocity = (fix_shift == 11'sd1) ? {product_mantissa[30:0], 1'b0} : fix_shifted;
+  assign h_zero = (h_mantissa[31] == h_mantissa[30]);
+  assign fix_shifted = h_mantissa >>> fix_amount;
+  assign velocity_ok = !h_zero && !h_mantissa[31] && fix_range;
+  assign velocity = fix_one ? {h_mantissa[30:0], 1'b0} : fix_shifted;
 
   always_comb begin
-    if (product_zero) begin
+    if (h_zero) begin
       acceleration = '0;
-    end else if (fix_shift >= 11'sd1) begin
-      acceleration = product_mantissa[31] ? 32'h8000_0000 : 32'h7FFF_FFFF;
+    end else if (fix_high) begin
+      acceleration = h_mantissa[31] ? 32'h8000_0000 : 32'h7FFF_FFFF;
     end else begin
       acceleration = fix_shifted;
     end
@@ -454,7 +517,7 @@ module tvr_fit_lane
 
   tvr_clock_gate u_velocity_gate (
     .clk(clk),
-    .enable(control.fix_velocity),
+    .enable(velocity_now),
     .test_enable(scan_en),
     .gclk(velocity_clock)
   );
@@ -466,14 +529,14 @@ module tvr_fit_lane
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       result_ok <= 1'b0;
-    end else if (control.fix_velocity) begin
+    end else if (velocity_now) begin
       result_ok <= velocity_ok;
     end
   end
 
   tvr_clock_gate u_acceleration_gate (
     .clk(clk),
-    .enable(control.fix_acceleration),
+    .enable(acceleration_now),
     .test_enable(scan_en),
     .gclk(acceleration_clock)
   );

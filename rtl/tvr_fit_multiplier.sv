@@ -35,11 +35,31 @@ module tvr_fit_multiplier (
     return {x ^ y ^ z, ((x & y) | (z & (x | y))) << 1};
   endfunction
 
-  // Operand registers
+  // Booth digits of the next b, radix 4
+  logic [34:0]     b_padded;
+  logic [ROWS-1:0] one_next;
+  logic [ROWS-1:0] two_next;
+  logic [ROWS-1:0] negative_next;
+
+  assign b_padded = {b_next[32], b_next, 1'b0};
+
+  for (genvar j = 0; j < ROWS; j++) begin : g_digits
+    logic [2:0] group;
+
+    assign group = b_padded[2*j+2 -: 3];
+    assign one_next[j] = group[1] ^ group[0];
+    assign two_next[j] = (group[2] & ~group[1] & ~group[0]) | (~group[2] & group[1] & group[0]);
+    assign negative_next[j] = group[2] & (one_next[j] | two_next[j]);
+  end
+
+  // Operand registers; b is held as its digits, so that no decoding gate
+  // drives a digit's select to a whole row
   logic               a_clock;
   logic               b_clock;
   logic signed [32:0] a;
-  logic signed [32:0] b;
+  logic [ROWS-1:0]    digit_one;
+  logic [ROWS-1:0]    digit_two;
+  logic [ROWS-1:0]    digit_negative;
   logic signed [9:0]  a_exponent;
   logic signed [9:0]  b_exponent;
 
@@ -63,36 +83,26 @@ module tvr_fit_multiplier (
   end
 
   always_ff @(posedge b_clock) begin
-    b <= b_next;
+    digit_one <= one_next;
+    digit_two <= two_next;
+    digit_negative <= negative_next;
     b_exponent <= b_exponent_next;
   end
 
-  // Booth digits of b, radix 4
-  logic [34:0] b_padded;
+  // One row per Booth digit
   logic [63:0] row [ROWS+2];
 
-  assign b_padded = {b[32], b, 1'b0};
-
   for (genvar j = 0; j < ROWS; j++) begin : g_rows
-    logic [2:0]  group;
-    logic        one;
-    logic        two;
-    logic        negative;
     logic [33:0] magnitude;
     logic [33:0] selected;
 
-    assign group = b_padded[2*j+2 -: 3];
-    assign one = group[1] ^ group[0];
-    assign two = (group[2] & ~group[1] & ~group[0]) | (~group[2] & group[1] & group[0]);
-    assign negative = group[2] & (one | two);
-
     // Select |digit| * a and complement it for a negative digit
-    assign magnitude = ({a[32], a} & {34{one}}) | ({a, 1'b0} & {34{two}});
-    assign selected = magnitude ^ {34{negative}};
+    assign magnitude = ({a[32], a} & {34{digit_one[j]}}) | ({a, 1'b0} & {34{digit_two[j]}});
+    assign selected = magnitude ^ {34{digit_negative[j]}};
     assign row[j] = 64'({~selected[33], selected[32:0]}) << (2 * j);
 
     // Add the one that completes each negation
-    assign row[ROWS][2*j] = negative;
+    assign row[ROWS][2*j] = digit_negative[j];
     assign row[ROWS][2*j+1] = 1'b0;
   end
 
@@ -152,33 +162,34 @@ module tvr_fit_multiplier (
     partial_sum <= level6[0];
     partial_carry <= level6[1];
     partial_exponent <= 11'(a_exponent) + 11'(b_exponent);
-    partial_zero <= (a == '0) || (b == '0);
+    partial_zero <= (a == '0) || ((digit_one | digit_two) == '0);
   end
 
+  // Resolve the carries, and pick the normalized window of the product
+  // beside them: a product of two normalized mantissas is 62 to 64 bits wide
+  logic [63:0] product_next;
+  logic        window_64;
+  logic        window_63;
+  logic        window_62;
+
+  assign product_next = partial_sum + partial_carry;
+
   always_ff @(posedge pipe_clock) begin
-    product <= partial_sum + partial_carry;
+    product <= product_next;
+    window_64 <= !partial_zero && (product_next[63] != product_next[62]);
+    window_63 <= !partial_zero && (product_next[63] == product_next[62]) && (product_next[62] != product_next[61]);
+    window_62 <= !partial_zero && (product_next[63] == product_next[62]) && (product_next[62] == product_next[61]);
     exponent_62 <= 10'(partial_exponent + 11'sd30);
     exponent_63 <= 10'(partial_exponent + 11'sd31);
     exponent_64 <= 10'(partial_exponent + 11'sd32);
     product_zero <= partial_zero;
   end
 
-  // Normalize a product of two normalized mantissas: its width is 62 to 64
-  // bits, so the three exponents are formed beside the carry resolution
-  always_comb begin
-    if (product_zero) begin
-      product_mantissa = '0;
-      product_exponent = '0;
-    end else if (product[63] != product[62]) begin
-      product_mantissa = product[63:32];
-      product_exponent = exponent_64;
-    end else if (product[62] != product[61]) begin
-      product_mantissa = product[62:31];
-      product_exponent = exponent_63;
-    end else begin
-      product_mantissa = product[61:30];
-      product_exponent = exponent_62;
-    end
-  end
+  assign product_mantissa = ({32{window_64}} & product[63:32])
+                          | ({32{window_63}} & product[62:31])
+                          | ({32{window_62}} & product[61:30]);
+  assign product_exponent = ({10{window_64}} & exponent_64)
+                          | ({10{window_63}} & exponent_63)
+                          | ({10{window_62}} & exponent_62);
 
 endmodule

@@ -57,13 +57,6 @@ package tvr_fit_pkg;
     SUM_U
   } sum_t;
 
-  // Input of the sum normalizer
-  typedef enum logic [1:0] {
-    N_LAST,
-    N_READ,
-    N_U_X
-  } norm_source_t;
-
   // Register file targets
   typedef enum logic [2:0] {
     R_NONE,
@@ -94,15 +87,13 @@ package tvr_fit_pkg;
     sum_t          sum_select;
     term_source_t  term_source;
     logic          keep_last;
-    norm_source_t  norm_source;
-    sum_t          norm_kind;
+    logic          norm_read;
     register_t     write_target;
     write_source_t write_source;
     logic          hold_load;
     logic          adder_from_g;
+    logic          adder_from_sum;
     logic          negate_x;
-    logic          negate_y;
-    logic          twice_y;
     logic          divide_start;
     logic          fix_velocity;
     logic          fix_acceleration;

@@ -174,9 +174,10 @@ module tvr_fit_solver (
   end
 
   // Check the end-to-end bound at every broadcast load
+  // The check waits for the reset, since the registers hold any value before it.
 `ifndef SYNTHESIS
   always_ff @(posedge clk) begin
-    if (taken) begin
+    if (rst_n && taken) begin
       assert ((time_now - result_tref[taken_band]) <= BROADCAST_AGE_LIMIT)
         else $error("fit broadcast %0d core cycles after its stamp time", time_now - result_tref[taken_band]);
     end

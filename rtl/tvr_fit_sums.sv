@@ -5,28 +5,67 @@ module tvr_fit_sums (
   input  logic        rst_n,
   input  logic        test_enable,
   input  logic        x_set,
+  input  logic        read_on_x_next,
+  input  logic [2:0]  read_index_next,
   input  logic        read_on_x,
   input  logic [2:0]  read_index,
   input  logic        update,
   input  logic        update_subtract,
   input  logic [45:0] term,
   input  logic        keep_last,
+  input  logic        hold_read,
+  input  logic [15:0] u_value,
   input  logic        restart_x,
   input  logic        restart_y,
   input  logic        clear_x,
-  output logic [45:0] read_value,
-  output logic [45:0] last_value
+  output logic [45:0] held_value,
+  output logic [2:0]  held_kind,
+  output logic        held_new
 );
 
-  // S1, S2, S3, S4, P0, P1, P2 of sets A and B
+  // S1, S2, S3, S4, P0, P1, P2 of sets A and B; index 7 reads u
   localparam int SUMS = 7;
   localparam int WIDTHS [SUMS] = '{22, 38, 46, 46, 16, 32, 40};
+  localparam logic [2:0] INDEX_U = 3'd7;
 
   logic [45:0] stored [2][SUMS];
-  logic        read_set;
 
+  // Register the read select one-hot, one line per sum, so that no control
+  // bit fans out over the whole read multiplexer
+  logic             read_set_next;
+  logic [SUMS-1:0]  select [2];
+  logic             select_u;
+  logic             read_set;
+
+  assign read_set_next = read_on_x_next ? x_set : ~x_set;
   assign read_set = read_on_x ? x_set : ~x_set;
-  assign read_value = stored[read_set][read_index];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      select[0] <= '0;
+      select[1] <= '0;
+      select_u <= 1'b0;
+    end else begin
+      for (int set = 0; set < 2; set++) begin
+        for (int index = 0; index < SUMS; index++) begin
+          select[set][index] <= (read_set_next == 1'(set)) && (read_index_next == 3'(index));
+        end
+      end
+      select_u <= (read_index_next == INDEX_U);
+    end
+  end
+
+  // Read port
+  logic [45:0] read_value;
+
+  always_comb begin
+    read_value = select_u ? 46'(u_value) : '0;
+    for (int set = 0; set < 2; set++) begin
+      for (int index = 0; index < SUMS; index++) begin
+        read_value = read_value | (stored[set][index] & {46{select[set][index]}});
+      end
+    end
+  end
 
   // Stage 1: take the sum and the term at the edge that issues the update
   logic        operand_clock;
@@ -104,9 +143,10 @@ module tvr_fit_sums (
     end
   end
 
-  // Keep the last final sum of the solve set for the normalizer, without
-  // the bits above its width that a transient can carry
-  logic        last_clock;
+  // Hold the operand of the normalizer: the final sum of an update that
+  // keeps it, without the bits above its width that a transient can carry,
+  // or a value read from the port
+  logic        held_clock;
   logic [45:0] width_mask;
 
   always_comb begin
@@ -118,15 +158,39 @@ module tvr_fit_sums (
     end
   end
 
-  tvr_clock_gate u_last_gate (
+  tvr_clock_gate u_held_gate (
     .clk(clk),
-    .enable(pending_keep),
+    .enable(pending_keep || hold_read),
     .test_enable(test_enable),
-    .gclk(last_clock)
+    .gclk(held_clock)
   );
 
-  always_ff @(posedge last_clock) begin
-    last_value <= result & width_mask;
+  always_ff @(posedge held_clock) begin
+    if (pending_keep) begin
+      held_value <= result & width_mask;
+      held_kind <= pending_index;
+    end else begin
+      held_value <= read_value;
+      held_kind <= read_index;
+    end
   end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_new <= 1'b0;
+    end else begin
+      held_new <= pending_keep || hold_read;
+    end
+  end
+
+  // Check that a kept sum and a read never meet in one edge
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(pending_keep && hold_read))
+        else $error("kept sum and read meet at the normalizer");
+    end
+  end
+`endif
 
 endmodule

@@ -13,7 +13,7 @@ module tvr_fit_window (
   input  logic [3:0]  cfg_scale,
   input  logic [23:0] cfg_timeout,
   /* verilator lint_off UNUSEDSIGNAL */
-  // The leaving stamp needs its time and the low bits of its position only
+  // The leaving stamp needs only the low bits of its time and position
   input  logic [63:0] sram_read_data,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic        sram_enable,
@@ -85,13 +85,12 @@ module tvr_fit_window (
   logic [9:0]  epoch_pos [2];
 
   // Stamp in process
-  logic [39:0] gap_cycles;
   logic [24:0] gap;
   logic        gap_large;
   logic [2:0]  stripes;
   logic        leave;
   logic        span_exceeded;
-  logic [39:0] leave_time;
+  logic [30:0] leave_time;
   logic [9:0]  leave_pos;
   logic [29:0] threshold;
   logic        above_lower;
@@ -102,6 +101,9 @@ module tvr_fit_window (
   logic        start_clock;
   logic [39:0] gap_full;
   logic [23:0] stripes_full;
+  logic        x_set_next;
+
+  assign x_set_next = (young_count == WINDOW - 7'd1) ? ~live : live;
 
   assign gap_full = stamp_time - last_time;
   assign stripes_full = stamp_stripe - last_stripe;
@@ -117,43 +119,94 @@ module tvr_fit_window (
     if (!rst_n) begin
       last_time <= '0;
       last_stripe <= '0;
-      gap_cycles <= '0;
+      gap <= '0;
+      gap_large <= 1'b0;
       stripes <= '0;
       x_set <= 1'b0;
       leave <= 1'b0;
     end else begin
       last_time <= stamp_time;
       last_stripe <= stamp_stripe;
-      gap_cycles <= gap_full;
+      gap <= gap_full[24:0];
+      gap_large <= (gap_full[39:25] != '0);
       stripes <= (stripes_full > 24'd5) ? 3'd5 : stripes_full[2:0];
-      x_set <= (young_count == WINDOW - 7'd1) ? ~live : live;
+      x_set <= x_set_next;
       leave <= (count == WINDOW) && (young_count != WINDOW - 7'd1);
     end
   end
 
-  assign gap = gap_cycles[24:0];
-  assign gap_large = (gap_cycles[39:25] != '0);
-
   // Time since an epoch, in units of 2^scale core cycles: the new stamp
-  // against X, then against Y, then the leaving stamp against X
+  // against X, then against Y, then the leaving stamp against X. The
+  // difference is held for one edge before it is scaled.
   logic        y_terms;
   logic        epoch_select;
   logic [39:0] since;
+  logic        since_clock;
+  logic [30:0] since_low;
+  logic        since_high;
+  logic        since_live;
+  logic        x_scaled;
+  logic        y_scaled;
+  logic        leave_scaled;
   logic [15:0] scaled;
-  logic [23:0] span_mask;
+  logic [14:0] span_mask;
   logic        span_bit;
 
   assign y_terms = read_capture;
-  assign epoch_select = y_terms ? ~x_set : x_set;
-  assign since = (leave_terms ? leave_time : last_time) - epoch_time[epoch_select];
-  assign scaled = 16'(since >> scale);
-  assign span_mask = 24'hFF_FFFF << scale;
-  assign span_bit = ((since[39:16] & span_mask) != '0);
+
+  // Register the epoch select beside x_set, so that x_set's loads stay off
+  // the subtraction
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      epoch_select <= 1'b0;
+    end else if (start) begin
+      epoch_select <= x_set_next;
+    end else if (step_next == STEP_READ) begin
+      epoch_select <= ~x_set;
+    end else begin
+      epoch_select <= x_set;
+    end
+  end
+
+  // The leaving stamp was in the window, so its difference needs no span
+  // check and only its low bits are kept
+  assign since = (leave_terms ? 40'(leave_time) : last_time) - epoch_time[epoch_select];
+
+  tvr_clock_gate u_since_gate (
+    .clk(clk),
+    .enable(new_terms || y_terms || leave_terms),
+    .test_enable(test_enable),
+    .gclk(since_clock)
+  );
+
+  // Keep the bits that a scale up to 15 can reach, and whether any above
+  // them is set
+  always_ff @(posedge since_clock) begin
+    since_low <= since[30:0];
+    since_high <= (since[39:31] != '0);
+    since_live <= (epoch_select == live);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      x_scaled <= 1'b0;
+      y_scaled <= 1'b0;
+      leave_scaled <= 1'b0;
+    end else begin
+      x_scaled <= new_terms;
+      y_scaled <= y_terms;
+      leave_scaled <= leave_terms;
+    end
+  end
+
+  assign scaled = 16'(since_low >> scale);
+  assign span_mask = 15'h7FFF << scale;
+  assign span_bit = since_high || ((since_low[30:16] & span_mask) != '0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       span_exceeded <= 1'b0;
-    end else if ((new_terms || y_terms) && (epoch_select == live)) begin
+    end else if ((x_scaled || y_scaled) && since_live) begin
       span_exceeded <= span_bit;
     end
   end
@@ -163,7 +216,7 @@ module tvr_fit_window (
 
   tvr_clock_gate u_x_term_gate (
     .clk(clk),
-    .enable(new_terms),
+    .enable(x_scaled),
     .test_enable(test_enable),
     .gclk(x_term_clock)
   );
@@ -174,7 +227,7 @@ module tvr_fit_window (
 
   tvr_clock_gate u_y_term_gate (
     .clk(clk),
-    .enable(y_terms),
+    .enable(y_scaled),
     .test_enable(test_enable),
     .gclk(y_term_clock)
   );
@@ -195,13 +248,13 @@ module tvr_fit_window (
   );
 
   always_ff @(posedge read_clock) begin
-    leave_time <= sram_read_data[63:24];
+    leave_time <= sram_read_data[54:24];
     leave_pos <= sram_read_data[9:0];
   end
 
   tvr_clock_gate u_leave_gate (
     .clk(clk),
-    .enable(leave_terms),
+    .enable(leave_scaled),
     .test_enable(test_enable),
     .gclk(leave_clock)
   );
@@ -323,7 +376,10 @@ module tvr_fit_window (
     end
   end
 
-  // A restarting set takes zero from the accept edge on
+  // A restarting set takes zero in every update written after the accept
+  // edge, and a fresh window clears X one edge after the accept edge. The
+  // sums are seen only inside the lane, so the clear may lag by that edge,
+  // which keeps the timeout compare off the sum registers.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       restart_x <= 1'b0;
@@ -337,7 +393,13 @@ module tvr_fit_window (
     end
   end
 
-  assign restart_now = accept && fresh;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      restart_now <= 1'b0;
+    end else begin
+      restart_now <= accept && fresh;
+    end
+  end
 
   // Position terms of the new stamp; a restarting set ignores them, so they
   // need not wait for the clear decision
