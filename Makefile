@@ -17,12 +17,13 @@ bench:
 	$(SIGNOFF) run signoff/tvr_part.toml --only lock,design
 
 # Lint every RTL file with the top
+SRAM_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 lint:
-	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM \
-		--top-module tvr_top $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(f for f in json.load(open("design.json"))["files"]))') \
-		$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
-		$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
-		tests/cells/sg13g2_slgcp_1.v
+	verilator --lint-only -Wall -Wno-DECLFILENAME +define+FUNCTIONAL --top-module tvr_top \
+		tests/solver/lint.vlt $(shell $(PYTHON_EXE) scripts/rtl_files.py design.json) \
+		$(SRAM_MODELS)/RM_IHPSG13_2P_512x32_c2_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+		$(SRAM_MODELS)/RM_IHPSG13_1P_64x64_c2_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+		tests/part/sg13g2_slgcp_1.v
 
 # Constraints and taps before routing, on each level
 early: tvr_part-place tvr_top-synth

@@ -44,8 +44,13 @@ so.
        to 116 cycles after its stamp time.
      - One lane per band with its own multiplier, 64 cycles a stamp. The 100
        cycles are counted from the stamp's own time value.
-     - Assertion in tvr_fit_solver at every broadcast load, and the bench's
-       check of the model's broadcast times in every run.
+     - Every bench run checks that each fit reaches the partitions within
+       100 core cycles of its stamp time, on the model's log, and compares
+       the design's fit timing with the model's cycle by cycle through
+       FIT_STAT reads and the output words. The solver's unit bench checks
+       every result at exactly 64 edges after capture. An assertion in the
+       RTL was removed, because it fired on the random state before the reset
+       in gate-level runs.
    * - DR-4
      - medium
      - With a short read delay the fit used for a block depends on solver

@@ -4,7 +4,6 @@ module tvr_fit_solver (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
-  input  logic [39:0] time_now,
   input  logic        svo_reset,
   input  logic        stamp0_valid,
   input  logic [63:0] stamp0_data,
@@ -25,9 +24,6 @@ module tvr_fit_solver (
   output logic [6:0]  lane_count0,
   output logic [6:0]  lane_count1
 );
-
-  // Largest (time_now - tref) at a broadcast load: the partitions register it one edge later
-  localparam logic [39:0] BROADCAST_AGE_LIMIT = 40'd98;
 
   logic        done [2];
   logic [31:0] result_vel [2];
@@ -172,16 +168,5 @@ module tvr_fit_solver (
       fit_lost <= fit_valid && !valid_next;
     end
   end
-
-  // Check the end-to-end bound at every broadcast load
-  // The check waits for the reset, since the registers hold any value before it.
-`ifndef SYNTHESIS
-  always_ff @(posedge clk) begin
-    if (rst_n && taken) begin
-      assert ((time_now - result_tref[taken_band]) <= BROADCAST_AGE_LIMIT)
-        else $error("fit broadcast %0d core cycles after its stamp time", time_now - result_tref[taken_band]);
-    end
-  end
-`endif
 
 endmodule

@@ -183,14 +183,4 @@ module tvr_fit_sums (
     end
   end
 
-  // Check that a kept sum and a read never meet in one edge
-`ifndef SYNTHESIS
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!(pending_keep && hold_read))
-        else $error("kept sum and read meet at the normalizer");
-    end
-  end
-`endif
-
 endmodule

@@ -301,7 +301,6 @@ module tvr_top (
     .clk(clk_core),
     .rst_n(rst_solver_n),
     .scan_en(scan_en),
-    .time_now(time_count),
     .svo_reset(svo_reset),
     .stamp0_valid(stamp_valid[0]),
     .stamp0_data(stamp_data[0]),

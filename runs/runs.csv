@@ -1,15 +1,18 @@
 run,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
-part_synthesis_1,uncommitted,tvr_part,synth,,,,,,434721,first RTL: 34963 cells without buffers; Farrow lanes 3137 cells each
-part_placement_1,uncommitted,tvr_part,3_place,-0.197,-1.09,-0.598,,,816136,first RTL on a 1276.8 um core; setup misses in the Horner stages; hold misses at SRAM inputs with ideal clocks
-part_synthesis_2,uncommitted,tvr_part,synth,,,,,,397192,reworked lanes: 31113 cells without buffers
-part_placement_2,uncommitted,tvr_part,3_place,0.21,0.00,,,,777002,second RTL on the first core: utilization 47.6% fails the floorplan check
-part_ci_supply_1,uncommitted,tvr_part,3_place,,,,,,777027,CI fails: 268 supply pins of repair buffers off their nets; global_connect hook added
-part_placement_3,uncommitted,tvr_part,3_place,0.21,0.00,-0.588,,,777027,core resized to 1240.8 x 1239.8 um; utilization 50.5%; CI and floorplan checks pass
-top_placement_1,uncommitted,tvr_top,3_place,-2.693,-1337.07,-0.331,,,7191993,39979 cells; misses in the fit lanes' normalize-to-multiplier path; channels of 40.32 um
-top_repair_1,uncommitted,tvr_top,3_place,-1.57,-863.92,,,,,experiment: repair_timing -setup after detailed placement
-top_flat_1,uncommitted,tvr_top,3_place,-2.211,-1292.22,-0.592,,,7165287,experiment: flat synthesis
-part_synthesis_3,uncommitted,tvr_part,synth,,,,,,394629,latest RTL: 30310 cells without buffers; 2752 flops
-part_placement_4,uncommitted,tvr_part,3_place,0.81,0.00,-0.524,,,774557,latest RTL; worst path SRAM read into the window registers; utilization 50.3%; CI and floorplan checks pass
-top_placement_2,uncommitted,tvr_top,3_place,-3.363,-1581.86,-0.481,,,7234657,latest RTL (42459 cells); channels 36.96 and 36.54 um; pins placed by script; misses in the fit lanes; CI and floorplan checks pass
-sdc_early_part,uncommitted,tvr_part,early,,,,,,,signoff --early: sdc 21/21 constrained 19/19 exceptions 3/3 with the port entries; sdc fails without them
-sdc_early_top,uncommitted,tvr_top,early,,,,,,,signoff --early: sdc 25/25 constrained 19/19 exceptions 3/3 with the port entries
+part_synthesis_1,before 2c42f37,tvr_part,synth,,,,,,434721,first RTL: 34963 cells without buffers; Farrow lanes 3137 cells each
+part_placement_1,before 2c42f37,tvr_part,3_place,-0.197,-1.09,-0.598,,,816136,first RTL on a 1276.8 um core; setup misses in the Horner stages; hold misses at SRAM inputs with ideal clocks
+part_synthesis_2,before 2c42f37,tvr_part,synth,,,,,,397192,reworked lanes: 31113 cells without buffers
+part_placement_2,before 2c42f37,tvr_part,3_place,0.21,0.00,,,,777002,second RTL on the first core: utilization 47.6% fails the floorplan check
+part_ci_supply_1,before 2c42f37,tvr_part,3_place,,,,,,777027,CI fails: 268 supply pins of repair buffers off their nets; global_connect hook added
+part_placement_3,before 2c42f37,tvr_part,3_place,0.21,0.00,-0.588,,,777027,core resized to 1240.8 x 1239.8 um; utilization 50.5%; CI and floorplan checks pass
+top_placement_1,before 2c42f37,tvr_top,3_place,-2.693,-1337.07,-0.331,,,7191993,39979 cells; misses in the fit lanes' normalize-to-multiplier path; channels of 40.32 um
+top_repair_1,before 2c42f37,tvr_top,3_place,-1.57,-863.92,,,,,experiment: repair_timing -setup after detailed placement
+top_flat_1,before 2c42f37,tvr_top,3_place,-2.211,-1292.22,-0.592,,,7165287,experiment: flat synthesis
+part_synthesis_3,before 2c42f37,tvr_part,synth,,,,,,394629,latest RTL: 30310 cells without buffers; 2752 flops
+part_placement_4,before 2c42f37,tvr_part,3_place,0.81,0.00,-0.524,,,774557,latest RTL; worst path SRAM read into the window registers; utilization 50.3%; CI and floorplan checks pass
+top_placement_2,before 2c42f37,tvr_top,3_place,-3.363,-1581.86,-0.481,,,7234657,latest RTL (42459 cells); channels 36.96 and 36.54 um; pins placed by script; misses in the fit lanes; CI and floorplan checks pass
+sdc_early_part,before 2c42f37,tvr_part,early,,,,,,,signoff --early: sdc 21/21 constrained 19/19 exceptions 3/3 with the port entries; sdc fails without them
+sdc_early_top,before 2c42f37,tvr_top,early,,,,,,,signoff --early: sdc 25/25 constrained 19/19 exceptions 3/3 with the port entries
+part_route_1,2c42f37,tvr_part,6_final,0.387,0.00,-0.403,0,0,517128,routed with a 0.03 ns hold margin; SRAM write-port hold misses after routing; DRC and LVS clean
+part_route_2,dc729d4,tvr_part,6_final,0.377,0.00,-0.213,0,0,545051,0.2 ns hold margin; func hold -0.025 ns; shift-mode crossing hold -0.213 ns; 25 sign-off checks pass
+top_placement_2,1af400b,tvr_top,3_place,0.43,0.00,-0.34,,,6781851,pipelined solver on the routed partition's views; setup met at the slow corner; 42546 cells without buffers

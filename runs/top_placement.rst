@@ -146,8 +146,26 @@ keeps hierarchical synthesis and no post-placement repair for now.
      - -1,581.86
      - 657
      - -0.481
+   * - pipelined solver (1af400b), routed partition's views
+     - +0.43 (clk_core)
+     - 0
+     - 0
+     - -0.34
 
 The hold misses are again the SRAM inputs with ideal clocks, and they are left
 for hold repair after the tree. ``flow/ci_checks.tcl`` and
 ``scripts/check_floorplan.tcl`` pass on this placement. Global routing, the
 tree and routing have not been run at the top.
+
+The solver was then pipelined at the cause: the sum read select became a
+one-hot register, the normalizer got a tree leading-sign count with
+registers on both sides, and the adder, divider and multiplier lost their
+ripple structures (commit 1af400b). The top, placed again on the routed
+partition's views (top_placement_2), has no setup miss at the slow corner.
+The worst clk_core path is now inside the lane's missed-stripe logic::
+
+    u_fit_solver/u_lane1/u_window/since_high$_DFF_P_/D (sg13g2_sdfrbpq_1)    7.67    7.24    0.43 (MET)
+
+The synthesized top holds 42,546 cells without buffers and ties, 546 over
+the bound of 1.5 times the planned 28,000, which stays open in
+signoff/pending.

@@ -1,6 +1,5 @@
 `verilator_config
 // The PDK's SRAM model is not ours to fix
 lint_off -file "*/sg13g2_sram/verilog/*"
-// The assertions read the reset to wait for it
-lint_off -rule SYNCASYNCNET -file "*rtl/tvr_fit_lane.sv"
-lint_off -rule SYNCASYNCNET -file "*rtl/tvr_fit_solver.sv"
+// The behavioural clock-gate models hold a latch by design
+lint_off -rule LATCH -file "*tests/*/sg13g2_slgcp_1.*"

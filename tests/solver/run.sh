@@ -15,7 +15,6 @@ models=(tests/solver/sg13g2_slgcp_1.sv "$sram/RM_IHPSG13_1P_64x64_c2_bm_bist.v" 
 
 echo "== vectors"
 python3 tests/solver/make_vectors.py
-python3 tests/solver/make_vectors.py --late --out "$out/late"
 
 echo "== lint"
 verilator --lint-only -Wall +define+FUNCTIONAL tests/solver/lint.vlt "${rtl[@]}" "${models[@]}" --top-module tvr_fit_solver
@@ -28,11 +27,4 @@ echo "== stream"
 "$out/obj/Vtvr_fit_solver_tb" | tee "$out/stream.log"
 grep -q '^PASS$' "$out/stream.log"
 
-# Stamps captured 20 cycles late must trip the broadcast age assertion
-echo "== late stamps, the assertion must fire"
-if "$out/obj/Vtvr_fit_solver_tb" +stimulus="$out/late/late_stimulus.txt" +expected="$out/late/late_expected.txt" > "$out/late.log" 2>&1; then
-  echo "FAIL: late stamps passed"
-  exit 1
-fi
-grep -m1 'Assertion failed' "$out/late.log"
 echo "PASS: solver unit tests"

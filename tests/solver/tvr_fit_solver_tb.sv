@@ -29,7 +29,6 @@ module tvr_fit_solver_tb;
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(1'b0),
-    .time_now(time_now),
     .svo_reset(svo_reset),
     .stamp0_valid(stamp0_valid),
     .stamp0_data(stamp0_data),
