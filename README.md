@@ -11,31 +11,45 @@ one hardened partition (`tvr_part`) placed four times.
 
 ![Placed top level](runs/tvr_top_placed.png)
 
-The design is **not signed off**. Both levels are placed at full size; the
-partition meets timing at placement and the top does not yet (see the
-table). Routing, GDS and the sign-off run are open.
+The design is **not signed off**. The partition is routed to GDS and passes
+25 of the sign-off tool's checks, DRC and LVS among them, with hold,
+clock skew and utilization still open. The top meets setup at placement and
+is not routed yet. Every open item stands in `signoff/pending` with its
+figure.
 
 ## Targets
 
-Figures name the commit and the run behind them (runs/runs.csv).
+Figures name the commit and the run behind them (`runs/runs.csv`, records
+in `runs/`).
 
 | Target | Required | Measured | Commit, run |
 |---|---|---|---|
-| Track rate, all four quads at 90 MHz | 90 MS/s per track | 90.001 MS/s, no sample lost | 2c42f37, bench `test=workload` |
-| Output words against the reference model | bit-exact | every word equal in all 12 bench runs | 2c42f37, bench |
-| Restart after a sample-clock stop | within 800 core cycles | 192 cycles at 90 MHz, 534 at 60 MHz with D = 256 | 2c42f37, bench `test=stop_adc`, `test=slow` |
-| Fit at the partitions after its stamp time | within 100 core cycles | 85 cycles at most | 2c42f37, bench |
-| clk_core setup, partition, slow corner | met | +0.81 ns after placement | 2c42f37, part_placement_4 |
-| clk_core setup, top, slow corner | met | -3.36 ns after placement (fit solver) | 2c42f37, top_placement |
-| Partition utilization | 52% | 50.3% after placement | 2c42f37, part_placement_4 |
-| Top channels | at most 40 um | 36.96 um and 36.54 um | 2c42f37, top_placement |
+| Track rate, all four quads at 90 MHz | 90 MS/s per track | 90.001 MS/s, no sample lost | d854c8f, bench `test=workload` |
+| Output words against the reference model | bit-exact | every word equal in all 12 bench runs | d854c8f, bench |
+| Restart after a sample-clock stop | within 800 core cycles | 193 cycles at 90 MHz, 534 at 60 MHz with D = 256 | d854c8f, bench `test=stop_adc`, `test=slow` |
+| Fit at the partitions after its stamp time | within 100 core cycles | 85 cycles at most | d854c8f, bench |
+| clk_core setup, partition, slow corner, routed | met | +0.377 ns | dc729d4, part_route_2 |
+| clk_core setup, top, slow corner | met | +0.43 ns at placement, not routed | 1af400b, top_placement_2 |
+| Hold, partition, routed | met | -0.025 ns (func), -0.213 ns (shift): open | dc729d4, part_route_2 |
+| Recovery and removal, partition | met at both corners | met | dc729d4, part_route_2 |
+| clk_core insertion and skew | 5.1 ns, 0.7 ns (flat) | partition alone 2.10 ns and 0.90 ns: skew open, flat not measured | dc729d4, part_route_2 |
+| Partition utilization | 52% | 50.3% placed, 55.0% routed: open | dc729d4, part_route_2 |
+| Top channels | at most 40 um | 36.96 um and 36.54 um | 1af400b, top_placement_2 |
 | Port budgets (AFE 5.0, servo 10.0, detectors 4.2, write bus 3.8 ns) | in the SDC | early sign-off passes on both levels | 2c42f37, sdc_early |
-| Four-state control outputs after reset | never unknown | none unknown in 8,030 checked cycles | 2c42f37, scripts/xcheck.sh |
-| Clock insertion, skew, recovery and removal, IR drop, DRC, LVS | see the specification | not run yet | |
+| Static IR drop | 1.0% a level | partition 0.12%; top not routed | dc729d4, part_route_2 |
+| DRC and LVS | clean | partition clean; top not routed | dc729d4, part_route_2 |
+| Cells | 15,000 a partition, 14,000 at the top (customer's estimate) | 30,300 a partition, 42,546 at the top | d854c8f, top_placement_2 |
+| Four-state control outputs after reset | never unknown | none unknown in 8,030 checked cycles | d854c8f, `scripts/xcheck.sh` |
+
+The cell counts are about twice the customer's estimate: the kit has no
+full-adder cell, so each Farrow track (about 2,600 cells) and the solver's
+two 33 x 33 multipliers are large. TAPS is at 4, its smallest accepted
+value. The record in `runs/part_synthesis.rst` gives the counts by module.
 
 ## Using the repository
 
-The project needs the installed `signoff` command (the sign-off tool),
+The project needs the installed `signoff` command (the sign-off tool, run
+as `signoff run signoff/tvr_part.toml` and `signoff run signoff/tvr_top.toml`),
 OpenROAD-flow-scripts at `$FLOW_HOME`, the IHP SG13G2 PDK at `$PDK_ROOT`,
 Yosys with its built-in slang front end, Verilator 5 and Icarus Verilog.
 
@@ -43,7 +57,8 @@ Yosys with its built-in slang front end, Verilator 5 and Icarus Verilog.
 |---|---|
 | `make test` | the landing checks: lock, design description, bench and mutants, four-state check, partition through placement with its floorplan and flow checks, early sign-off of both levels (the test command CI runs) |
 | `make bench` | the testbench on the RTL through `signoff` |
-| `make tvr_part-place`, `make tvr_top-place` | each level through placement (stages also as `-synth`, `-floorplan`) |
+| `make tvr_part-place`, `make tvr_top-place` | each level through placement (stages also as `-synth`, `-floorplan`, `-route`, `-finish`) |
+| `make lint` | Verilator lint of the whole RTL |
 | `make tvr_part-check`, `make tvr_top-check` | the placed design against the floorplan and scan targets |
 | `make early` | `signoff run --early` on both levels |
 
