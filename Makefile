@@ -20,7 +20,7 @@ bench:
 SRAM_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME +define+FUNCTIONAL --top-module tvr_top \
-		tests/solver/lint.vlt $(shell $(PYTHON_EXE) scripts/rtl_files.py design.json) \
+		tests/solver/lint.vlt $(shell $(PYTHON_EXE) flow/rtl_files.py design.json tvr_top) \
 		$(SRAM_MODELS)/RM_IHPSG13_2P_512x32_c2_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
 		$(SRAM_MODELS)/RM_IHPSG13_1P_64x64_c2_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 		tests/part/sg13g2_slgcp_1.v

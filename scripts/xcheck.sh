@@ -7,7 +7,7 @@ libs=$PDK_ROOT/ihp-sg13g2/libs.ref
 mkdir -p "$work"
 
 # Lower the RTL to plain Verilog, keeping the hierarchy
-files=$(python3 "$root/scripts/rtl_files.py" "$root/design.json") || exit 1
+files=$(python3 "$root/flow/rtl_files.py" "$root/design.json" tvr_top) || exit 1
 echo "Reading $(echo $files | wc -w) RTL files"
 if ! yosys -q -l "$work/yosys.log" -p "
     read_liberty -lib $libs/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib

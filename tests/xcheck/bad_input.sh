@@ -6,7 +6,7 @@ copy=$(mktemp -d /tmp/xcheck_bad.XXXXXX)
 trap 'rm -rf "$copy"' EXIT
 
 # Copy the sources and plant the fault
-cp -r "$root/rtl" "$root/scripts" "$root/design.json" "$copy/"
+cp -r "$root/rtl" "$root/scripts" "$root/flow" "$root/design.json" "$copy/"
 mkdir -p "$copy/tests"
 cp -r "$root/tests/xcheck" "$copy/tests/"
 sed -i "s/status <= '0;/status <= status;/" "$copy/rtl/tvr_regfile.sv"
