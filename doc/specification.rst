@@ -461,8 +461,8 @@ a busy holding register.
 With about 20 core cycles from a stamp's time value to its capture edge, 64
 in the lane and 2 for the broadcast and the partition's pin register, a fit
 reaches the partitions about 86 core cycles after the stamp's own time
-value, inside the 100 required. An assertion in the solver checks this bound
-at every broadcast.
+value, inside the 100 required. The testbench checks this bound for every
+fit.
 
 Fit broadcast
 ~~~~~~~~~~~~~
