@@ -754,6 +754,10 @@ module tvr_tb;
       adc_clock_start(q, 1 + random_below(adc_period_ps[q]));
     end
     #150;
+
+    // Skip the fits and stamps that the model logged from its random state before the resets acted
+    fits_seen = model.fit_log.size();
+    stamps_seen = model.stamp_log.size();
     compare_on = 1'b1;
     delivery_start();
     #(100 + random_below(40));
