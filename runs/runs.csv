@@ -16,3 +16,4 @@ sdc_early_top,before 2c42f37,tvr_top,early,,,,,,,signoff --early: sdc 25/25 cons
 part_route_1,2c42f37,tvr_part,6_final,0.387,0.00,-0.403,0,0,517128,routed with a 0.03 ns hold margin; SRAM write-port hold misses after routing; DRC and LVS clean
 part_route_2,dc729d4,tvr_part,6_final,0.377,0.00,-0.213,0,0,545051,0.2 ns hold margin; func hold -0.025 ns; shift-mode crossing hold -0.213 ns; 25 sign-off checks pass
 top_placement_2,1af400b,tvr_top,3_place,0.43,0.00,-0.34,,,6781851,pipelined solver on the routed partition's views; setup met at the slow corner; 42546 cells without buffers
+top_cts_1,1af400b,tvr_top,4_cts,0.00,0.00,0.27,,,,after the tree and repair with placement parasitics; clk_core insertion 1.57 to 3.89 ns at the top; global route still removing overflow
