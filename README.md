@@ -13,8 +13,8 @@ one hardened partition (`tvr_part`) placed four times.
 
 The design is **not signed off**. The partition is routed to GDS and passes
 25 of the sign-off tool's checks, DRC and LVS among them, with hold,
-clock skew and utilization still open. The top meets setup at placement and
-is not routed yet. Every open item stands in `signoff/pending` with its
+clock skew and utilization still open. The top meets setup and hold after
+its clock tree and is not routed yet. Every open item stands in `signoff/pending` with its
 figure.
 
 ## Targets
@@ -32,7 +32,8 @@ in `runs/`).
 | clk_core setup, top, slow corner | met | +0.43 ns at placement, not routed | 1af400b, top_placement_2 |
 | Hold, partition, routed | met | -0.025 ns (func), -0.213 ns (shift): open | dc729d4, part_route_2 |
 | Recovery and removal, partition | met at both corners | met | dc729d4, part_route_2 |
-| clk_core insertion and skew | 5.1 ns, 0.7 ns (flat) | partition alone 2.10 ns and 0.90 ns: skew open, flat not measured | dc729d4, part_route_2 |
+| clk_core insertion and skew | 5.1 ns, 0.7 ns (flat) | partition alone 2.10 ns and 0.90 ns: skew open; top tree 1.57 to 3.89 ns; flat not measured | dc729d4, part_route_2; 1af400b, top_cts_1 |
+| Gate-level bench runs, partition | pass from random starts | 24 of 24 on the synthesized and final netlists | current main, part_route_2 netlists |
 | Partition utilization | 52% | 50.3% placed, 55.0% routed: open | dc729d4, part_route_2 |
 | Top channels | at most 40 um | 36.96 um and 36.54 um | 1af400b, top_placement_2 |
 | Port budgets (AFE 5.0, servo 10.0, detectors 4.2, write bus 3.8 ns) | in the SDC | early sign-off passes on both levels | 2c42f37, sdc_early |
