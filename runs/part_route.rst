@@ -79,7 +79,7 @@ and record. Left open: hold in shift mode, the clock skew of 0.90 ns against
 the 0.7 ns target, and utilization above 52% after hold repair.
 
 After the solver's assertions were removed and the bench stopped judging
-fits that the model logged before the resets acted (commit of this record),
+fits that the model logged before the resets acted (commit c2f95b4),
 gatesim on the routed partition (part_route_2's netlists) passes all 24
 items: every bench run on the synthesized and the final netlist, from three
 random starts and from all ones.

@@ -33,7 +33,7 @@ in `runs/`).
 | Hold, partition, routed | met | -0.025 ns (func), -0.213 ns (shift): open | dc729d4, part_route_2 |
 | Recovery and removal, partition | met at both corners | met | dc729d4, part_route_2 |
 | clk_core insertion and skew | 5.1 ns, 0.7 ns (flat) | partition alone 2.10 ns and 0.90 ns: skew open; top tree 1.57 to 3.89 ns; flat not measured | dc729d4, part_route_2; 1af400b, top_cts_1 |
-| Gate-level bench runs, partition | pass from random starts | 24 of 24 on the synthesized and final netlists | current main, part_route_2 netlists |
+| Gate-level bench runs, partition | pass from random starts | 24 of 24 on the synthesized and final netlists | c2f95b4, part_route_2 netlists |
 | Partition utilization | 52% | 50.3% placed, 55.0% routed: open | dc729d4, part_route_2 |
 | Top channels | at most 40 um | 36.96 um and 36.54 um | 1af400b, top_placement_2 |
 | Port budgets (AFE 5.0, servo 10.0, detectors 4.2, write bus 3.8 ns) | in the SDC | early sign-off passes on both levels | 2c42f37, sdc_early |
