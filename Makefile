@@ -33,6 +33,14 @@ early: tvr_part-place tvr_top-synth
 # Both levels through placement
 place: tvr_part-place tvr_part-check tvr_top-place tvr_top-check
 
+# Every level to GDS, then the command and the own checks
+# The partition is finished first, so that the top reads its routed views.
+signoff:
+	$(MAKE) -f flow/flow.mk tvr_part-finish
+	$(MAKE) -f flow/flow.mk tvr_top-finish
+	$(MAKE) -f flow/flow.mk views
+	bash scripts/signoff.sh
+
 # What CI runs
 ci test:
 	bash scripts/ci.sh

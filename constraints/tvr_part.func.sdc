@@ -7,6 +7,17 @@ set_clock_uncertainty -setup 0.250 [get_clocks clk_core]
 set_clock_uncertainty -setup 0.334 [get_clocks clk_adc]
 set_clock_uncertainty -hold 0.050 [get_clocks {clk_core clk_adc}]
 
+# Test clock in the flow
+# The flow repairs one mode, so once the tree is built it also puts the
+# tester's clock on every clock port, exclusive of the functional clocks. Paths between the two
+# domains then get hold repair for shift mode, where they are timed.
+if {[info exists ::env(TVR_TEST_CLOCK)] && [info exists ::clock_tree_built] && $::clock_tree_built} {
+    create_clock -name clk_test -period 40.0 -add [get_ports {clk_core clk_adc}]
+    set_clock_groups -physically_exclusive -group [get_clocks clk_test] -group [get_clocks {clk_core clk_adc}]
+    set_clock_uncertainty -setup 1.200 [get_clocks clk_test]
+    set_clock_uncertainty -hold 0.050 [get_clocks clk_test]
+}
+
 # Propagate the clocks once the tree is built
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
@@ -37,13 +48,15 @@ set_output_delay {*}$core -max 5.0 $core_outputs
 set_output_delay {*}$core -min 0.0 $core_outputs
 
 # clk_adc interface
-# The samples arrive 5.0 ns after the edge at the top's pins, and the top's
-# port buffer and edge margin add up to 0.5 ns, so 5.5 ns at this pin.
+# The samples arrive 5.0 ns after the edge at the top's pins, and the edge
+# margin adds up to 0.5 ns, so 5.5 ns at this pin. The top has no clk_adc
+# tree, so its inputs are timed from the edge at this pin, not from the
+# registers' mean arrival, and their hold is repaired here.
 set adc [at_mean_arrival clk_adc]
 set adc_inputs [get_ports {adc_data* scan_in[1]}]
 set adc_outputs [get_ports {scan_out[1]}]
-set_input_delay {*}$adc -max 5.5 $adc_inputs
-set_input_delay {*}$adc -min 0.0 $adc_inputs
+set_input_delay -clock clk_adc -max 5.5 $adc_inputs
+set_input_delay -clock clk_adc -min 0.0 $adc_inputs
 set_output_delay {*}$adc -max 5.5 $adc_outputs
 set_output_delay {*}$adc -min 0.0 $adc_outputs
 
@@ -72,4 +85,17 @@ if {[info exists ::env(TVR_FREE_TEST_PORTS)]} {
     set_input_delay 0.0 -clock clk_core [get_ports {scan_en test_mode}]
     set_max_delay 8.333 -ignore_clock_latency -from [get_ports {scan_en test_mode}]
     set_false_path -hold -from [get_ports {scan_en test_mode}]
+}
+
+# Tester interface in the flow
+# Only shift mode's minimum delays are added, for hold. The 40 ns period
+# leaves setup free, and a zero maximum keeps the functional maximum delays
+# from the asynchronous inputs met.
+if {[llength [get_clocks -quiet clk_test]] > 0} {
+    set test [at_mean_arrival clk_test]
+    set test_inputs [get_ports {rst_* adc_data* tbase_gray* fit_* cfg_* scan_in*}]
+    set_input_delay {*}$test -max 0.0 -add_delay $test_inputs
+    set_input_delay {*}$test -min 0.0 -add_delay $test_inputs
+    set_output_delay {*}$test -max 0.0 -add_delay [all_outputs]
+    set_output_delay {*}$test -min 0.0 -add_delay [all_outputs]
 }

@@ -11,6 +11,18 @@ set_clock_uncertainty -setup 0.750 [get_clocks clk_svo]
 set_clock_uncertainty -setup 0.334 [get_clocks clk_adc*]
 set_clock_uncertainty -hold 0.050 [all_clocks]
 
+# Test clock in the flow
+# The flow repairs one mode, so once the tree is built it also puts the
+# tester's clock on every clock port, exclusive of the functional clocks. Paths between the domains
+# then get hold repair for shift mode, where they are timed.
+if {[info exists ::env(TVR_TEST_CLOCK)] && [info exists ::clock_tree_built] && $::clock_tree_built} {
+    set functional_clocks [all_clocks]
+    create_clock -name clk_test -period 40.0 -add [get_ports {clk_core clk_svo clk_adc0 clk_adc1 clk_adc2 clk_adc3}]
+    set_clock_groups -physically_exclusive -group [get_clocks clk_test] -group $functional_clocks
+    set_clock_uncertainty -setup 1.200 [get_clocks clk_test]
+    set_clock_uncertainty -hold 0.050 [get_clocks clk_test]
+}
+
 # Propagate the clocks once the tree is built
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
@@ -98,4 +110,17 @@ if {[info exists ::env(TVR_FREE_TEST_PORTS)]} {
     set_input_delay 0.0 -clock clk_core [get_ports {scan_en test_mode}]
     set_max_delay 8.333 -ignore_clock_latency -from [get_ports {scan_en test_mode}]
     set_false_path -hold -from [get_ports {scan_en test_mode}]
+}
+
+# Tester interface in the flow
+# Only shift mode's minimum delays are added, for hold. The 40 ns period
+# leaves setup free, and a zero maximum keeps the functional maximum delays
+# from the asynchronous inputs met.
+if {[llength [get_clocks -quiet clk_test]] > 0} {
+    set test [at_mean_arrival clk_test]
+    set test_inputs [get_ports {rst_* svo_band* adc*_data* reg_req reg_write reg_addr* reg_wdata* wbus_in* scan_in*}]
+    set_input_delay {*}$test -max 0.0 -add_delay $test_inputs
+    set_input_delay {*}$test -min 0.0 -add_delay $test_inputs
+    set_output_delay {*}$test -max 0.0 -add_delay [all_outputs]
+    set_output_delay {*}$test -min 0.0 -add_delay [all_outputs]
 }

@@ -244,19 +244,21 @@ Partition floorplan
 -------------------
 
 The arrangement is the one that *Floorplan, clocking and power*
-describes. The core is sized for 52% utilization, (macro area + placed cell
-area) / 0.52. The two SRAMs take 301,301 um2. The RTL as synthesized has
-30,310 cells without buffers (394,629 um2). After scan insertion, port
-buffering and placement repair the placed cells take 473,256 um2, and 5% is
-added for the clock tree and hold repair. The core is therefore
+describes. The core is sized for 52% utilization of the routed partition,
+(macro area + routed cell area) / 0.52. The two SRAMs take 301,301 um2. The
+first routed partition (run part_route_2, on a core of 1,240.80 x 1,239.84
+um) had 545,050 um2 of cells, fill left out, after scan insertion, the clock
+tree and 0.2 ns of hold repair, and filled 55.0% of that core. Half a point
+is kept for the hold buffers that the routed database's repair adds, so the
+core is sized to 51.5%:
 
-   (301,301 + 1.05 x 473,256) / 0.52 = 1,535,000 um2,
+   (301,301 + 545,050) / 0.515 = 1,643,400 um2,
 
-which is laid out as 1,240.80 x 1,239.84 um (2,585 sites by 328 rows,
-1,538,400 um2). The die adds 6.72 um at the sides and 7.56 um at the bottom
+which is laid out as 1,281.60 x 1,281.42 um (2,670 sites by 339 rows,
+1,642,268 um2). The die adds 6.72 um at the sides and 7.56 um at the bottom
 and top, which keeps the core's corners on the routing tracks and the rows,
-so the outline is 1,254.24 x 1,254.96 um. The placed design fills 50.3% of
-the core.
+so the outline is 1,295.04 x 1,296.54 um. runs/ records the utilization that
+each routed run reaches.
 
 The flow places ``u_ram_lo`` in the core's north-west corner (R0) and
 ``u_ram_hi`` in its south-west corner (MX). No row lies within 10 um of an
@@ -279,26 +281,37 @@ Top floorplan
 The top's outline follows from the partition's. From west to east it is a
 40.32 um margin, the west partitions, a 36.96 um channel, a 1,000.32 um spine,
 a 36.96 um channel, the mirrored east partitions and a 40.32 um margin,
-3,663.36 um in all. From south to north it is a 40.32 um margin, a partition
-row, a 36.54 um channel, a partition row and a 40.32 um margin, 2,627.10 um in
+3,744.96 um in all. From south to north it is a 40.32 um margin, a partition
+row, a 36.54 um channel, a partition row and a 40.32 um margin, 2,710.26 um in
 all, which is a whole number of rows. The margins and channels are
 multiples of the track pitches (0.48 um across, 0.42 um up), so that every
 partition's pins fall on the top's tracks. The core lies 30.24 um inside the
-die, so its rows reach 10.08 um beyond the partitions for the port buffers,
-and the ring sits in between.
+die and the ring sits in the margin. No row lies within 10 um of a macro, so
+the west and east margins hold no cells. A quad's sample, clock and reset
+ports therefore drive their partition pins directly, without a port buffer,
+and the partition repairs their hold inside.
 
-``u_stamp_ram0`` is centred in the spine with its top 200 um below the north
-margin, and ``u_stamp_ram1`` lies 150 um below it, mirrored, so that their pin
-rows face each other. The corridors beside them are about 108 um wide. On the
-north edge each half of ``wbus_in`` lies above one corridor, with the other
-north pins between them. On the south edge the two halves of ``wbus_out`` lie
+The stamp SRAMs stand upright (784.48 um tall, 64.36 um wide) back to back on
+the spine's axis, 20.16 um apart, with their tops 150 um below the north
+margin. ``u_stamp_ram0`` (R270) faces its lane in the west half of the spine
+and ``u_stamp_ram1`` (R90) its lane in the east half. Laid flat across the
+spine, they left corridors of about 108 um beside them, and global routing
+overflowed there and over the partitions (run top_route_1). Upright, they
+leave about 430 um of spine on each side for the vertical traffic. The
+traffic between the spine's halves (configuration, the fits on their way to
+the broadcast register) crosses them on Metal5, which they leave free, and a
+Metal5 blockage keeps signals off every other macro. On the
+north edge the two halves of ``wbus_in`` lie towards the spine's sides, with
+the other north pins between them. On the south edge the two halves of ``wbus_out`` lie
 at the ends, with the west quads' outputs, the scan outputs and the east
 quads' outputs between them. Each quad's sample pins lie level with its
 partition's sample pins.
 
 The grid has a TopMetal1 and TopMetal2 ring (10 um wide, 5 um apart), and
 Metal1 rails and TopMetal1 and TopMetal2 straps (4 um wide, 75.6 um pitch) in
-the spine. Over a partition only the TopMetal2 straps pass, joined to its
+the spine. Upright, a stamp SRAM's Metal4 supply pins run east to west, so
+TopMetal1 straps (4 um wide, 4 um apart, 16 um pitch) cross them and join the
+TopMetal2 straps. Over a partition only the TopMetal2 straps pass, joined to its
 TopMetal1 supply pins. The ring's TopMetal2 sides are wider than 5 um and
 keep 5 um apart, and the straps are narrower than 5 um, which keeps the grid
 within TM2.bR.

@@ -6,7 +6,9 @@ two stamp SRAMs, flanked by four copies of the hardened partition. Samples
 enter on the west and east edges, next to the SRAMs that store them. The
 write bus, the control port and the servo inputs enter on the north edge,
 and the write bus and the detector outputs leave on the south edge. Signals
-use Metal1 to Metal5 and never cross a partition or an SRAM.
+use Metal1 to Metal5. They never cross a partition or a partition's SRAM,
+and cross the upright stamp SRAMs only on Metal5, above the SRAMs' own
+layers.
 
 Partition
 ---------
@@ -19,11 +21,10 @@ and about 15,000 cells. Its core area is sized for 52% utilization::
 The plan's estimate (15,000 cells at about 17 um2, scan flops and about 15%
 for the clock tree and repair) gave a first core of about 1.23 mm2 (1,100 x
 1,120 um). The first synthesis at TAPS 4, the smallest accepted value, gave
-about 30,300 cells and a placed cell area near 474,000 um2, so the core was
-recomputed from the placed area to 1,240.80 x 1,239.84 um (die 1,254.24 x
-1,254.96 um), which places at 50.3% and leaves room for the tree and hold
-repair inside the 52% target. The outline is recomputed again at RTL freeze.
-runs/ records each figure with its run.
+about 30,300 cells. The first routed partition filled 55.0% of a core of
+1,240.80 x 1,239.84 um, so the core was recomputed from the routed area to
+1,281.60 x 1,281.42 um (die 1,295.04 x 1,296.54 um), as the constraints guide
+derives. runs/ records each figure with its run.
 
 u_ram_lo sits on the north edge (R0, pins facing south) and u_ram_hi on the
 south edge (MX, pins facing north), both flush with the outer (west) edge, so
@@ -39,7 +40,7 @@ Top level
 ---------
 
 The plan's die was about 3,360 x 2,360 um. With the larger partition it is
-3,663.36 x 2,627.10 um, with channels of 36.96 um between the columns and
+3,744.96 x 2,710.26 um, with channels of 36.96 um between the columns and
 36.54 um between the rows. From west to east:
 
 .. list-table::
@@ -50,7 +51,7 @@ The plan's die was about 3,360 x 2,360 um. With the larger partition it is
    * - edge margin with the power ring and port buffers
      - 40
    * - west partitions (u_part0 above u_part2)
-     - 1,254
+     - 1,295
    * - channel
      - at most 40
    * - spine
@@ -58,7 +59,7 @@ The plan's die was about 3,360 x 2,360 um. With the larger partition it is
    * - channel
      - at most 40
    * - east partitions, mirrored about the vertical axis (u_part1 above u_part3)
-     - 1,254
+     - 1,295
    * - edge margin
      - 40
 
@@ -66,15 +67,15 @@ The two partition rows are separated by a channel of at most 40 um, and the
 height is the two partitions, the channel and the two edge margins. Mirroring the east pair puts every
 partition's sample pins on the die edge and its core-side pins on the spine.
 
-The spine holds, north to south: the write bus's first register, the register
-port and the servo detectors next to their pins; the two stamp SRAMs
-(u_stamp_ram0 R0 above, u_stamp_ram1 MX below, pins facing the solver lanes
-between them); the fit broadcast register and the time base just below them,
-level with the north partitions' fit pins; then the detector output registers
-and the write bus's second register next to the south pins. A stamp SRAM is
-784.48 um wide, so the corridors beside it are about 108 um wide plus the
-channels, and carry only the write bus (72 bits on each side) and the clock
-and reset trunks.
+The spine holds the write bus's first register, the register port and the
+servo detectors next to their pins on the north edge. Below them the two stamp
+SRAMs stand upright and back to back on the spine's axis, each facing its own
+lane: u_stamp_ram0 (R270) the band 0 lane in the west half and u_stamp_ram1
+(R90) the band 1 lane in the east half. The fit broadcast register and the time
+base sit below the SRAMs, level with the north partitions' fit pins, and the
+detector output registers and the write bus's second register next to the
+south pins. Upright, the SRAMs leave the spine's vertical traffic about 430 um
+on each side.
 
 Clocking
 --------

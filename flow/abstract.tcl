@@ -17,6 +17,8 @@ if {$routed} {
 # Read the constraints with undriven clock ports
 # write_timing_model would count a clock port's driver into every arc.
 set ::env(TVR_IDEAL_CLOCK_PORTS) 1
+# The views time functional mode only, without the flow's test clock.
+unset -nocomplain ::env(TVR_TEST_CLOCK)
 if {$routed} {
     set ::clock_tree_built 1
 }

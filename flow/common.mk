@@ -52,6 +52,10 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/supply_connect.tcl
 # paths get hold repair.
 export TVR_FREE_TEST_PORTS = 1
 
+# The flow's SDC also adds the tester's clock beside the functional ones, so
+# that shift-mode paths between domains get hold repair.
+export TVR_TEST_CLOCK = 1
+
 # Routing moved the SRAM write-port clock by up to 0.5 ns against its data
 # registers after a repair at 0.03 ns, and the port's hold time is 0.9 ns,
 # so hold is repaired with a wider margin.

@@ -12,8 +12,13 @@ ORFS = cd $(FLOW_ROOT) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile 
 PART = DESIGN_CONFIG=$(FLOW_ROOT)/flow/tvr_part/config.mk
 TOP = DESIGN_CONFIG=$(FLOW_ROOT)/flow/tvr_top/config.mk
 PART_RESULTS = $(FLOW_WORK)/results/$(FLOW_PLATFORM)/tvr_part/base
+TOP_RESULTS = $(FLOW_WORK)/results/$(FLOW_PLATFORM)/tvr_top/base
 
-.PHONY: tvr_part-synth tvr_part-floorplan tvr_part-place tvr_part-route tvr_part-finish tvr_part-ci tvr_part-check \
+# The routed databases' last hold repair keeps this margin over the extracted
+# parasitics, which the sign-off extraction differs from by a few ps.
+ECO_HOLD_MARGIN = 0.05
+
+.PHONY: tvr_part-synth tvr_part-floorplan tvr_part-place tvr_part-route tvr_part-eco tvr_part-finish tvr_part-ci tvr_part-check \
 	tvr_part-abstract tvr_part-image tvr_part-clean
 
 # Partition stages
@@ -32,9 +37,9 @@ tvr_part-place:
 tvr_part-ci:
 	$(ORFS) $(PART) place
 	$(ORFS) $(PART) run RUN_SCRIPT=$(FLOW_ROOT)/flow/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks \
-		TVR_CHECK_STAGE=3_place
+		TVR_CHECK_STAGE=$(or $(TVR_STAGE),3_place)
 	$(ORFS) $(PART) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
-		TVR_CHECK_STAGE=3_place
+		TVR_CHECK_STAGE=$(or $(TVR_STAGE),3_place)
 
 # Placed partition held to the floorplan and scan targets
 tvr_part-check:
@@ -44,7 +49,15 @@ tvr_part-check:
 tvr_part-route:
 	$(ORFS) $(PART) route
 
-tvr_part-finish:
+# Hold repair on the routed partition with extracted parasitics
+tvr_part-eco: tvr_part-route
+	if [ ! -f $(PART_RESULTS)/5_4_eco.odb ] || [ $(PART_RESULTS)/5_3_fillcell.odb -nt $(PART_RESULTS)/5_4_eco.odb ]; then \
+		$(ORFS) $(PART) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco \
+			TVR_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) && \
+		cp $(PART_RESULTS)/5_4_eco.odb $(PART_RESULTS)/5_route.odb; \
+	fi
+
+tvr_part-finish: tvr_part-eco
 	$(ORFS) $(PART) finish
 
 # Partition abstract for the top, one timing view per session
@@ -61,7 +74,7 @@ tvr_part-image:
 tvr_part-clean:
 	$(ORFS) $(PART) clean_all
 
-.PHONY: tvr_part-views tvr_top-synth tvr_top-floorplan tvr_top-place tvr_top-route tvr_top-finish tvr_top-check tvr_top-image \
+.PHONY: tvr_part-views tvr_top-synth tvr_top-floorplan tvr_top-place tvr_top-route tvr_top-eco tvr_top-finish tvr_top-check tvr_top-image \
 	tvr_top-clean
 
 # Partition views, written again whenever the partition is placed again
@@ -84,12 +97,20 @@ tvr_top-place: tvr_part-views
 tvr_top-route: tvr_part-views
 	$(ORFS) $(TOP) route
 
-tvr_top-finish: tvr_part-views
+# Hold repair on the routed top with extracted parasitics
+tvr_top-eco: tvr_top-route
+	if [ ! -f $(TOP_RESULTS)/5_4_eco.odb ] || [ $(TOP_RESULTS)/5_3_fillcell.odb -nt $(TOP_RESULTS)/5_4_eco.odb ]; then \
+		$(ORFS) $(TOP) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco \
+			TVR_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) && \
+		cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_route.odb; \
+	fi
+
+tvr_top-finish: tvr_top-eco
 	$(ORFS) $(TOP) finish
 
 tvr_top-check:
 	$(ORFS) $(TOP) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
-		TVR_CHECK_STAGE=3_place
+		TVR_CHECK_STAGE=$(or $(TVR_STAGE),3_place)
 
 tvr_top-image:
 	$(ORFS) $(TOP) run RUN_SCRIPT=$(FLOW_ROOT)/flow/image.tcl RUN_LOG_NAME_STEM=image \
@@ -97,3 +118,30 @@ tvr_top-image:
 
 tvr_top-clean:
 	$(ORFS) $(TOP) clean_all
+
+# Top abstract, one timing view per session
+tvr_top-abstract:
+	$(ORFS) $(TOP) run RUN_SCRIPT=$(FLOW_ROOT)/flow/abstract.tcl RUN_LOG_NAME_STEM=abstract_slow CORNERS=slow
+	$(ORFS) $(TOP) run RUN_SCRIPT=$(FLOW_ROOT)/flow/abstract.tcl RUN_LOG_NAME_STEM=abstract_fast CORNERS=fast
+	$(ORFS) $(TOP) run RUN_SCRIPT=$(FLOW_ROOT)/flow/abstract.tcl RUN_LOG_NAME_STEM=abstract_typ CORNERS=typ
+
+# Hand-off views of both routed levels: GDS, LEF, Liberty, netlist, SPEF and
+# the constraints of each mode
+VIEWS = $(FLOW_WORK)/views
+views: tvr_part-finish tvr_top-finish
+	$(MAKE) -f $(FLOW_MAKEFILE) tvr_part-abstract tvr_top-abstract
+	mkdir -p $(VIEWS)
+	for level in tvr_part tvr_top; do \
+		results=$(FLOW_WORK)/results/$(FLOW_PLATFORM)/$$level/base; \
+		cp $$results/6_final.gds $(VIEWS)/$$level.gds; \
+		cp $$results/6_final.v $(VIEWS)/$$level.v; \
+		cp $$results/6_final.spef $(VIEWS)/$$level.spef; \
+		cp $$results/$$level.lef $$results/$${level}_slow.lib $$results/$${level}_fast.lib $$results/$${level}_typ.lib $(VIEWS)/; \
+	done
+	for mode in func shift; do \
+		$(ORFS) $(PART) run RUN_SCRIPT=$(FLOW_ROOT)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$mode TVR_MODE=$$mode TVR_VIEWS=$(VIEWS); \
+		$(ORFS) $(TOP) run RUN_SCRIPT=$(FLOW_ROOT)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$mode TVR_MODE=$$mode TVR_VIEWS=$(VIEWS); \
+	done
+	ls -l $(VIEWS)
+
+.PHONY: tvr_top-abstract views

@@ -9,7 +9,10 @@ estimate_parasitics -placement
 
 # Repair setup and hold, then legalize
 repair_timing_helper
-detailed_placement
+if {[catch {detailed_placement} message]} {
+    orfs_write_db $::env(RESULTS_DIR)/4_1_cts-failed.odb
+    error $message
+}
 check_placement -verbose
 
 # Connect the supply pins of the tree's and repair's buffers

@@ -311,9 +311,15 @@ proc utilization {} {
 }
 
 if {$level eq "tvr_part"} {
-    # Core utilization of 52%, within 4 points
+    # Core utilization of 52%: within 4 points once placed, 50 to 52% once routed
+    # Placement leaves room for the tree and hold repair, which the routed
+    # partition must not take beyond the target.
     set used [utilization]
-    verdict [expr {abs($used - 52.0) <= 4.0}] [format "utilization %.1f%% (52%% within 4 points)" $used]
+    if {$stage eq "6_final"} {
+        verdict [expr {$used >= 50.0 && $used <= 52.0}] [format "utilization %.1f%% (50 to 52%% once routed)" $used]
+    } else {
+        verdict [expr {abs($used - 52.0) <= 4.0}] [format "utilization %.1f%% (52%% within 4 points)" $used]
+    }
 
     # SRAMs flush with the outer edge, pins facing the logic band between them
     check_macro *u_ram_lo* R0 {west north}
@@ -369,9 +375,15 @@ if {$level eq "tvr_part"} {
     verdict [expr {[tcl::mathfunc::min {*}$across] >= 950.0 && [tcl::mathfunc::max {*}$across] <= 1130.0}] \
         "spine and its two channels 950 to 1,130 um wide (found [lsort -real -unique $across])"
 
-    # Stamp SRAMs in the north of the spine, pins facing each other
-    check_macro *u_stamp_ram0* R0 {}
-    check_macro *u_stamp_ram1* MX {}
+    # Stamp SRAMs upright on the spine's axis, pins facing their lanes
+    check_macro *u_stamp_ram0* R270 {}
+    check_macro *u_stamp_ram1* R90 {}
+    set axis [expr {([$box(u_part0) xMax] + [$box(u_part1) xMin]) / 2}]
+    set stamp0 [[find_one *u_stamp_ram0*] getBBox]
+    set stamp1 [[find_one *u_stamp_ram1*] getBBox]
+    verdict [expr {[$stamp0 xMax] <= $axis && [$stamp1 xMin] >= $axis
+        && abs([$stamp0 xMax] + [$stamp1 xMin] - 2 * $axis) <= [expr {[$block getDbUnitsPerMicron]}]}] \
+        "stamp SRAMs back to back on the spine's axis"
 
     # Pins per the interface
     check_pins {clk_core rst_core_n clk_svo rst_svo_n svo_band* reg_* irq wbus_in* scan_in* scan_en test_mode} north

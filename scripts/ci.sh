@@ -4,25 +4,7 @@ set -u
 cd "$(dirname "$0")/.."
 export TMPDIR=${TMPDIR:-/tmp}
 cores=${CI_CORES:-8}
-passed=0
-failed=0
-failures=()
-
-# Run one named step and count it
-step() {
-  local name=$1
-  shift
-  echo "=== $name"
-  local started=$SECONDS
-  if "$@"; then
-    passed=$((passed + 1))
-    echo "=== $name: pass ($((SECONDS - started)) s)"
-  else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "=== $name: FAIL ($((SECONDS - started)) s)"
-  fi
-}
+source scripts/steps.sh
 
 # Accept a signoff verdict that is not a failure
 verdict() {
@@ -38,10 +20,10 @@ mkdir -p build/ci
 
 # Project lock and sources
 step "signoff lock" signoff lock
-step "top: lock, design, bench, mutants" verdict build/ci/top_function.log \
-  signoff/tvr_top.toml --only lock,design,bench,mutants --out build/ci/top_function
-step "partition: lock, design, bench" verdict build/ci/part_function.log \
-  signoff/tvr_part.toml --only lock,design,bench --out build/ci/part_function
+step "top: lock, design, bench, mutants, coverage" verdict build/ci/top_function.log \
+  signoff/tvr_top.toml --only lock,design,bench,mutants,coverage --out build/ci/top_function
+step "partition: lock, design, bench, coverage" verdict build/ci/part_function.log \
+  signoff/tvr_part.toml --only lock,design,bench,coverage --out build/ci/part_function
 step "four-state check of control outputs" bash scripts/xcheck.sh
 step "four-state check fails on a bad input" bash tests/xcheck/bad_input.sh
 

@@ -23,11 +23,19 @@ modes = ["func"]
 input_ns = [0.0, 5.5]
 driver = "sg13g2_buf_2"
 load_ff = 20
+against = "pin"
 
 [[timing.port]]
-name = "scan_*[1]"
+name = "scan_in[1]"
 modes = ["func"]
 input_ns = [0.0, 5.5]
+driver = "sg13g2_buf_2"
+load_ff = 20
+against = "pin"
+
+[[timing.port]]
+name = "scan_out[1]"
+modes = ["func"]
 output_ns = [0.0, 5.5]
 driver = "sg13g2_buf_2"
 load_ff = 20
@@ -79,18 +87,18 @@ modes = ["func"]
 reason = "the quad's reset is released through its own synchronizer on clk_adc and on clk_core"
 
 [[crossing]]
-scheme = "reset"
-from = ["rst_core_n"]
-to = ["u_core_status_adc.*"]
-modes = ["func"]
-reason = "the core reset's status in clk_adc is released through its own synchronizer"
-
-[[crossing]]
 scheme = "other"
 from = ["rst_core_n"]
 to = ["u_core_reset.*"]
 modes = ["func"]
 reason = "rst_core_n arrives already released by the top's two-stage synchronizer on clk_core, and the partition only retimes it once; its release is timed as a clk_core input"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_core_status_adc.*"]
+modes = ["func"]
+reason = "the core reset's status in clk_adc is released through its own synchronizer"
 
 [[crossing]]
 scheme = "other"

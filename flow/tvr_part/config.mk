@@ -19,8 +19,8 @@ export ADDITIONAL_LIBS = $(ADDITIONAL_TYP_LIBS)
 
 # Floorplan
 # The outline is derived in the constraints guide from the synthesized area.
-export DIE_AREA = 0 0 1254.24 1254.96
-export CORE_AREA = 6.72 7.56 1247.52 1247.40
+export DIE_AREA = 0 0 1295.04 1296.54
+export CORE_AREA = 6.72 7.56 1288.32 1288.98
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/tvr_part/macros.tcl
 export MACRO_PLACE_HALO = 10 20
 export PDN_TCL = $(FLOW_DIR)/tvr_part/pdn.tcl

@@ -21,11 +21,14 @@ export ADDITIONAL_LIBS = $(ADDITIONAL_TYP_LIBS)
 
 # Floorplan
 # The outline is derived in the constraints guide from the partition's.
-export DIE_AREA = 0 0 3663.36 2627.10
-export CORE_AREA = 30.24 30.24 3633.12 2596.86
+export DIE_AREA = 0 0 3744.96 2710.26
+export CORE_AREA = 30.24 30.24 3714.72 2680.02
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/tvr_top/macros.tcl
 export MACRO_PLACE_HALO = 10 10
 export PDN_TCL = $(FLOW_DIR)/tvr_top/pdn.tcl
+
+# Let the spine's traffic cross the upright stamp SRAMs on Metal5
+export TVR_OPEN_MACROS = $(SRAM)
 
 # Place the pins with the floorplan
 # The flow then skips its own pin placer.
@@ -36,4 +39,17 @@ export TVR_SCAN_CHAINS = clk_core 8 clk_svo 9
 export TVR_SCAN_PATH = straight
 
 # Place
+# The scan chains are stitched after global placement, and the port buffers
+# in front of the partitions removed.
 export PLACE_DENSITY = 0.55
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/tvr_top/global_place.tcl
+
+# Skip the detailed placer's improvement pass
+# It takes the upright stamp SRAMs as lying flat, moves the cells beside them
+# off their sites and fails the placement check (DPL-0033).
+export ENABLE_DPO = 0
+
+# Route
+# Diodes guard the gates across the partitions' edges, which the
+# partition's abstract hides from the router's antenna check.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/tvr_top/partition_antennas.tcl

@@ -44,21 +44,24 @@ place_macro -macro_name [[find_macro u_part2] getName] -location [list $west $so
 place_macro -macro_name [[find_macro u_part1] getName] -location [list $east $north] -orientation MY -exact
 place_macro -macro_name [[find_macro u_part3] getName] -location [list $east $south] -orientation MY -exact
 
-# Centre the stamp SRAMs in the spine's north part, pins facing each other
-# u_stamp_ram0 sits 200 um below the north margin, leaving room for the
-# write bus's first stage, the register port and the servo detectors at
-# their pins. The solver lanes take the 150 um between the two pin rows.
+# Stand the stamp SRAMs back to back on the spine's axis, pins facing out
+# Upright, each is 64 um wide, so the spine's vertical traffic passes on both
+# sides. u_stamp_ram0 faces its lane in the spine's west half (R270) and
+# u_stamp_ram1 its lane in the east half (R90). Their tops stay 150 um below
+# the north margin, where the write bus's first stage, the register port and
+# the servo detectors take the full width beside their pins.
 set spine_left [expr {$west + $part_width + $column_channel}]
 set spine_right [expr {$east - $column_channel}]
 set stamp0 [find_macro *u_stamp_ram0*]
 set stamp1 [find_macro *u_stamp_ram1*]
-lassign [size_of $stamp0] sram_width sram_height
-set x [expr {round(($spine_left + $spine_right - $sram_width) / 2.0 / 0.48) * 0.48}]
-set top_of_stamp0 [expr {$die_height - $margin - 200.0}]
-set y0 [expr {round(($top_of_stamp0 - $sram_height) / 3.78) * 3.78}]
-set y1 [expr {round(($y0 - 150.0 - $sram_height) / 3.78) * 3.78}]
-place_macro -macro_name [$stamp0 getName] -location [list $x $y0] -orientation R0 -exact
-place_macro -macro_name [$stamp1 getName] -location [list $x $y1] -orientation MX -exact
+lassign [size_of $stamp0] sram_length sram_depth
+set axis [expr {($spine_left + $spine_right) / 2.0}]
+set gap 20.16
+set x0 [expr {round(($axis - $gap / 2.0 - $sram_depth) / 0.48) * 0.48}]
+set x1 [expr {round(($axis + $gap / 2.0) / 0.48) * 0.48}]
+set y [expr {round(($die_height - $margin - 150.0 - $sram_length) / 3.78) * 3.78}]
+place_macro -macro_name [$stamp0 getName] -location [list $x0 $y] -orientation R270 -exact
+place_macro -macro_name [$stamp1 getName] -location [list $x1 $y] -orientation R90 -exact
 
 # Fix every macro, which leaves the macro placer nothing to move
 foreach inst [$block getInsts] {

@@ -26,8 +26,10 @@ add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 define_pdn_grid -name partition -macro -cells tvr_part -voltage_domains CORE
 add_pdn_connect -grid partition -layers {TopMetal1 TopMetal2}
 
-# Cross the stamp SRAMs' Metal4 supply pins with Metal5 straps
+# Cross the stamp SRAMs' supply pins with TopMetal1 straps
+# Upright, their Metal4 supply pins run east to west, so TopMetal1 straps
+# across the pins join them to the TopMetal2 straps above.
 define_pdn_grid -name sram -macro -cells RM_IHPSG13_1P_64x64_c2_bm_bist -voltage_domains CORE
-add_pdn_stripe -grid sram -layer Metal5 -width 3.0 -pitch 20.0 -offset 4.0
-add_pdn_connect -grid sram -layers {Metal4 Metal5}
-add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
+add_pdn_stripe -grid sram -layer TopMetal1 -width 4.0 -spacing 4.0 -pitch 16.0 -offset 4.0
+add_pdn_connect -grid sram -layers {Metal4 TopMetal1}
+add_pdn_connect -grid sram -layers {TopMetal1 TopMetal2}

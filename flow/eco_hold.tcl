@@ -1,0 +1,176 @@
+# Hold repair on the routed database
+
+# Load the routed database with the constraints as committed
+# The flow's own copy names reference pins, and reading the constraints over
+# it crashes the timer, so only the committed file is read.
+source $::env(SCRIPTS_DIR)/util.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/5_route.odb
+set ::clock_tree_built 1
+read_sdc $::env(TVR_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+
+# Extract the routed wires for every corner
+# The estimates that the flow repaired against missed the routed clock wires
+# by up to 0.3 ns at the SRAMs' write ports.
+proc read_routed_parasitics {spef} {
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+    write_spef $spef
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $spef
+    }
+}
+define_process_corner -ext_model_index 0 X
+read_routed_parasitics $::env(RESULTS_DIR)/5_4_eco_before.spef
+
+# Clock each SRAM's read port no later than its read registers
+# The tree builder gives the SRAMs a branch of their own, which ended later
+# than the registers that capture B_DOUT, and the read access leaves little
+# setup. B_CLK is moved up its branch, one buffer at a time.
+proc earliest_capture {sram} {
+    set earliest ""
+    set frontier {}
+    foreach iterm [$sram getITerms] {
+        if {[string match B_DOUT* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+            lappend frontier [$iterm getNet]
+        }
+    }
+    # Follow the read data through buffers and logic to the registers
+    for {set depth 0} {$depth < 4 && [llength $frontier]} {incr depth} {
+        set next {}
+        foreach net $frontier {
+            foreach load [$net getITerms] {
+                if {![$load isInputSignal]} continue
+                set cell [$load getInst]
+                set clock [$cell findITerm CLK]
+                if {$clock ne "NULL"} {
+                    set arrival [get_property [get_pins [$cell getName]/CLK] arrival_max_rise]
+                    if {$earliest eq "" || $arrival < $earliest} {
+                        set earliest $arrival
+                    }
+                    continue
+                }
+                foreach output [$cell getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend next [$output getNet]
+                    }
+                }
+            }
+        }
+        set frontier $next
+    }
+    return $earliest
+}
+foreach inst [$block getInsts] {
+    set clock_pin [$inst findITerm B_CLK]
+    if {![[$inst getMaster] isBlock] || $clock_pin eq "NULL"} continue
+    set pin [get_pins [$inst getName]/B_CLK]
+    set target [earliest_capture $inst]
+    while {$target ne "" && [get_property $pin arrival_max_rise] > $target} {
+        set driver ""
+        foreach iterm [[$clock_pin getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || [$driver findITerm A] eq "NULL"} break
+        set upstream [[$driver findITerm A] getNet]
+        set left [$clock_pin getNet]
+        $clock_pin disconnect
+        $clock_pin connect $upstream
+        puts "ECO: [$inst getName]/B_CLK moved to [$upstream getName]"
+
+        # Remove a buffer that drives nothing once the pin has left
+        if {[llength [$left getITerms]] == 1 && [llength [$left getBTerms]] == 0} {
+            puts "ECO: removed [$driver getName], which drove only B_CLK"
+            odb::dbInst_destroy $driver
+            odb::dbNet_destroy $left
+        }
+    }
+    puts "ECO: [$inst getName]/B_CLK at [format %.3f [get_property $pin arrival_max_rise]] ns,\
+        earliest read register at [format %.3f $target] ns"
+}
+
+# Report hold before the repair
+proc report_hold {label} {
+    puts "ECO: $label the repair"
+    report_worst_slack -min
+    report_worst_slack -max
+    report_tns -min
+}
+report_hold before
+
+# Record every cell's master and place
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+# Lock the routed cells, so that only new buffers move
+remove_fillers
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+
+# Repair hold with the routed parasitics
+repair_timing -hold -hold_margin $::env(TVR_ECO_HOLD_MARGIN) -verbose
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+# Count the new, resized and moved cells
+set changed 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {![dict exists $before $name] || [dict get $before $name] ne $now} {
+        incr changed
+    }
+}
+puts "ECO: $changed new or changed cells"
+
+# Remove every signal wire and route all nets again
+# The router stops (DRT-1010) on some of its own wires when it reads them
+# back, at SRAM pins and at edge pins, so no routed wire is kept.
+set removed 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr removed
+    }
+}
+puts "ECO: removed the wires of $removed nets"
+source $::env(FASTROUTE_TCL)
+global_route {*}$::env(GLOBAL_ROUTE_ARGS)
+
+# Route the nets again
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
+if {[env_var_exists_and_non_empty OR_SEED]} {
+    lappend route_args -or_seed $::env(OR_SEED)
+}
+detailed_route {*}$route_args
+if {[check_antennas]} {
+    repair_antennas
+    detailed_route {*}$route_args
+}
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+
+# Fill and connect the new cells
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# Report hold after the repair
+read_routed_parasitics $::env(RESULTS_DIR)/5_4_eco_after.spef
+report_hold after
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb

@@ -1,0 +1,353 @@
+# Flat timing across both levels
+
+set level $::env(FLAT_LEVEL)
+set mode $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
+set work $::env(FLAT_WORK)
+file mkdir $work
+set failures {}
+
+# Record a failure
+proc fail {reason} {
+    lappend ::failures $reason
+    puts "FAIL $reason"
+}
+
+# Run one step and hold its messages to account
+# Every warning fails the run, except those listed as allowed for the step.
+proc step {name allowed body} {
+    puts "== $name"
+    sta::redirect_string_begin
+    set failed [catch {uplevel 1 $body} message]
+    set output [sta::redirect_string_end]
+    puts -nonewline $output
+    set counts {}
+    foreach line [split $output "\n"] {
+        if {![regexp {^(Warning|Error)\M} $line kind]} continue
+        set number ""
+        regexp {^\w+:? ([0-9]+)} $line -> number
+        if {$kind eq "Warning" && $number in $allowed} continue
+        dict incr counts [string trim "$kind $number"]
+    }
+    dict for {kind count} $counts {
+        fail "$name: $count times $kind"
+    }
+    if {$failed} {
+        puts $message
+        fail "$name: $message"
+    }
+}
+
+# List the modules that a netlist defines
+proc netlist_modules {file} {
+    set channel [open $file r]
+    set text [read $channel]
+    close $channel
+    set names {}
+    foreach {match name} [regexp -all -line -inline {^\s*module\s+(\S+)} $text] {
+        lappend names $name
+    }
+    return $names
+}
+
+# Copy a netlist, dropping some modules and renaming others
+proc rewrite_netlist {source target drop rename} {
+    set input [open $source r]
+    set output [open $target w]
+    set skipping 0
+    while {[gets $input line] >= 0} {
+        if {[regexp {^\s*module\s+(\S+)} $line -> name] && $name in $drop} {
+            set skipping 1
+        }
+        if {$skipping} {
+            if {[regexp {^\s*endmodule} $line]} { set skipping 0 }
+            continue
+        }
+        if {[regexp {^(\s*)(module\s+)?(\S+)(.*)$} $line -> indent keyword name rest]
+            && [dict exists $rename $name]} {
+            set line "$indent$keyword[dict get $rename $name]$rest"
+        }
+        puts $output $line
+    }
+    close $input
+    close $output
+}
+
+# Find the diodes that a SPEF connects
+# Each entry is {instance pin net cell}, named as in the SPEF.
+proc spef_diodes {file diodes} {
+    set names {}
+    set found {}
+    set section ""
+    set net ""
+    set channel [open $file r]
+    while {[gets $channel line] >= 0} {
+        switch -glob -- $line {
+            {\*NAME_MAP*} { set section map }
+            {\*PORTS*} { set section "" }
+            {\*D_NET *} {
+                set section ""
+                set net [lindex [split $line] 1]
+            }
+            {\*I *} {
+                if {[regexp {^\*I (\S+):(\S+) \S+ \*D (\S+)} $line -> instance pin cell]
+                    && $cell in $diodes} {
+                    lappend found [list $instance $pin $net $cell]
+                }
+            }
+            default {
+                if {$section eq "map" && [regexp {^(\*\d+) (\S+)} $line -> key name]} {
+                    dict set names $key $name
+                }
+            }
+        }
+    }
+    close $channel
+    set result {}
+    foreach entry $found {
+        lassign $entry instance pin net cell
+        if {[dict exists $names $instance]} { set instance [dict get $names $instance] }
+        if {[dict exists $names $net]} { set net [dict get $names $net] }
+        lappend result [list $instance $pin $net $cell]
+    }
+    return $result
+}
+
+# Count the pins that a pin is connected to, across the hierarchy
+proc connected_pins {pin} {
+    if {![$pin is_top_level_port] && [$pin net] eq "NULL"} { return 0 }
+    set count 0
+    set pins [$pin connected_pin_iterator]
+    while {[$pins has_next]} {
+        set other [$pins next]
+        if {[$other is_leaf] || [$other is_top_level_port]} { incr count }
+    }
+    $pins finish
+    return $count
+}
+
+# Load both levels with parasitics and constraints
+proc flat_load {} {
+    global level mode corner work
+    set netlists $::env(FLAT_NETLISTS)
+    set parasitics $::env(FLAT_PARASITICS)
+
+    # Read the Liberty views of the corner
+    # The kit has no fast SRAM view at -40 C, so the fast corner takes the
+    # SRAMs' 1.32 V, -55 C view.
+    set views {
+        slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C}
+        fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}
+    }
+    lassign [dict get $views $corner] cells memories
+    set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+    set libraries [list $kit/sg13g2_stdcell/lib/$cells.lib]
+    foreach sram {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist} {
+        lappend libraries $kit/sg13g2_sram/lib/${sram}_$memories.lib
+    }
+    step "read Liberty" {} {
+        foreach library $libraries {
+            puts "Reading [file tail $library]"
+            read_liberty $library
+        }
+    }
+
+    # Resolve module names that both netlists define
+    # A stub of the partition in the top's netlist is dropped, and any other
+    # module that both define is renamed in the partition's copy, because
+    # OpenSTA silently keeps the last definition of a name.
+    if {[llength $netlists] == 2} {
+        lassign $netlists top_netlist part_netlist
+        set top_modules [netlist_modules $top_netlist]
+        set part_modules [netlist_modules $part_netlist]
+        set shared {}
+        foreach name $top_modules {
+            if {$name in $part_modules} { lappend shared $name }
+        }
+        if {[llength $shared]} {
+            puts "Modules defined in both netlists: $shared"
+            set drop [lsearch -all -inline -exact $shared tvr_part]
+            set rename {}
+            foreach name $shared {
+                if {$name eq "tvr_part"} continue
+                if {[string index $name 0] eq "\\"} {
+                    dict set rename $name \\tvr_part_[string range $name 1 end]
+                } else {
+                    dict set rename $name tvr_part_$name
+                }
+            }
+            if {[llength $drop]} {
+                set copy $work/$mode.$corner.tvr_top.v
+                rewrite_netlist $top_netlist $copy $drop {}
+                set top_netlist $copy
+            }
+            if {[dict size $rename]} {
+                set copy $work/$mode.$corner.tvr_part.v
+                rewrite_netlist $part_netlist $copy {} $rename
+                set part_netlist $copy
+            }
+            set netlists [list $top_netlist $part_netlist]
+        }
+    }
+
+    # Read and link the netlists
+    step "read netlists" {} {
+        foreach netlist $netlists {
+            puts "Reading $netlist"
+            read_verilog $netlist
+        }
+    }
+    step "link $level" {} {
+        link_design $level
+    }
+    if {$level eq "tvr_top"} {
+        foreach index {0 1 2 3} {
+            set part [get_cells -quiet u_part$index]
+            if {![llength $part] || ![get_property $part is_hierarchical]} {
+                fail "u_part$index is not linked to the partition's netlist"
+            }
+        }
+    }
+    set leaves 0
+    set references {}
+    foreach instance [get_cells -hierarchical *] {
+        if {[get_property $instance is_hierarchical]} continue
+        incr leaves
+        dict lappend references [get_property $instance ref_name] [get_full_name $instance]
+    }
+    puts "Linked $leaves leaf instances of [dict size $references] cells"
+    dict for {reference instances} $references {
+        if {[sta::find_liberty_cell $reference] eq "NULL"} {
+            fail "[llength $instances] instances of $reference have no Liberty cell, [lindex $instances 0] first"
+        }
+    }
+
+    # Put back the antenna diodes
+    # The final netlist leaves out the diodes that the SPEF connects, and
+    # OpenSTA drops a resistor that ends on a missing pin, which cuts the
+    # net in two. The diodes are made again on their nets before the SPEF
+    # is read.
+    set diodes {}
+    foreach cell [get_lib_cells */*] {
+        set directions {}
+        foreach port [get_lib_pins -quiet -of_objects $cell] {
+            lappend directions [get_property $port direction]
+        }
+        if {[lsort -unique $directions] eq "input"} { lappend diodes [get_property $cell name] }
+    }
+    set diodes [lsort -unique $diodes]
+    set scanned {}
+    foreach {path file} $parasitics {
+        if {![file exists $file]} {
+            fail "no parasitics for [expr {$path eq "" ? $level : $path}]: $file is missing"
+            continue
+        }
+        if {![dict exists $scanned $file]} {
+            dict set scanned $file [spef_diodes $file $diodes]
+        }
+        set prefix [expr {$path eq "" ? "" : "$path/"}]
+        set made 0
+        foreach entry [dict get $scanned $file] {
+            lassign $entry instance pin net cell
+            if {[llength [get_cells -quiet $prefix$instance]]} continue
+            set target [get_nets -quiet $prefix$net]
+            if {![llength $target]} {
+                fail "net $prefix$net of diode $prefix$instance is not in the netlist"
+                continue
+            }
+            make_instance $prefix$instance $cell
+            connect_pin [get_full_name $target] $prefix$instance/$pin
+            incr made
+        }
+        puts "Placed $made diodes from [file tail $file] in [expr {$path eq "" ? $level : $path}]"
+    }
+
+    # Read the parasitics
+    # The same SPEF serves both corners.
+    foreach {path file} $parasitics {
+        if {![file exists $file]} continue
+        step "read SPEF [expr {$path eq "" ? $level : $path}]" {} {
+            if {$path eq ""} {
+                read_spef $file
+            } else {
+                read_spef -path $path $file
+            }
+        }
+    }
+
+    # Check that every net with loads has parasitics
+    # A driver whose net has no load (a clock-tree dummy load, an unused SRAM
+    # read port) has nothing to annotate and is left out.
+    sta::redirect_string_begin
+    report_parasitic_annotation -report_unannotated
+    set report [sta::redirect_string_end]
+    set unannotated {}
+    set partial {}
+    set section ""
+    foreach line [split $report "\n"] {
+        if {[regexp {^Found \d+ unannotated} $line]} { set section none; continue }
+        if {[regexp {^Found \d+ partially} $line]} { set section partial; continue }
+        if {![regexp {^ (\S.*)$} $line -> name]} continue
+        if {$section eq "none"} {
+            set pin [sta::find_pin $name]
+            if {$pin ne "NULL" && [connected_pins $pin] < 2} continue
+            lappend unannotated $name
+        } elseif {$section eq "partial"} {
+            lappend partial [string trim $name]
+        }
+    }
+    puts "Unannotated nets: [llength $unannotated], partially annotated: [llength $partial]"
+    foreach name [lrange $unannotated 0 9] { puts "  unannotated $name" }
+    foreach name [lrange $partial 0 9] { puts "  partial $name" }
+    if {[llength $unannotated]} { fail "nets without parasitics: [llength $unannotated]" }
+    if {[llength $partial]} { fail "nets with parasitics on part of their loads: [llength $partial]" }
+
+    # Read the constraints with the clocks propagated
+    # The clocks are asynchronous, so OpenSTA's note that two of them have no
+    # common period (1010) is allowed.
+    set ::clock_tree_built 1
+    step "read constraints/$level.$mode.sdc" {1010} {
+        read_sdc constraints/$level.$mode.sdc
+    }
+    step "check the timing setup" {1010} {
+        check_setup -verbose
+    }
+}
+
+if {[info exists ::flat_load_only]} return
+
+puts "Flat timing of $level in $mode at the $corner corner"
+flat_load
+
+# Measure setup and hold
+set figures {}
+foreach {check side} {setup max hold min} {
+    set worst [worst_slack -$side]
+    set total [total_negative_slack -$side]
+    set violations [sta::endpoint_violation_count $side]
+    if {$worst > 1e30} {
+        fail "no $check path is constrained"
+        set worst 0.0
+    } elseif {$worst < 0.0} {
+        fail "$check slack is negative at $violations endpoints"
+    }
+    lappend figures [format "%s WNS %.3f TNS %.3f (%d failing)" $check $worst $total $violations]
+}
+
+# Report the worst paths
+puts "== worst paths"
+foreach side {max min} {
+    report_checks -path_delay $side -group_path_count 3 -format end
+}
+set report $work/flat_timing.$mode.$corner.rpt
+sta::redirect_file_begin $report
+foreach side {max min} {
+    report_checks -path_delay $side -group_path_count 20 -format end
+    report_checks -path_delay $side -sort_by_slack -fields {slew cap fanout input_pins} -digits 3
+}
+sta::redirect_file_end
+puts "Paths written to $report"
+
+set verdict [expr {[llength $failures] ? "FAIL" : "PASS"}]
+puts "flat_timing $level $mode $corner: [join $figures {, }] ns, $verdict"
+exit [expr {[llength $failures] ? 1 : 0}]
