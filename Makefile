@@ -7,7 +7,7 @@ SIGNOFF_OUT ?= build/signoff-runs
 
 include flow/flow.mk
 
-.PHONY: all ci test bench early lock lint place signoff clean
+.PHONY: all ci test bench early lock lint place signoff check-faults clean
 
 all: place
 
@@ -40,6 +40,15 @@ signoff:
 	$(MAKE) -f flow/flow.mk tvr_top-finish
 	$(MAKE) -f flow/flow.mk views
 	bash scripts/signoff.sh
+
+# Each own check fails on a planted fault
+check-faults:
+	bash tests/xcheck/bad_input.sh
+	bash tests/floorplan/bad_input.sh
+	bash tests/scan/bad_input.sh $(FLOW_WORK)/results/ihp-sg13g2/tvr_part/base/6_final.v
+	FLAT_RUN=$(FLOW_WORK)/results/ihp-sg13g2/tvr_part/base bash tests/flat/bad_input.sh
+	bash tests/tm2/bad_input.sh
+	bash tests/ir/bad_input.sh
 
 # What CI runs
 ci test:

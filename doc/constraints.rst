@@ -88,6 +88,15 @@ ports free. The shift paths of the chains are then timed at the functional
 clocks and get hold repair. In that case both ports are bounded by one
 ``clk_core`` period, like an asynchronous input.
 
+The flow repairs one mode at a time, and paths between the functional clocks
+have no hold check in ``func``, while ``shift`` times them on ``clk_test``.
+The flow therefore also sets ``TVR_TEST_CLOCK``. Once the tree is built, the
+functional SDC then puts ``clk_test`` on every clock port as well, physically
+exclusive of the functional clocks, with shift mode's minimum port delays.
+The Gray counts into the synchronizers' first stages and the stamp crossing
+at the top then get hold repair for ``shift``. The timing views and the
+hand-off constraints are written without either switch.
+
 Top-level port budgets
 ----------------------
 
@@ -184,7 +193,10 @@ arrive 5.5 ns after the edge at the partition's pins.
      - 5.5
 
 ``rst_core_n`` is a ``clk_core`` input here, because the top has already
-synchronized it. Every minimum delay is 0.0 ns. In ``shift`` every port but
+synchronized it. The ``clk_adc`` inputs are timed from the clock's edge at the
+partition's pin rather than from the registers' mean arrival, because the top
+drives ``clk_adc`` and the samples straight from its ports, without a tree.
+Their hold is then repaired inside the partition, about 0.5 ns a bit. Every minimum delay is 0.0 ns. In ``shift`` every port but
 the clocks and the test ports, resets included, is timed on ``clk_test``
 with 10.0 ns (a quarter of the period) outside, at both levels.
 
@@ -291,16 +303,17 @@ the west and east margins hold no cells. A quad's sample, clock and reset
 ports therefore drive their partition pins directly, without a port buffer,
 and the partition repairs their hold inside.
 
-The stamp SRAMs stand upright (784.48 um tall, 64.36 um wide) back to back on
-the spine's axis, 20.16 um apart, with their tops 150 um below the north
-margin. ``u_stamp_ram0`` (R270) faces its lane in the west half of the spine
-and ``u_stamp_ram1`` (R90) its lane in the east half. Laid flat across the
-spine, they left corridors of about 108 um beside them, and global routing
-overflowed there and over the partitions (run top_route_1). Upright, they
-leave about 430 um of spine on each side for the vertical traffic. The
-traffic between the spine's halves (configuration, the fits on their way to
-the broadcast register) crosses them on Metal5, which they leave free, and a
-Metal5 blockage keeps signals off every other macro. On the
+The stamp SRAMs stand upright (784.48 um tall, 64.36 um wide) against the
+spine's sides, centred on the channel between the partition rows.
+``u_stamp_ram0`` (R90) stands on the west side with its pins facing east, and
+``u_stamp_ram1`` (R270) on the east side with its pins facing west. A
+placement blockage keeps cells out of the channel behind each, so both
+lanes share the middle of the spine and no lane's net crosses an SRAM. The
+partition pins behind an SRAM (about 375 um of each partition's edge) reach
+the spine over it on Metal5, which the SRAMs leave free, and a Metal5 blockage
+keeps signals off every other macro. Laid flat across the spine, and later
+standing inside it, the SRAMs split the logic around them, and global routing
+overflowed over them (runs top_route_1 and top_route_2). On the
 north edge the two halves of ``wbus_in`` lie towards the spine's sides, with
 the other north pins between them. On the south edge the two halves of ``wbus_out`` lie
 at the ends, with the west quads' outputs, the scan outputs and the east
@@ -333,6 +346,11 @@ from the database that the previous one saved under ``build/flow``.
    * - ``make tvr_part-ci``
      - places the partition and runs ``flow/ci_checks.tcl`` and
        ``scripts/check_floorplan.tcl`` on it
+   * - ``make tvr_part-eco``, ``tvr_top-eco``
+     - repairs hold on the routed database with extracted parasitics
+       (``flow/eco_hold.tcl``), clocks each partition SRAM's read port no
+       later than its read registers, routes every net again and writes
+       ``5_route.odb`` for the finish stage
    * - ``make tvr_part-abstract``
      - writes the partition's LEF and one Liberty view per corner, each in
        its own session
@@ -340,3 +358,13 @@ from the database that the previous one saved under ``build/flow``.
      - runs the top on the partition's abstract
    * - ``make tvr_part-check``, ``tvr_top-check``
      - holds a placed level to its floorplan and scan targets
+   * - ``make views``
+     - writes the hand-off views of both routed levels to ``build/flow/views``:
+       GDS, LEF, Liberty for each corner, netlist, SPEF, and each mode's
+       constraints as the final layout resolves them
+   * - ``make signoff``
+     - runs both levels to GDS, the partition first, writes the views, and
+       runs ``scripts/signoff.sh``: the sign-off command on each level and
+       the project's own checks
+   * - ``make check-faults``
+     - shows each own check failing on a planted fault

@@ -153,8 +153,8 @@ cycles, which the range of D (at most 256) removes.
 Changes to the plan since the review
 ------------------------------------
 
-Two figures of the plan moved during design, and neither was put through a
-second review of the same kind:
+These changes to the plan came from the layout runs, and none was put through
+a second review of the same kind:
 
 * The lane takes 64 core cycles a stamp instead of at most 60. The bench
   measures at most 85 core cycles from a stamp's time value to the fit at the
@@ -165,3 +165,11 @@ second review of the same kind:
   arithmetic of the solver). TAPS 4 is the smallest accepted value. The
   partition outline and the die were recomputed from these areas (see
   *Floorplan, clocking and power*).
+* The stamp SRAMs stand upright against the spine's sides instead of lying
+  across it, because global routing overflowed beside and over them (runs
+  top_route_1 and top_route_2). The partition pins behind them reach the
+  spine over them on Metal5.
+* The partition outline was recomputed from the first routed partition's area
+  to 1,295.04 x 1,296.54 um, and the die to 3,744.96 x 2,710.26 um.
+* The partition times its clk_adc inputs from the edge at its pin and repairs
+  their hold inside, because the top has no clk_adc tree in front of it.

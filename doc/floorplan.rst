@@ -68,14 +68,14 @@ height is the two partitions, the channel and the two edge margins. Mirroring th
 partition's sample pins on the die edge and its core-side pins on the spine.
 
 The spine holds the write bus's first register, the register port and the
-servo detectors next to their pins on the north edge. Below them the two stamp
-SRAMs stand upright and back to back on the spine's axis, each facing its own
-lane: u_stamp_ram0 (R270) the band 0 lane in the west half and u_stamp_ram1
-(R90) the band 1 lane in the east half. The fit broadcast register and the time
-base sit below the SRAMs, level with the north partitions' fit pins, and the
-detector output registers and the write bus's second register next to the
-south pins. Upright, the SRAMs leave the spine's vertical traffic about 430 um
-on each side.
+servo detectors next to their pins on the north edge, and the detector output
+registers and the write bus's second register next to the south pins. The two
+stamp SRAMs stand upright against the spine's sides, centred on the channel
+between the partition rows, each with its pins facing the middle:
+u_stamp_ram0 (R90) on the west side and u_stamp_ram1 (R270) on the east side.
+Both lanes, the fit broadcast register, the time base and the register file
+share the middle of the spine, and no cell lies behind an SRAM. The
+partition pins behind the SRAMs reach the spine over them on Metal5.
 
 Clocking
 --------

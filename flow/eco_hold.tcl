@@ -64,6 +64,7 @@ proc earliest_capture {sram} {
     }
     return $earliest
 }
+set ::clock_moves 0
 foreach inst [$block getInsts] {
     set clock_pin [$inst findITerm B_CLK]
     if {![[$inst getMaster] isBlock] || $clock_pin eq "NULL"} continue
@@ -82,6 +83,7 @@ foreach inst [$block getInsts] {
         $clock_pin disconnect
         $clock_pin connect $upstream
         puts "ECO: [$inst getName]/B_CLK moved to [$upstream getName]"
+        incr ::clock_moves
 
         # Remove a buffer that drives nothing once the pin has left
         if {[llength [$left getITerms]] == 1 && [llength [$left getBTerms]] == 0} {
@@ -137,6 +139,15 @@ foreach inst [$block getInsts] {
 }
 puts "ECO: $changed new or changed cells"
 
+# Keep the routed database as it is when nothing changed
+# Its wires were read by the extraction, which drops the router's patches,
+# so the file itself is copied.
+if {$changed == 0 && $::clock_moves == 0} {
+    file copy -force $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/5_4_eco.odb
+    puts "ECO: nothing to repair, 5_route.odb kept"
+    exit
+}
+
 # Remove every signal wire and route all nets again
 # The router stops (DRT-1010) on some of its own wires when it reads them
 # back, at SRAM pins and at edge pins, so no routed wire is kept.
@@ -163,14 +174,15 @@ if {[check_antennas]} {
     repair_antennas
     detailed_route {*}$route_args
 }
-check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+check_antennas
 
 # Fill and connect the new cells
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-# Report hold after the repair
+# Write the database, then report hold after the repair
+# Extraction drops the router's patch wires, so it must follow the write.
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
 read_routed_parasitics $::env(RESULTS_DIR)/5_4_eco_after.spef
 report_hold after
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb

@@ -139,9 +139,10 @@ proc driver {net} {
     return ""
 }
 
-# Return the net that a buffer or inverter drives, or "" for any other cell
+# Return the net that a buffer, inverter or delay cell drives, or "" for any other cell
+# Hold repair puts delay cells on the routed chains.
 proc repeater_output {inst} {
-    if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+    if {![regexp {^sg13g2_(buf|inv|dlygate4sd[123]|dlyb)_} [[$inst getMaster] getName]]} {
         return ""
     }
     foreach iterm [$inst getITerms] {
@@ -248,7 +249,7 @@ proc check_chain {chain clock} {
         "chain $chain runs from scan_in to scan_out through [llength $members] flops"
     verdict [expr {[dict keys $clocks] eq [list $clock]}] "chain $chain is clocked by $clock alone (found [dict keys $clocks])"
     set source [driver [[$last findITerm D] getNet]]
-    while {$source ne "" && [regexp {^sg13g2_(buf|inv)_} [[[$source getInst] getMaster] getName]]} {
+    while {$source ne "" && [repeater_output [$source getInst]] ne ""} {
         set source [driver [[[$source getInst] findITerm A] getNet]]
     }
     verdict [expr {$source ne "" && ![regexp {df|tie} [[[$source getInst] getMaster] getName]]}] \
@@ -311,14 +312,14 @@ proc utilization {} {
 }
 
 if {$level eq "tvr_part"} {
-    # Core utilization of 52%: within 4 points once placed, 50 to 52% once routed
-    # Placement leaves room for the tree and hold repair, which the routed
-    # partition must not take beyond the target.
+    # Core utilization of 52%: 50 to 52% once routed, 44 to 52% once placed
+    # The tree and hold repair added 4.7 points after placement (part_route_3),
+    # so placement must leave that room below the target.
     set used [utilization]
     if {$stage eq "6_final"} {
         verdict [expr {$used >= 50.0 && $used <= 52.0}] [format "utilization %.1f%% (50 to 52%% once routed)" $used]
     } else {
-        verdict [expr {abs($used - 52.0) <= 4.0}] [format "utilization %.1f%% (52%% within 4 points)" $used]
+        verdict [expr {$used >= 44.0 && $used <= 52.0}] [format "utilization %.1f%% (44 to 52%% once placed)" $used]
     }
 
     # SRAMs flush with the outer edge, pins facing the logic band between them
@@ -375,15 +376,15 @@ if {$level eq "tvr_part"} {
     verdict [expr {[tcl::mathfunc::min {*}$across] >= 950.0 && [tcl::mathfunc::max {*}$across] <= 1130.0}] \
         "spine and its two channels 950 to 1,130 um wide (found [lsort -real -unique $across])"
 
-    # Stamp SRAMs upright on the spine's axis, pins facing their lanes
-    check_macro *u_stamp_ram0* R270 {}
-    check_macro *u_stamp_ram1* R90 {}
-    set axis [expr {([$box(u_part0) xMax] + [$box(u_part1) xMin]) / 2}]
+    # Stamp SRAMs upright against the spine's sides, pins facing the middle
+    check_macro *u_stamp_ram0* R90 {}
+    check_macro *u_stamp_ram1* R270 {}
     set stamp0 [[find_one *u_stamp_ram0*] getBBox]
     set stamp1 [[find_one *u_stamp_ram1*] getBBox]
-    verdict [expr {[$stamp0 xMax] <= $axis && [$stamp1 xMin] >= $axis
-        && abs([$stamp0 xMax] + [$stamp1 xMin] - 2 * $axis) <= [expr {[$block getDbUnitsPerMicron]}]}] \
-        "stamp SRAMs back to back on the spine's axis"
+    set gaps [list [microns [expr {[$stamp0 xMin] - [$box(u_part0) xMax]}]] \
+        [microns [expr {[$box(u_part1) xMin] - [$stamp1 xMax]}]]]
+    verdict [expr {[tcl::mathfunc::max {*}$gaps] <= 40.0}] \
+        "stamp SRAMs stand against the spine's sides, at most 40 um from the partitions (found [lsort -real -unique $gaps])"
 
     # Pins per the interface
     check_pins {clk_core rst_core_n clk_svo rst_svo_n svo_band* reg_* irq wbus_in* scan_in* scan_en test_mode} north

@@ -252,11 +252,15 @@ proc flat_load {} {
             if {[llength [get_cells -quiet $prefix$instance]]} continue
             set target [get_nets -quiet $prefix$net]
             if {![llength $target]} {
+                # The SPEF escapes a dot, which the timer's names keep plain
+                set target [get_nets -quiet $prefix[string map {\\. .} $net]]
+            }
+            if {![llength $target]} {
                 fail "net $prefix$net of diode $prefix$instance is not in the netlist"
                 continue
             }
             make_instance $prefix$instance $cell
-            connect_pin [get_full_name $target] $prefix$instance/$pin
+            connect_pin $target $prefix$instance/$pin
             incr made
         }
         puts "Placed $made diodes from [file tail $file] in [expr {$path eq "" ? $level : $path}]"

@@ -78,3 +78,47 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement; scan_en at 0 is functional mode"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["reg_req"]
+reason = "the register port's request is a four-phase handshake, taken into clk_core through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regfile.u_ctrl.q", "u_stamp_cdc0.ack", "u_stamp_cdc0.drop_toggle", "u_stamp_cdc0.req", "u_stamp_cdc1.ack", "u_stamp_cdc1.drop_toggle", "u_stamp_cdc1.req", "u_timebase.tbase_gray"]
+reason = "the band enables, the stamp handshakes' request, acknowledge and drop toggles change one bit at a time, and the time base crosses into clk_svo in Gray code"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_stamp_cdc0.hold", "u_stamp_cdc1.hold"]
+reason = "a stamp word is held in clk_svo from its request until the acknowledge returns, and clk_core captures it only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["reg_addr", "reg_wdata", "reg_write"]
+reason = "the register port holds address, data and direction while reg_req is high, and clk_core samples them only after the synchronized request"
+
+[[crossing]]
+scheme = "static"
+from = ["u_regfile.u_svo_cfg.q", "u_regfile.u_stripe_preset.q"]
+reason = "the servo detectors' settings are written only while their band is disabled and are static while it runs"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_svo_n"]
+modes = ["func"]
+reason = "each reset is asserted at any time and released through its own two-flop synchronizer in every domain that it resets"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core_reset_sync.rst_out_n", "rst_adc0_n", "rst_adc1_n", "rst_adc2_n", "rst_adc3_n"]
+to = ["u_part*.rst_core_n", "u_part*.rst_adc_n"]
+modes = ["func"]
+reason = "the partitions release these resets through their own synchronizers on clk_core and clk_adc, which the partition's own crossing check covers"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_svo_n", "rst_adc0_n", "rst_adc1_n", "rst_adc2_n", "rst_adc3_n"]
+modes = ["shift"]
+reason = "in shift mode the tester holds the resets static while clk_test runs every domain"

@@ -44,24 +44,34 @@ place_macro -macro_name [[find_macro u_part2] getName] -location [list $west $so
 place_macro -macro_name [[find_macro u_part1] getName] -location [list $east $north] -orientation MY -exact
 place_macro -macro_name [[find_macro u_part3] getName] -location [list $east $south] -orientation MY -exact
 
-# Stand the stamp SRAMs back to back on the spine's axis, pins facing out
-# Upright, each is 64 um wide, so the spine's vertical traffic passes on both
-# sides. u_stamp_ram0 faces its lane in the spine's west half (R270) and
-# u_stamp_ram1 its lane in the east half (R90). Their tops stay 150 um below
-# the north margin, where the write bus's first stage, the register port and
-# the servo detectors take the full width beside their pins.
+# Stand the stamp SRAMs upright against the spine's sides, pins facing inward
+# Upright, each is 64 um wide, and with its back to a column channel no cell
+# lies behind it, so no lane's net crosses it. Standing inside the spine,
+# back to back or with corridors beside them, they split the lanes' logic,
+# whose nets then crossed them (runs top_route_1 and top_route_2).
+# u_stamp_ram0 stands on the west side (R90, pins east) and u_stamp_ram1 on
+# the east side (R270, pins west), centred on the channel between the
+# partition rows, so that they hide the fewest partition pins. Those pins'
+# nets cross them on Metal5.
 set spine_left [expr {$west + $part_width + $column_channel}]
 set spine_right [expr {$east - $column_channel}]
 set stamp0 [find_macro *u_stamp_ram0*]
 set stamp1 [find_macro *u_stamp_ram1*]
 lassign [size_of $stamp0] sram_length sram_depth
-set axis [expr {($spine_left + $spine_right) / 2.0}]
-set gap 20.16
-set x0 [expr {round(($axis - $gap / 2.0 - $sram_depth) / 0.48) * 0.48}]
-set x1 [expr {round(($axis + $gap / 2.0) / 0.48) * 0.48}]
-set y [expr {round(($die_height - $margin - 150.0 - $sram_length) / 3.78) * 3.78}]
-place_macro -macro_name [$stamp0 getName] -location [list $x0 $y] -orientation R270 -exact
-place_macro -macro_name [$stamp1 getName] -location [list $x1 $y] -orientation R90 -exact
+set x0 [expr {ceil($spine_left / 0.48) * 0.48}]
+set x1 [expr {floor(($spine_right - $sram_depth) / 0.48) * 0.48}]
+set channel_middle [expr {$margin + $part_height + $row_channel / 2.0}]
+set y [expr {round(($channel_middle - $sram_length / 2.0) / 3.78) * 3.78}]
+place_macro -macro_name [$stamp0 getName] -location [list $x0 $y] -orientation R90 -exact
+place_macro -macro_name [$stamp1 getName] -location [list $x1 $y] -orientation R270 -exact
+
+# Keep cells out of the channels behind the stamp SRAMs
+# The rows there would let the placer put lane cells behind an SRAM.
+set dbu [$block getDbUnitsPerMicron]
+foreach {x_min x_max} [list [expr {$west + $part_width}] $x0 [expr {$x1 + $sram_depth}] $east] {
+    set blockage [odb::dbBlockage_create $block [expr {round($x_min * $dbu)}] [expr {round($y * $dbu)}] \
+        [expr {round($x_max * $dbu)}] [expr {round(($y + $sram_length) * $dbu)}]]
+}
 
 # Fix every macro, which leaves the macro placer nothing to move
 foreach inst [$block getInsts] {
