@@ -19,7 +19,7 @@ TOP_RESULTS = $(FLOW_WORK)/results/$(FLOW_PLATFORM)/tvr_top/base
 ECO_HOLD_MARGIN = 0.05
 
 .PHONY: tvr_part-synth tvr_part-floorplan tvr_part-place tvr_part-route tvr_part-eco tvr_part-finish tvr_part-ci tvr_part-check \
-	tvr_part-abstract tvr_part-image tvr_part-clean
+	tvr_part-abstract tvr_part-image tvr_part-image-routed tvr_part-clean
 
 # Partition stages
 tvr_part-synth:
@@ -71,10 +71,14 @@ tvr_part-image:
 	$(ORFS) $(PART) run RUN_SCRIPT=$(FLOW_ROOT)/flow/image.tcl RUN_LOG_NAME_STEM=image \
 		TVR_IMAGE=$(FLOW_WORK)/tvr_part_placed.png
 
+tvr_part-image-routed:
+	$(ORFS) $(PART) run RUN_SCRIPT=$(FLOW_ROOT)/flow/image.tcl RUN_LOG_NAME_STEM=image_routed \
+		TVR_IMAGE=$(FLOW_WORK)/tvr_part_routed.png TVR_IMAGE_STAGE=6_final TVR_IMAGE_PIXELS=600
+
 tvr_part-clean:
 	$(ORFS) $(PART) clean_all
 
-.PHONY: tvr_part-views tvr_top-synth tvr_top-floorplan tvr_top-place tvr_top-route tvr_top-eco tvr_top-finish tvr_top-check tvr_top-image \
+.PHONY: tvr_part-views tvr_top-synth tvr_top-floorplan tvr_top-place tvr_top-route tvr_top-eco tvr_top-finish tvr_top-check tvr_top-image tvr_top-image-routed \
 	tvr_top-clean
 
 # Partition views, written again whenever the partition is placed again
@@ -115,6 +119,10 @@ tvr_top-check:
 tvr_top-image:
 	$(ORFS) $(TOP) run RUN_SCRIPT=$(FLOW_ROOT)/flow/image.tcl RUN_LOG_NAME_STEM=image \
 		TVR_IMAGE=$(FLOW_WORK)/tvr_top_placed.png
+
+tvr_top-image-routed:
+	$(ORFS) $(TOP) run RUN_SCRIPT=$(FLOW_ROOT)/flow/image.tcl RUN_LOG_NAME_STEM=image_routed \
+		TVR_IMAGE=$(FLOW_WORK)/tvr_top_routed.png TVR_IMAGE_STAGE=6_final TVR_IMAGE_PIXELS=800
 
 tvr_top-clean:
 	$(ORFS) $(TOP) clean_all

@@ -17,3 +17,12 @@ part_route_1,2c42f37,tvr_part,6_final,0.387,0.00,-0.403,0,0,517128,routed with a
 part_route_2,dc729d4,tvr_part,6_final,0.377,0.00,-0.213,0,0,545051,0.2 ns hold margin; func hold -0.025 ns; shift-mode crossing hold -0.213 ns; 25 sign-off checks pass
 top_placement_2,1af400b,tvr_top,3_place,0.43,0.00,-0.34,,,6781851,pipelined solver on the routed partition's views; setup met at the slow corner; 42546 cells without buffers
 top_cts_1,1af400b,tvr_top,4_cts,0.00,0.00,0.27,,,,after the tree and repair with placement parasitics; clk_core insertion 1.57 to 3.89 ns at the top; global route still removing overflow
+top_route_1,1af400b,tvr_top,5_1_grt,,,,10286,,,global routing failed: sample-port buffers in the channel corners and corridors of 108 um beside the flat stamp SRAMs
+top_grt_test_1,before 19e0f0b,tvr_top,5_1_grt,,,,449,,,trial on the placed database without the tree: upright SRAMs back to back on the axis; port buffers removed
+top_grt_test_2,before 19e0f0b,tvr_top,5_1_grt,,,,369,,,as test 1 with Metal5 open over the stamp SRAMs; all overflow over the SRAMs
+part_route_3,c074312,tvr_part,6_final,0.627,0.00,0.015,0,0,550530,outline for 52%; test clock and routed hold repair; 28 sign-off checks pass and the record only lacked its figure file; utilization 51.9%
+top_route_2,before c074312,tvr_top,5_1_grt,,,,3631,,,SRAMs back to back level with the detector pins; lanes spread over both sides; stopped after 25 extra iterations
+top_regions_1,before c074312,tvr_top,3_3_place_gp,,,,,,,lane regions over the spine's height: global placement did not converge (overflow 0.92); stopped
+top_regions_2,before c074312,tvr_top,3_3_place_gp,,,,,,,lane regions of 0.72 mm2: lane overflow 0.44 after 2200 iterations; stopped
+top_route_3a,before c074312,tvr_top,5_1_grt,,,,1781,,,SRAMs inside the spine with 100 um corridors: lane cells on both sides of each SRAM; stopped
+top_route_3,c074312,tvr_top,5_1_grt,,,,12,,,SRAMs against the spine's sides with blockages behind: 12 Metal5 gcells over the SRAMs' supply vias left

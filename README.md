@@ -9,37 +9,45 @@ two SRAMs with a cubic Farrow interpolator driven by the fit. The block is a
 top level (`tvr_top`, the spine with the solver and its two stamp SRAMs) and
 one hardened partition (`tvr_part`) placed four times.
 
-![Placed top level](runs/tvr_top_placed.png)
+![Routed partition](runs/tvr_part_routed.png)
 
-The design is **not signed off**. The partition is routed to GDS and passes
-25 of the sign-off tool's checks, DRC and LVS among them, with hold,
-clock skew and utilization still open. The top meets setup and hold after
-its clock tree and is not routed yet. Every open item stands in `signoff/pending` with its
+The design is **not signed off**. The partition is routed to GDS and its
+whole sign-off passes every check but its record, which only asked for a
+figure file that the same run wrote (run part_route_3); a second run to
+confirm it was under way at the last landing. The top's floorplan was
+reworked three times for global routing and is being routed; its own
+sign-off has not run. Every open item stands in `signoff/pending` with its
 figure.
+
+The RTL is frozen at commit d854c8f (`runs/rtl_freeze.rst`).
 
 ## Targets
 
 Figures name the commit and the run behind them (`runs/runs.csv`, records
-in `runs/`).
+in `runs/`). Own checks are the project's scripts (`make signoff` runs them
+after the command).
 
 | Target | Required | Measured | Commit, run |
 |---|---|---|---|
-| Track rate, all four quads at 90 MHz | 90 MS/s per track | 90.001 MS/s, no sample lost | d854c8f, bench `test=workload` |
-| Output words against the reference model | bit-exact | every word equal in all 12 bench runs | d854c8f, bench |
+| Track rate, all four quads at 90 MHz | 90 MS/s per track | 90.001 MS/s, no sample lost | c074312, part_route_3 bench |
+| Output words against the reference model | bit-exact | every word equal in all 12 bench runs | c074312, part_route_3 bench |
 | Restart after a sample-clock stop | within 800 core cycles | 193 cycles at 90 MHz, 534 at 60 MHz with D = 256 | d854c8f, bench `test=stop_adc`, `test=slow` |
-| Fit at the partitions after its stamp time | within 100 core cycles | 85 cycles at most | d854c8f, bench |
-| clk_core setup, partition, slow corner, routed | met | +0.377 ns | dc729d4, part_route_2 |
-| clk_core setup, top, slow corner | met | +0.43 ns at placement, not routed | 1af400b, top_placement_2 |
-| Hold, partition, routed | met | -0.025 ns (func), -0.213 ns (shift): open | dc729d4, part_route_2 |
-| Recovery and removal, partition | met at both corners | met | dc729d4, part_route_2 |
-| clk_core insertion and skew | 5.1 ns, 0.7 ns (flat) | partition alone 2.10 ns and 0.90 ns: skew open; top tree 1.57 to 3.89 ns; flat not measured | dc729d4, part_route_2; 1af400b, top_cts_1 |
-| Gate-level bench runs, partition | pass from random starts | 24 of 24 on the synthesized and final netlists | c2f95b4, part_route_2 netlists |
-| Partition utilization | 52% | 50.3% placed, 55.0% routed: open | dc729d4, part_route_2 |
-| Top channels | at most 40 um | 36.96 um and 36.54 um | 1af400b, top_placement_2 |
-| Port budgets (AFE 5.0, servo 10.0, detectors 4.2, write bus 3.8 ns) | in the SDC | early sign-off passes on both levels | 2c42f37, sdc_early |
-| Static IR drop | 1.0% a level | partition 0.12%; top not routed | dc729d4, part_route_2 |
-| DRC and LVS | clean | partition clean; top not routed | dc729d4, part_route_2 |
-| Cells | 15,000 a partition, 14,000 at the top (customer's estimate) | 30,300 a partition, 42,546 at the top | d854c8f, top_placement_2 |
+| Fit at the partitions after its stamp time | within 100 core cycles | 85 cycles at most | c074312, part_route_3 bench |
+| Setup and hold, partition, both modes, three corners | met | setup +0.627 ns, hold +0.015 ns | c074312, part_route_3 |
+| Setup and hold, top | met | not routed | |
+| Flat timing across both levels (own check) | met | partition alone: hold at least +0.012 ns in both modes; top not routed | c074312, part_route_3 |
+| clk_core insertion and skew (own check, flat) | 5.1 ns, 0.7 ns | partition alone 1.905 to 2.199 ns, skew 0.293 ns (slow); flat not measured | c074312, part_route_3 |
+| clk_adc insertion and skew (own check, flat) | 4.6 ns, 0.5 ns | partition alone 1.303 to 1.564 ns, skew 0.261 ns (slow) | c074312, part_route_3 |
+| B_CLK no later than its read registers (own check) | met | +0.038 ns and +0.017 ns (slow) | c074312, part_route_3 |
+| Gate-level bench runs | pass | partition 24 of 24 on the synthesized and final netlists | c074312, part_route_3 |
+| Scan shift through every chain (own check) | intact | partition 2,213 and 532 flops; top chains on a clock-tree netlist only | c074312, part_route_3 |
+| Partition utilization (own check) | 52% | 51.9% routed | c074312, part_route_3 |
+| Top channels (own check) | at most 40 um | 36.96 um and 36.54 um | c074312, top placement |
+| Static IR drop | 1.0% a level (own split) | partition 0.074%; top not routed | c074312, part_route_3 |
+| TopMetal2 spacing, TM2.bR (own check) | met | top grid of a clock-tree database only: 0 pairs | 19e0f0b, `scripts/tm2_spacing.py` |
+| DRC and LVS | clean | partition clean; top not routed | c074312, part_route_3 |
+| Port budgets (AFE 5.0, servo 10.0, detectors 4.2, write bus 3.8 ns) | in the SDC | early sign-off passes on both levels | c074312, CI |
+| Cells | 15,000 a partition, 14,000 at the top (customer's estimate) | 31,817 a partition, 42,546 at the top | c074312, part_route_3; top_placement_2 |
 | Four-state control outputs after reset | never unknown | none unknown in 8,030 checked cycles | d854c8f, `scripts/xcheck.sh` |
 
 The cell counts are about twice the customer's estimate: the kit has no
@@ -50,18 +58,23 @@ value. The record in `runs/part_synthesis.rst` gives the counts by module.
 ## Using the repository
 
 The project needs the installed `signoff` command (the sign-off tool, run
-as `signoff run signoff/tvr_part.toml` and `signoff run signoff/tvr_top.toml`),
+as `signoff run signoff/tvr_part.toml` and `signoff run signoff/tvr_top.toml`;
+only its SIGNOFF PASS counts as signed off, and `runs/signoff.csv` is the
+figure file that its `--record` option writes),
 OpenROAD-flow-scripts at `$FLOW_HOME`, the IHP SG13G2 PDK at `$PDK_ROOT`,
 Yosys with its built-in slang front end, Verilator 5 and Icarus Verilog.
 
 | Command | What it does |
 |---|---|
-| `make test` | the landing checks: lock, design description, bench and mutants, four-state check, partition through placement with its floorplan and flow checks, early sign-off of both levels (the test command CI runs) |
+| `make test` | the landing checks: lock, design description, bench, mutants and coverage, four-state check, partition through placement with its floorplan and flow checks, early sign-off of both levels (the test command CI runs) |
 | `make bench` | the testbench on the RTL through `signoff` |
-| `make tvr_part-place`, `make tvr_top-place` | each level through placement (stages also as `-synth`, `-floorplan`, `-route`, `-finish`) |
+| `make tvr_part-place`, `make tvr_top-place` | each level through placement (stages also as `-synth`, `-floorplan`, `-route`, `-eco`, `-finish`, `-abstract`) |
 | `make lint` | Verilator lint of the whole RTL |
 | `make tvr_part-check`, `make tvr_top-check` | the placed design against the floorplan and scan targets |
 | `make early` | `signoff run --early` on both levels |
+| `make signoff` | both levels to GDS (the partition first), the hand-off views, then `scripts/signoff.sh`: the sign-off command on each level and the own checks (flat timing, flat clock tree, scan shift, utilization and channels, TopMetal2 spacing, IR-drop split); hours, outside CI |
+| `make views` | the hand-off views of both routed levels in `build/flow/views`: GDS, LEF, Liberty for each corner, netlist, SPEF and each mode's constraints |
+| `make check-faults` | each own check run once on a planted fault, which it must fail |
 
 Build products go to `build/`. The documents are in `doc/`: the
 specification, the interface (ports and registers), the floorplan and
