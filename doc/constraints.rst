@@ -313,7 +313,12 @@ partition pins behind an SRAM (about 375 um of each partition's edge) reach
 the spine over it on Metal5, which the SRAMs leave free, and a Metal5 blockage
 keeps signals off every other macro. Laid flat across the spine, and later
 standing inside it, the SRAMs split the logic around them, and global routing
-overflowed over them (runs top_route_1 and top_route_2). On the
+overflowed over them (runs top_route_1 and top_route_2). Global routing still
+counts 12 gcells of Metal5 over the SRAMs' supply vias as full (run
+top_route_3). The vias leave free tracks between them, so the top runs its
+own global routing stage (``flow/tvr_top/global_route.tcl``), which routes
+once with that overflow allowed and leaves it to the detailed router, since
+the flow's incremental routes stop on any overflow. On the
 north edge the two halves of ``wbus_in`` lie towards the spine's sides, with
 the other north pins between them. On the south edge the two halves of ``wbus_out`` lie
 at the ends, with the west quads' outputs, the scan outputs and the east

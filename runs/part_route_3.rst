@@ -24,7 +24,11 @@ Sign-off
 
 Every check but the record passed. The record failed only because its
 pending row was still listed; the run wrote the figures to runs/signoff.csv,
-and the row was removed.
+and the row was removed. A second whole run on the same database (commit
+c074312's configuration, out folder part_full5, ``-j 4``) then passed::
+
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS tvr_part: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
 
 .. list-table::
    :header-rows: 1

@@ -20,7 +20,7 @@ top_cts_1,1af400b,tvr_top,4_cts,0.00,0.00,0.27,,,,after the tree and repair with
 top_route_1,1af400b,tvr_top,5_1_grt,,,,10286,,,global routing failed: sample-port buffers in the channel corners and corridors of 108 um beside the flat stamp SRAMs
 top_grt_test_1,before 19e0f0b,tvr_top,5_1_grt,,,,449,,,trial on the placed database without the tree: upright SRAMs back to back on the axis; port buffers removed
 top_grt_test_2,before 19e0f0b,tvr_top,5_1_grt,,,,369,,,as test 1 with Metal5 open over the stamp SRAMs; all overflow over the SRAMs
-part_route_3,c074312,tvr_part,6_final,0.627,0.00,0.015,0,0,550530,outline for 52%; test clock and routed hold repair; 28 sign-off checks pass and the record only lacked its figure file; utilization 51.9%
+part_route_3,c074312,tvr_part,6_final,0.627,0.00,0.015,0,0,550530,outline for 52%; test clock and routed hold repair; SIGNOFF PASS (29 checks) on the second whole run; utilization 51.9%
 top_route_2,before c074312,tvr_top,5_1_grt,,,,3631,,,SRAMs back to back level with the detector pins; lanes spread over both sides; stopped after 25 extra iterations
 top_regions_1,before c074312,tvr_top,3_3_place_gp,,,,,,,lane regions over the spine's height: global placement did not converge (overflow 0.92); stopped
 top_regions_2,before c074312,tvr_top,3_3_place_gp,,,,,,,lane regions of 0.72 mm2: lane overflow 0.44 after 2200 iterations; stopped

@@ -50,12 +50,9 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/tvr_top/global_place.tcl
 export ENABLE_DPO = 0
 
 # Route
-# Diodes guard the gates across the partitions' edges, which the
-# partition's abstract hides from the router's antenna check.
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/tvr_top/partition_antennas.tcl
-
-# Let the detailed router take the last overflow over the stamp SRAMs
-# Global routing ended with 12 gcells of Metal5 over the SRAMs' supply vias,
-# which it counts as full, one net over each (top_route_3). The vias leave
-# free tracks between them, which the detailed router can use.
+# The top's own global routing stage guards the gates across the
+# partitions' edges with diodes, which the partition's abstract hides from
+# the router's antenna check, and hands the last overflow over the stamp
+# SRAMs' supply vias to the detailed router.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/tvr_top/global_route.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion

@@ -11,13 +11,12 @@ one hardened partition (`tvr_part`) placed four times.
 
 ![Routed partition](runs/tvr_part_routed.png)
 
-The design is **not signed off**. The partition is routed to GDS and its
-whole sign-off passes every check but its record, which only asked for a
-figure file that the same run wrote (run part_route_3); a second run to
-confirm it was under way at the last landing. The top's floorplan was
-reworked three times for global routing and is being routed; its own
-sign-off has not run. Every open item stands in `signoff/pending` with its
-figure.
+The design is **not signed off**. The partition is: its whole sign-off
+gives SIGNOFF PASS (29 checks, run part_route_3, commit c074312). The top's
+floorplan was reworked three times for global routing and its routing was
+under way at this landing; its own sign-off has not run, so neither has the
+check that the levels agree. Every open item stands in `signoff/pending`
+with its figure.
 
 The RTL is frozen at commit d854c8f (`runs/rtl_freeze.rst`).
 
@@ -33,6 +32,7 @@ after the command).
 | Output words against the reference model | bit-exact | every word equal in all 12 bench runs | c074312, part_route_3 bench |
 | Restart after a sample-clock stop | within 800 core cycles | 193 cycles at 90 MHz, 534 at 60 MHz with D = 256 | d854c8f, bench `test=stop_adc`, `test=slow` |
 | Fit at the partitions after its stamp time | within 100 core cycles | 85 cycles at most | c074312, part_route_3 bench |
+| Partition sign-off (`signoff run signoff/tvr_part.toml`) | SIGNOFF PASS | SIGNOFF PASS, 29 checks | c074312, part_route_3 |
 | Setup and hold, partition, both modes, three corners | met | setup +0.627 ns, hold +0.015 ns | c074312, part_route_3 |
 | Setup and hold, top | met | not routed | |
 | Flat timing across both levels (own check) | met | partition alone: hold at least +0.012 ns in both modes; top not routed | c074312, part_route_3 |
