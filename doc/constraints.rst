@@ -25,6 +25,15 @@ SDC files. Settings that every file shares are kept in
    * - ``constraints/tvr_top.shift.sdc``
      - top
      - scan shift
+   * - ``constraints/tvr_flat.sdc``
+     - both levels, flat
+     - functional, added to the top's file
+
+The flat timing script (``scripts/flat_timing.sh``) reads the top's file with
+the partitions' gates in place of their views, and adds
+``constraints/tvr_flat.sdc`` in ``func``. It bounds each partition's crossings
+from ``clk_adc`` into ``clk_core`` as the partition's own file does, since
+the top's file leaves them to the views.
 
 The files are read from the project's root, because each one sources
 ``constraints/tvr_common.sdc`` by a relative path. Sign-off reads them there,

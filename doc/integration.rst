@@ -65,3 +65,19 @@ port. The block has ten chains (interface, Top-level ports). Each chain stays
 in one clock domain, and reset synchronizer and retiming flops are not in
 any chain. In test_mode, rst_core_n drives every core region's reset
 directly.
+
+Physical views
+--------------
+
+The block is 3,744.96 x 2,710.26 um. Its supply enters on the TopMetal2
+ring and straps (VDD and VSS), and every signal pin is on Metal2 (north and
+south edges) or Metal3 (west and east edges). The block's own grid takes
+TopMetal1 and TopMetal2 over its whole area. Keep your TopMetal2 lines 5 um
+from its ring where they run beside it for more than 50 um.
+
+``make views`` writes the hand-off views of the block and of its partition
+to ``build/flow/views``: GDS, LEF, Liberty at the slow, typical and fast
+corners (each written in a session of its own), the final netlist, SPEF,
+and the constraints of each mode as the layout resolves them. Time the block
+with its functional constraints, and use the shift constraints only for the
+tester's clock.

@@ -25,4 +25,5 @@ top_route_2,before c074312,tvr_top,5_1_grt,,,,3631,,,SRAMs back to back level wi
 top_regions_1,before c074312,tvr_top,3_3_place_gp,,,,,,,lane regions over the spine's height: global placement did not converge (overflow 0.92); stopped
 top_regions_2,before c074312,tvr_top,3_3_place_gp,,,,,,,lane regions of 0.72 mm2: lane overflow 0.44 after 2200 iterations; stopped
 top_route_3a,before c074312,tvr_top,5_1_grt,,,,1781,,,SRAMs inside the spine with 100 um corridors: lane cells on both sides of each SRAM; stopped
-top_route_3,c074312,tvr_top,5_1_grt,,,,12,,,SRAMs against the spine's sides with blockages behind: 12 Metal5 gcells over the SRAMs' supply vias left
+top_route_3_grt,c074312,tvr_top,5_1_grt,,,,12,,,SRAMs against the spine's sides with blockages behind: 12 Metal5 gcells over the SRAMs' supply vias left
+top_route_3,d125ec6,tvr_top,6_final,-0.113,-0.118,-0.139,12,0,1023700,SRAMs against the spine's sides; own global routing stage; routed without the repair after global routing and the routed-database repair; sign-off without DRC: size antenna slack clocks electrical open

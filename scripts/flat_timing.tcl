@@ -313,6 +313,13 @@ proc flat_load {} {
     step "read constraints/$level.$mode.sdc" {1010} {
         read_sdc constraints/$level.$mode.sdc
     }
+
+    # Bound the partitions' own crossings, which the top's constraints leave to its views
+    if {$level eq "tvr_top" && $mode eq "func"} {
+        step "read constraints/tvr_flat.sdc" {1010} {
+            read_sdc constraints/tvr_flat.sdc
+        }
+    }
     step "check the timing setup" {1010} {
         check_setup -verbose
     }

@@ -9,14 +9,17 @@ two SRAMs with a cubic Farrow interpolator driven by the fit. The block is a
 top level (`tvr_top`, the spine with the solver and its two stamp SRAMs) and
 one hardened partition (`tvr_part`) placed four times.
 
-![Routed partition](runs/tvr_part_routed.png)
+![Routed top level with its four partitions](runs/tvr_top_routed.png)
 
 The design is **not signed off**. The partition is: its whole sign-off
-gives SIGNOFF PASS (29 checks, run part_route_3, commit c074312). The top's
-floorplan was reworked three times for global routing and its routing was
-under way at this landing; its own sign-off has not run, so neither has the
-check that the levels agree. Every open item stands in `signoff/pending`
-with its figure.
+gives SIGNOFF PASS (29 checks, run part_route_3, commit c074312). The top
+is routed to GDS with its four partitions (run top_route_3) and its
+sign-off ran without DRC, which takes hours at the top. It passes LVS,
+equivalence, gatesim, crossings, routing, the grid and IR drop, and misses
+on slack (setup -0.113 ns, shift-mode hold -0.139 ns), electrical (the stamp
+SRAMs' tied inputs and outputs), one antenna net, one clock pin's slew and
+its size bound. The routed-database hold repair was not run on it. Every
+open item stands in `signoff/pending` with its figure.
 
 The RTL is frozen at commit d854c8f (`runs/rtl_freeze.rst`).
 
@@ -34,18 +37,20 @@ after the command).
 | Fit at the partitions after its stamp time | within 100 core cycles | 85 cycles at most | c074312, part_route_3 bench |
 | Partition sign-off (`signoff run signoff/tvr_part.toml`) | SIGNOFF PASS | SIGNOFF PASS, 29 checks | c074312, part_route_3 |
 | Setup and hold, partition, both modes, three corners | met | setup +0.627 ns, hold +0.015 ns | c074312, part_route_3 |
-| Setup and hold, top | met | not routed | |
-| Flat timing across both levels (own check) | met | partition alone: hold at least +0.012 ns in both modes; top not routed | c074312, part_route_3 |
-| clk_core insertion and skew (own check, flat) | 5.1 ns, 0.7 ns | partition alone 1.905 to 2.199 ns, skew 0.293 ns (slow); flat not measured | c074312, part_route_3 |
-| clk_adc insertion and skew (own check, flat) | 4.6 ns, 0.5 ns | partition alone 1.303 to 1.564 ns, skew 0.261 ns (slow) | c074312, part_route_3 |
-| B_CLK no later than its read registers (own check) | met | +0.038 ns and +0.017 ns (slow) | c074312, part_route_3 |
-| Gate-level bench runs | pass | partition 24 of 24 on the synthesized and final netlists | c074312, part_route_3 |
-| Scan shift through every chain (own check) | intact | partition 2,213 and 532 flops; top chains on a clock-tree netlist only | c074312, part_route_3 |
+| Top sign-off (`signoff run signoff/tvr_top.toml`, all but DRC) | SIGNOFF PASS | SIGNOFF FAIL: size, antenna, slack, clocks, electrical open; DRC not run | d125ec6, top_route_3 |
+| Setup and hold, top, both modes, three corners | met | setup -0.113 ns at 2 endpoints (func, slow); hold -0.139 ns (shift, slow), 29 endpoints at fast; routed without the later repairs | d125ec6, top_route_3 |
+| Flat timing across both levels (own check) | met | func: hold +0.011 ns, setup -0.105 ns at one endpoint (slow); shift: hold -1.019 ns at the partitions' crossings | d125ec6, top_route_3 |
+| clk_core insertion and skew (own check, flat) | 5.1 ns, 0.7 ns | 2.975 to 3.581 ns, skew 0.606 ns (slow) | d125ec6, top_route_3 |
+| clk_adc insertion and skew (own check, flat) | 4.6 ns, 0.5 ns | 1.317 to 1.580 ns, skew 0.261 ns (slow) | d125ec6, top_route_3 |
+| clk_svo insertion and skew (own check, flat) | 2.7 ns, 0.5 ns | 1.836 to 2.067 ns, skew 0.231 ns (slow) | d125ec6, top_route_3 |
+| B_CLK no later than its read registers (own check, flat) | met | at least +0.012 ns in all eight SRAMs | d125ec6, top_route_3 |
+| Gate-level bench runs | pass | partition 24 of 24, top 24 of 24 on the synthesized and final netlists | c074312, part_route_3; d125ec6, top_route_3 |
+| Scan shift through every chain (own check) | intact | all ten top chains on the final netlists (5,996 and 598 spine flops, 2,213 and 532 in each partition) | d125ec6, top_route_3 |
 | Partition utilization (own check) | 52% | 51.9% routed | c074312, part_route_3 |
-| Top channels (own check) | at most 40 um | 36.96 um and 36.54 um | c074312, top placement |
-| Static IR drop | 1.0% a level (own split) | partition 0.074%; top not routed | c074312, part_route_3 |
-| TopMetal2 spacing, TM2.bR (own check) | met | top grid of a clock-tree database only: 0 pairs | 19e0f0b, `scripts/tm2_spacing.py` |
-| DRC and LVS | clean | partition clean; top not routed | c074312, part_route_3 |
+| Top channels (own check) | at most 40 um | 36.96 um and 36.54 um, routed | d125ec6, top_route_3 |
+| Static IR drop | 1.0% a level, 2% in all (own split) | partition 0.074%, top 0.065%, 0.13% in all | c074312, part_route_3; d125ec6, top_route_3 |
+| TopMetal2 spacing, TM2.bR (own check) | met | 0 pairs in the top's final GDS | d125ec6, top_route_3 |
+| DRC and LVS | clean | partition clean; top LVS clean (partitions as checked blocks), sign-off DRC not run, router 0 violations | c074312, part_route_3; d125ec6, top_route_3 |
 | Port budgets (AFE 5.0, servo 10.0, detectors 4.2, write bus 3.8 ns) | in the SDC | early sign-off passes on both levels | c074312, CI |
 | Cells | 15,000 a partition, 14,000 at the top (customer's estimate) | 31,817 a partition, 42,546 at the top | c074312, part_route_3; top_placement_2 |
 | Four-state control outputs after reset | never unknown | none unknown in 8,030 checked cycles | d854c8f, `scripts/xcheck.sh` |
