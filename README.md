@@ -39,7 +39,7 @@ after the command).
 | Setup and hold, partition, both modes, three corners | met | setup +0.627 ns, hold +0.015 ns | c074312, part_route_3 |
 | Top sign-off (`signoff run signoff/tvr_top.toml`, all but DRC) | SIGNOFF PASS | SIGNOFF FAIL: size, antenna, slack, clocks, electrical open; DRC not run | d125ec6, top_route_3 |
 | Setup and hold, top, both modes, three corners | met | setup -0.113 ns at 2 endpoints (func, slow); hold -0.139 ns (shift, slow), 29 endpoints at fast; routed without the later repairs | d125ec6, top_route_3 |
-| Flat timing across both levels (own check) | met | func: hold +0.011 ns, setup -0.105 ns at one endpoint (slow); shift: hold -1.019 ns at the partitions' crossings | d125ec6, top_route_3 |
+| Flat timing across both levels (own check) | met | func: hold +0.011 ns, setup -0.105 ns at one endpoint (slow); shift: hold -1.019 ns at the partitions' crossings | b936456, top_route_3 |
 | clk_core insertion and skew (own check, flat) | 5.1 ns, 0.7 ns | 2.975 to 3.581 ns, skew 0.606 ns (slow) | d125ec6, top_route_3 |
 | clk_adc insertion and skew (own check, flat) | 4.6 ns, 0.5 ns | 1.317 to 1.580 ns, skew 0.261 ns (slow) | d125ec6, top_route_3 |
 | clk_svo insertion and skew (own check, flat) | 2.7 ns, 0.5 ns | 1.836 to 2.067 ns, skew 0.231 ns (slow) | d125ec6, top_route_3 |
