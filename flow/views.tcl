@@ -7,7 +7,7 @@ read_db $::env(RESULTS_DIR)/6_final.odb
 
 # Write the mode's constraints as the final layout resolves them
 # Port budgets name a reference register once the tree is built, so the
-# written file needs no helper to be read again. The flow's switches, which
+# written file reads again without the budget procedures. The flow's switches, which
 # add the test clock and free the test ports, are left out.
 unset -nocomplain ::env(TVR_TEST_CLOCK) ::env(TVR_FREE_TEST_PORTS)
 set ::clock_tree_built 1
