@@ -19,7 +19,9 @@ equivalence, gatesim, crossings, routing, the grid and IR drop, and misses
 on slack (setup -0.113 ns, shift-mode hold -0.139 ns), electrical (the stamp
 SRAMs' tied inputs and outputs), one antenna net, one clock pin's slew and
 its size bound. The routed-database hold repair was not run on it. Every
-open item stands in `signoff/pending` with its figure.
+open item stands in `signoff/pending` with its figure. `make signoff` and
+`make views` have not yet run end to end; their stages were run one by one
+(`runs/part_route_3.rst`, `runs/top_route_3.rst`).
 
 The RTL is frozen at commit d854c8f (`runs/rtl_freeze.rst`).
 
