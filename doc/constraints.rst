@@ -334,6 +334,12 @@ at the ends, with the west quads' outputs, the scan outputs and the east
 quads' outputs between them. Each quad's sample pins lie level with its
 partition's sample pins.
 
+The stamp SRAMs' mode and test inputs (``A_BM``, ``A_BIST_*``) are tied
+constant. After global placement each of their tie cells is put just outside
+the SRAM's halo, level with its pin, since the placer had left some up to
+180 um away and behind the SRAM, where the tied inputs broke the SRAM's slew
+limit (5.5 ns against 0.6 ns at the slow corner, run top_route_3).
+
 The grid has a TopMetal1 and TopMetal2 ring (10 um wide, 5 um apart), and
 Metal1 rails and TopMetal1 and TopMetal2 straps (4 um wide, 75.6 um pitch) in
 the spine. Upright, a stamp SRAM's Metal4 supply pins run east to west, so
@@ -364,7 +370,9 @@ from the database that the previous one saved under ``build/flow``.
      - repairs hold on the routed database with extracted parasitics
        (``flow/eco_hold.tcl``), clocks each partition SRAM's read port no
        later than its read registers, routes every net again and writes
-       ``5_route.odb`` for the finish stage
+       ``5_route.odb`` for the finish stage; at the top it first repairs
+       slew, load and setup there too (``TVR_ECO_REPAIR``), since the top
+       skips the flow's repair after global routing
    * - ``make tvr_part-abstract``
      - writes the partition's LEF and one Liberty view per corner, each in
        its own session

@@ -173,3 +173,6 @@ a second review of the same kind:
   to 1,295.04 x 1,296.54 um, and the die to 3,744.96 x 2,710.26 um.
 * The partition times its clk_adc inputs from the edge at its pin and repairs
   their hold inside, because the top has no clk_adc tree in front of it.
+* The top synthesizes its adders with Han-Carlson carry networks instead of
+  the flow's Kogge-Stone ones: 40,683 cells without buffers and ties against
+  42,546, under the 42,000 that the specification's limit allows.

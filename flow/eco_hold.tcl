@@ -1,4 +1,5 @@
-# Hold repair on the routed database
+# Hold repair on the routed database, and slew, load and setup repair where
+# the level asks for it
 
 # Load the routed database with the constraints as committed
 # The flow's own copy names reference pins, and reading the constraints over
@@ -111,8 +112,21 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
-# Lock the routed cells, so that only new buffers move
 remove_fillers
+
+# Repair slew, load and setup with the routed parasitics (TVR_ECO_REPAIR)
+# The top skips the flow's repair after global routing (its incremental
+# routes stop on the overflow that it hands to the detailed router), and
+# its routed nets then broke load and slew limits, and setup by 0.11 ns
+# (top_route_3). Every wire is routed again below, so cells may move here.
+if {[env_var_equals TVR_ECO_REPAIR 1]} {
+    repair_design -verbose
+    repair_timing -setup -verbose
+    detailed_placement
+    report_worst_slack -max
+}
+
+# Lock the routed cells, so that only new buffers move
 set locked {}
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {

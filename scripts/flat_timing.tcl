@@ -142,6 +142,10 @@ proc flat_load {} {
     lassign [dict get $views $corner] cells memories
     set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
     set libraries [list $kit/sg13g2_stdcell/lib/$cells.lib]
+    # A test may give a changed copy of the cells' view
+    if {[info exists ::env(FLAT_CELL_LIBERTY)]} {
+        set libraries [list $::env(FLAT_CELL_LIBERTY)]
+    }
     foreach sram {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist} {
         lappend libraries $kit/sg13g2_sram/lib/${sram}_$memories.lib
     }
@@ -320,9 +324,89 @@ proc flat_load {} {
             read_sdc constraints/tvr_flat.sdc
         }
     }
+    # Leave out the data pins of scan flops while they shift
+    # The constraints hold scan_en at 1 in shift mode, and a scan flop then
+    # takes its next state from SCD alone, so what reaches D is never
+    # sampled. Each flop's SCE must read a constant 1 in the timer, and its
+    # cell's next state in the Liberty view must not depend on D with SCE at
+    # 1, tried over every value of its other inputs. The sign-off command
+    # times these pins too, a level at a time, where each level's clocks
+    # reach them on one edge.
+    if {$mode eq "shift"} {
+        step "scan data pins in shift mode" {} {
+            set pins [scan_data_pins $libraries]
+            puts "Shifting scan flops: [llength $pins]"
+            if {![llength $pins]} {
+                error "no scan flop has SCE at 1"
+            }
+            set_false_path -to $pins
+        }
+    }
+
     step "check the timing setup" {1010} {
         check_setup -verbose
     }
+}
+
+# Whether a Liberty next-state function ignores D while SCE is 1
+# The function is tried over every value of its other inputs.
+proc ignores_data {function} {
+    set names [lsort -unique [regexp -all -inline {[A-Za-z_][A-Za-z0-9_]*} $function]]
+    if {"D" ni $names || "SCE" ni $names} { return 0 }
+    set others [lsearch -all -inline -not -regexp $names {^(D|SCE)$}]
+    set formula [string map {* " && " + " || " ! " !"} $function]
+    foreach name $names {
+        set formula [regsub -all "\\m$name\\M" $formula "\$v($name)"]
+    }
+    for {set bits 0} {$bits < (1 << [llength $others])} {incr bits} {
+        array unset v
+        set v(SCE) 1
+        foreach name $others index [lsearch -all $others *] {
+            set v($name) [expr {($bits >> $index) & 1}]
+        }
+        set v(D) 0
+        set low [expr $formula]
+        set v(D) 1
+        if {[expr $formula] != $low} { return 0 }
+    }
+    return 1
+}
+
+# The D pins of flops that shift: SCE at a constant 1 and a next state that
+# ignores D then
+proc scan_data_pins {libraries} {
+    # Next-state functions of the Liberty cells, by cell name, from each
+    # cell's first ff group
+    set functions {}
+    foreach library $libraries {
+        set file [open $library]
+        set cell ""
+        while {[gets $file line] >= 0} {
+            if {[regexp {^\s*cell\s*\(\s*"?([^")]+)"?\s*\)} $line -> name]} {
+                set cell $name
+            } elseif {$cell ne "" && ![dict exists $functions $cell]
+                    && [regexp {^\s*next_state\s*:\s*"([^"]+)"} $line -> function]} {
+                # A scan flop's test_cell group follows with its plain function
+                dict set functions $cell $function
+            }
+        }
+        close $file
+    }
+    set pins {}
+    foreach instance [get_cells -hierarchical *] {
+        if {[get_property $instance is_hierarchical]} continue
+        set cell [get_property $instance ref_name]
+        if {![dict exists $functions $cell]} continue
+        set name [get_full_name $instance]
+        set enable [sta::find_pin $name/SCE]
+        if {$enable eq "NULL" || [sta::find_pin $name/D] eq "NULL"} continue
+        if {[sta::pin_sim_logic_value $enable] ne "1"} continue
+        if {![ignores_data [dict get $functions $cell]]} {
+            error "$cell's next state [dict get $functions $cell] depends on D with SCE at 1"
+        }
+        lappend pins [sta::find_pin $name/D]
+    }
+    return $pins
 }
 
 if {[info exists ::flat_load_only]} return

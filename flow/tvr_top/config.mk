@@ -8,6 +8,12 @@ export VERILOG_FILES ?= $(call rtl_files,$(PROJECT_ROOT)/design.json tvr_top tvr
 export SDC_FILE = $(PROJECT_ROOT)/constraints/tvr_top.func.sdc
 export TVR_SDC = $(SDC_FILE)
 
+# Adders
+# The flow's Kogge-Stone carry networks left the top at 42,546 cells (without
+# buffers and ties) against at most 42,000; Han-Carlson networks, one level
+# deeper, took it to 40,683.
+export SYNTH_OPERATIONS_ARGS = -extra-map +/choices/han-carlson.v
+
 # Stamp SRAMs and the hardened partition
 # The partition's views come from its own run, one Liberty file per corner.
 SRAM = RM_IHPSG13_1P_64x64_c2_bm_bist
@@ -56,3 +62,6 @@ export ENABLE_DPO = 0
 # SRAMs' supply vias to the detailed router.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/tvr_top/global_route.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+
+# Repair slew, load and setup on the routed database as well as hold
+export TVR_ECO_REPAIR = 1

@@ -44,3 +44,43 @@ foreach name $names {
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $buffered_net
 }
+
+# Put each stamp SRAM's tie cells beside the pins they tie
+# Global placement left them up to 180 um from their pins, some behind the
+# SRAM, and the tied inputs then broke the SRAM's slew limit by nine times
+# (5.5 ns against 0.6 at the slow corner, top_route_3). Each tie goes just
+# outside the halo, level with its pin; detailed placement legalizes it.
+set moved 0
+foreach sram [$block getInsts] {
+    set master [$sram getMaster]
+    if {![$master isBlock] || ![string match RM_IHPSG13_* [$master getName]]} continue
+    set box [$sram getBBox]
+    set halo [expr {[ord::microns_to_dbu 12]}]
+    foreach iterm [$sram getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        set ties {}
+        foreach other [$net getITerms] {
+            if {[string match sg13g2_tie* [[[$other getInst] getMaster] getName]]} {
+                lappend ties [$other getInst]
+            }
+        }
+        if {![llength $ties]} continue
+        set pin [$iterm getBBox]
+        set px [expr {([$pin xMin] + [$pin xMax]) / 2}]
+        set py [expr {([$pin yMin] + [$pin yMax]) / 2}]
+        # Step out of the SRAM's nearest edge
+        set gaps [list \
+            [expr {$px - [$box xMin]}] [list [expr {[$box xMin] - $halo}] $py] \
+            [expr {[$box xMax] - $px}] [list [expr {[$box xMax] + $halo}] $py] \
+            [expr {$py - [$box yMin]}] [list $px [expr {[$box yMin] - $halo}]] \
+            [expr {[$box yMax] - $py}] [list $px [expr {[$box yMax] + $halo}]]]
+        set target [lindex [lsort -integer -stride 2 -index 0 $gaps] 1]
+        foreach tie $ties {
+            $tie setLocation {*}$target
+            $tie setPlacementStatus PLACED
+            incr moved
+        }
+    }
+}
+puts "Moved $moved tie cells beside their SRAM pins"

@@ -14,7 +14,7 @@ for file in "$netlist" "$spef"; do
 done
 rm -rf "$work"
 mkdir -p "$work"
-trap 'rm -f "$work/cut.spef"' EXIT
+trap 'rm -f "$work/cut.spef" "$work/cells.lib"' EXIT
 failures=0
 
 # Expect a run to fail with a given message
@@ -48,6 +48,19 @@ awk -v net="$net" '$1 == "*D_NET" { skip = ($2 == net) } !skip { print } $1 == "
   "$spef" > "$work/cut.spef"
 expect_failure "flat timing with adc_data[0] cut from the SPEF" "nets without parasitics: 1$" "$work/cut" \
   "$root/scripts/flat_timing.sh" "$netlist" "$work/cut.spef"
+
+# Shift with a scan flop whose next state keeps D while SCE is 1
+# A copy of the cells' slow view has the scan flops' function changed, so
+# that their data pins may no longer be left out in shift mode.
+cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+sed 's/next_state : "(SCE\*SCD)+(!SCE\*D)"/next_state : "(SCE*SCD)+D"/' "$cells" > "$work/cells.lib"
+if cmp -s "$cells" "$work/cells.lib"; then
+  echo "  the scan flops' function was not found in $cells"
+  failures=$((failures + 1))
+fi
+FLAT_CELL_LIBERTY=$work/cells.lib FLAT_MODES=shift expect_failure \
+  "flat timing in shift mode with a scan flop that keeps D" "depends on D with SCE at 1" "$work/keeps_data" \
+  "$root/scripts/flat_timing.sh" "$netlist" "$spef"
 
 # Measure the tree against a tightened clk_core target
 # The same run is measured first as it stands, where clk_core must pass.
