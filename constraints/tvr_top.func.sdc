@@ -101,7 +101,14 @@ foreach quad {0 1 2 3} {
 set asynchronous [get_ports {reg_req reg_write reg_addr* reg_wdata* rst_*}]
 set_input_delay 0.0 -clock clk_core $asynchronous
 set_max_delay 8.333 -ignore_clock_latency -from $asynchronous
-set_false_path -hold -from $asynchronous
+# In the flow the tester's clock also times these ports for shift mode, where
+# they keep their hold check, so there the false path ends at the functional
+# clocks.
+if {[llength [get_clocks -quiet clk_test]] > 0} {
+    set_false_path -hold -from $asynchronous -to [get_clocks {clk_core clk_svo clk_adc*}]
+} else {
+    set_false_path -hold -from $asynchronous
+}
 
 # Free test ports in the flow
 # scan_en and test_mode are static in each mode, so where the flow leaves

@@ -97,6 +97,53 @@ foreach inst [$block getInsts] {
         earliest read register at [format %.3f $target] ns"
 }
 
+# Give far clock sinks a buffer of their own (TVR_ECO_CLOCK_SLEW, ns)
+# A register that repair or legalization moved away from its tree branch
+# can see a slow clock edge: one top flop hung 700 um from its driver and
+# read 150.2 ps at the typical corner against 150, and 195 ps at the slow
+# one, where this extraction read under 180 (top_route_4). Each register
+# clock pin over the slow-corner slew given gets a buffer beside it; a
+# macro's clock pins are left as the tree balanced them.
+if {[env_var_exists_and_non_empty TVR_ECO_CLOCK_SLEW]} {
+    set buffered 0
+    foreach pin [all_registers -clock_pins] {
+        if {[get_property $pin slew_max] <= $::env(TVR_ECO_CLOCK_SLEW)} continue
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {[[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pin \
+            -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
+            -buffer_name clock_sink_buffer -net_name clock_sink_net
+        puts "ECO: buffered the clock of [get_full_name $pin]"
+        incr buffered
+    }
+    puts "ECO: $buffered clock sinks buffered"
+}
+
+# Delay a clock's whole tree at its port (TVR_ECO_CLOCK_DELAY: port, cell,
+# count)
+# In shift mode one tester clock enters every port, and registers on port
+# paths must lie within 3% of the period of the clock's mean arrival. The
+# top's clk_svo tree is short (1.76 ns at the slow corner against a mean of
+# 3.33 ns, limit 1.2 ns, top_route_4), so a chain of cells in front of its
+# root brings its registers nearer the mean.
+if {[env_var_exists_and_non_empty TVR_ECO_CLOCK_DELAY]} {
+    lassign $::env(TVR_ECO_CLOCK_DELAY) port cell count
+    set net [[$block findBTerm $port] getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        lappend loads [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+    set box [[[lindex [$net getITerms] 0] getInst] getBBox]
+    set location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+    for {set index 0} {$index < $count} {incr index} {
+        set made [insert_buffer -buffer_cell $cell -load_pins $loads -location $location \
+            -buffer_name ${port}_delay -net_name ${port}_delay_net]
+        set loads [sta::find_pin [get_full_name $made]/A]
+    }
+    puts "ECO: $count $cell in front of the $port tree"
+}
+
 # Report hold before the repair
 proc report_hold {label} {
     puts "ECO: $label the repair"
@@ -119,9 +166,12 @@ remove_fillers
 # routes stop on the overflow that it hands to the detailed router), and
 # its routed nets then broke load and slew limits, and setup by 0.11 ns
 # (top_route_3). Every wire is routed again below, so cells may move here.
+# Both keep a margin: sign-off's slow corner takes the extraction's capacitance
+# times 1.12, and a net that the ECO's own view passed broke the load limit
+# by a third there (top_route_4).
 if {[env_var_equals TVR_ECO_REPAIR 1]} {
-    repair_design -verbose
-    repair_timing -setup -verbose
+    repair_design -slew_margin 20 -cap_margin 20 -verbose
+    repair_timing -setup -setup_margin 0.1 -verbose
     detailed_placement
     report_worst_slack -max
 }
@@ -184,11 +234,8 @@ if {[env_var_exists_and_non_empty OR_SEED]} {
     lappend route_args -or_seed $::env(OR_SEED)
 }
 detailed_route {*}$route_args
-if {[check_antennas]} {
-    repair_antennas
-    detailed_route {*}$route_args
-}
-check_antennas
+source [file join [file dirname [info script]] antenna_rounds.tcl]
+tvr_antenna_rounds $route_args
 
 # Fill and connect the new cells
 filler_placement $::env(FILL_CELLS)

@@ -63,5 +63,9 @@ export ENABLE_DPO = 0
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/tvr_top/global_route.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 
-# Repair slew, load and setup on the routed database as well as hold
+# Repair slew, load and setup on the routed database as well as hold, give
+# far clock sinks a buffer, and delay the clk_svo tree for the tester's clock
+# (flow/eco_hold.tcl gives the figures)
 export TVR_ECO_REPAIR = 1
+export TVR_ECO_CLOCK_SLEW = 0.15
+export TVR_ECO_CLOCK_DELAY = clk_svo sg13g2_buf_2 5
