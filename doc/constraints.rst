@@ -259,7 +259,12 @@ One ``clk_core`` period bounds every crossing, because it is the shortest
 period and each scheme tolerates a skew of at least one destination or
 source cycle. The asynchronous inputs also get a zero input delay on
 ``clk_core``. It only gives the timer a start for the bound, since a register
-input reached from a port without one counts as unconstrained.
+input reached from a port without one counts as unconstrained. Where the
+flow adds the tester's clock beside the functional ones, the false hold path
+of the asynchronous inputs ends at the functional clocks, so that their
+shift-mode hold, which sign-off checks, is repaired too; run top_route_4
+missed it by 0.10 ns at the register port and by 0.02 ns of removal at
+``rst_svo_n`` before this.
 
 Partition floorplan
 -------------------
@@ -371,8 +376,11 @@ from the database that the previous one saved under ``build/flow``.
        (``flow/eco_hold.tcl``), clocks each partition SRAM's read port no
        later than its read registers, routes every net again and writes
        ``5_route.odb`` for the finish stage; at the top it first repairs
-       slew, load and setup there too (``TVR_ECO_REPAIR``), since the top
-       skips the flow's repair after global routing
+       slew and load with 20% margins and setup with 0.1 ns
+       (``TVR_ECO_REPAIR``), since the top skips the flow's repair after
+       global routing, buffers far clock sinks and delays the clk_svo tree
+       (*Floorplan, clocking and power*); antenna repair runs up to five
+       rounds (``flow/antenna_rounds.tcl``)
    * - ``make tvr_part-abstract``
      - writes the partition's LEF and one Liberty view per corner, each in
        its own session

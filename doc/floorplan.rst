@@ -89,6 +89,15 @@ partitions' clock pins plus that latency. An SRAM's B_CLK must never be later
 than its read registers' clock, because the 6.6 ns read access leaves about
 0.8 ns at the slow corner.
 
+In shift mode the tester's one clock enters every port, and the registers on
+port paths must lie within 3% of its period (1.2 ns) of their mean arrival.
+The top's clk_svo tree is much shorter than its clk_core tree (1.76 ns
+against a mean of 3.33 ns at the slow corner, run top_route_4), so the
+routed-database stage puts five ``sg13g2_buf_2`` in front of the clk_svo
+root, which leaves clk_svo's flat insertion at 2.08 to 2.27 ns (run
+top_route_5). The same stage gives a buffer of its own to any register
+clock pin whose slow-corner slew is over 0.15 ns.
+
 The setup uncertainty is 3% of each period (0.25 ns on clk_core, 0.334 ns on
 clk_adc, 0.75 ns on clk_svo, 1.2 ns on clk_test) and the hold uncertainty 50
 ps. In shift mode every clock port carries clk_test at 40 ns.

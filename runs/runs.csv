@@ -27,3 +27,6 @@ top_regions_2,before c074312,tvr_top,3_3_place_gp,,,,,,,lane regions of 0.72 mm2
 top_route_3a,before c074312,tvr_top,5_1_grt,,,,1781,,,SRAMs inside the spine with 100 um corridors: lane cells on both sides of each SRAM; stopped
 top_route_3_grt,c074312,tvr_top,5_1_grt,,,,12,,,SRAMs against the spine's sides with blockages behind: 12 Metal5 gcells over the SRAMs' supply vias left
 top_route_3,d125ec6,tvr_top,6_final,-0.113,-0.118,-0.139,12,0,1023700,SRAMs against the spine's sides; own global routing stage; routed without the repair after global routing and the routed-database repair; sign-off without DRC: size antenna slack clocks electrical open
+top_deskew_1,before dcc5c16,tvr_top,4_1_cts,,,,,,,buffer chains in front of each partition's clk_adc pin (13 to 15 cells); every sample input then needed 1.9 ns more hold: 6223 hold buffers and DPL-0036; chains taken out
+top_route_4,dcc5c16,tvr_top,6_final,-0.006,,-0.101,0,,,ties beside the stamp SRAMs and Han-Carlson adders: no global-route overflow; one routed-database repair round; sign-off: slack clocks electrical antenna open
+top_route_5,230bcff,tvr_top,6_final,0.146,0.00,0.053,0,,,routed-database stage of top_route_4 again with margins, far clock sinks buffered and clk_svo delayed; sign-off: electrical antenna record open

@@ -13,15 +13,18 @@ one hardened partition (`tvr_part`) placed four times.
 
 The design is **not signed off**. The partition is: its whole sign-off
 gives SIGNOFF PASS (29 checks, run part_route_3, commit c074312). The top
-is routed to GDS with its four partitions (run top_route_3) and its
-sign-off ran without DRC, which takes hours at the top. It passes LVS,
-equivalence, gatesim, crossings, routing, the grid and IR drop, and misses
-on slack (setup -0.113 ns, shift-mode hold -0.139 ns), electrical (the stamp
-SRAMs' tied inputs and outputs), one antenna net, one clock pin's slew and
-its size bound. The routed-database hold repair was not run on it. Every
-open item stands in `signoff/pending` with its figure. `make signoff` and
-`make views` have not yet run end to end; their stages were run one by one
-(`runs/part_route_3.rst`, `runs/top_route_3.rst`).
+is routed to GDS with its four partitions (run top_route_5) and its whole
+sign-off ran (out folder top_full3): every check that had finished when
+this was written passes but three; its DRC was still running. Open are
+electrical (259 ports meet a partition pin with no buffer between,
+since the top removes those port buffers; slew and load on the fit and
+pitch nets that cross the die), one antenna net (ratio 784 against 200),
+and the record. Flat timing of both levels passes in functional mode and
+misses by 0.148 ns in shift mode, on removal at the partitions' reset
+synchronizers. Every open item stands in `signoff/pending` with its figure.
+`make signoff` and `make views` have not yet run end to end; their stages
+were run one by one (`runs/part_route_3.rst`, `runs/top_route_4.rst`,
+`runs/top_route_5.rst`).
 
 The RTL is frozen at commit d854c8f (`runs/rtl_freeze.rst`).
 
@@ -39,27 +42,28 @@ after the command).
 | Fit at the partitions after its stamp time | within 100 core cycles | 85 cycles at most | c074312, part_route_3 bench |
 | Partition sign-off (`signoff run signoff/tvr_part.toml`) | SIGNOFF PASS | SIGNOFF PASS, 29 checks | c074312, part_route_3 |
 | Setup and hold, partition, both modes, three corners | met | setup +0.627 ns, hold +0.015 ns | c074312, part_route_3 |
-| Top sign-off (`signoff run signoff/tvr_top.toml`, all but DRC) | SIGNOFF PASS | SIGNOFF FAIL: size, antenna, slack, clocks, electrical open; DRC not run | d125ec6, top_route_3 |
-| Setup and hold, top, both modes, three corners | met | setup -0.113 ns at 2 endpoints (func, slow); hold -0.139 ns (shift, slow), 29 endpoints at fast; routed without the later repairs | d125ec6, top_route_3 |
-| Flat timing across both levels (own check) | met | func: hold +0.011 ns, setup -0.105 ns at one endpoint (slow); shift: hold -1.019 ns at the partitions' crossings | b936456, top_route_3 |
-| clk_core insertion and skew (own check, flat) | 5.1 ns, 0.7 ns | 2.975 to 3.581 ns, skew 0.606 ns (slow) | d125ec6, top_route_3 |
-| clk_adc insertion and skew (own check, flat) | 4.6 ns, 0.5 ns | 1.317 to 1.580 ns, skew 0.261 ns (slow) | d125ec6, top_route_3 |
-| clk_svo insertion and skew (own check, flat) | 2.7 ns, 0.5 ns | 1.836 to 2.067 ns, skew 0.231 ns (slow) | d125ec6, top_route_3 |
-| B_CLK no later than its read registers (own check, flat) | met | at least +0.012 ns in all eight SRAMs | d125ec6, top_route_3 |
-| Gate-level bench runs | pass | partition 24 of 24, top 24 of 24 on the synthesized and final netlists | c074312, part_route_3; d125ec6, top_route_3 |
-| Scan shift through every chain (own check) | intact | all ten top chains on the final netlists (5,996 and 598 spine flops, 2,213 and 532 in each partition) | d125ec6, top_route_3 |
+| Top sign-off (`signoff run signoff/tvr_top.toml`) | SIGNOFF PASS | electrical, antenna and record open; DRC still running when this was written; all else passes | 230bcff, top_route_5 (top_full3) |
+| Setup and hold, top, both modes, three corners | met | setup +0.146 ns (func, slow), hold +0.053 ns (shift, fast) | 230bcff, top_route_5 |
+| Flat timing across both levels (own check) | met | func: setup +0.554 ns, hold +0.011 ns (slow); shift: removal -0.148 ns (fast) at the partitions' reset synchronizers | 230bcff, top_route_5 |
+| clk_core insertion and skew (own check, flat) | 5.1 ns, 0.7 ns | 3.137 to 3.721 ns, skew 0.583 ns (slow) | 230bcff, top_route_5 |
+| clk_adc insertion and skew (own check, flat) | 4.6 ns, 0.5 ns | 1.317 to 1.580 ns, skew 0.261 ns (slow) | 230bcff, top_route_5 |
+| clk_svo insertion and skew (own check, flat) | 2.7 ns, 0.5 ns | 2.084 to 2.271 ns, skew 0.187 ns (slow) | 230bcff, top_route_5 |
+| B_CLK no later than its read registers (own check, flat) | met | at least +0.010 ns in all eight SRAMs | 230bcff, top_route_5 |
+| Gate-level bench runs | pass | partition 24 of 24, top 24 of 24 on the synthesized and final netlists | c074312, part_route_3; 230bcff, top_route_5 |
+| Scan shift through every chain (own check) | intact | all ten top chains on the final netlists (5,996 and 598 spine flops, 2,213 and 532 in each partition) | 230bcff, top_route_5 |
 | Partition utilization (own check) | 52% | 51.9% routed | c074312, part_route_3 |
-| Top channels (own check) | at most 40 um | 36.96 um and 36.54 um, routed | d125ec6, top_route_3 |
+| Top channels (own check) | at most 40 um | 36.96 um and 36.54 um, routed | 230bcff, top_route_5 |
 | Static IR drop | 1.0% a level, 2% in all (own split) | partition 0.074%, top 0.065%, 0.13% in all | c074312, part_route_3; d125ec6, top_route_3 |
-| TopMetal2 spacing, TM2.bR (own check) | met | 0 pairs in the top's final GDS | d125ec6, top_route_3 |
-| DRC and LVS | clean | partition clean; top LVS clean (partitions as checked blocks), sign-off DRC not run, router 0 violations | c074312, part_route_3; d125ec6, top_route_3 |
+| TopMetal2 spacing, TM2.bR (own check) | met | 0 pairs in the top's final GDS | 230bcff, top_route_5 |
+| DRC and LVS | clean | partition clean; top LVS clean (partitions as checked blocks); sign-off DRC passed on top_route_3 (out folder top_drc1) and was running on top_route_5 when this was written | c074312, part_route_3; 230bcff, top_route_5 |
 | Port budgets (AFE 5.0, servo 10.0, detectors 4.2, write bus 3.8 ns) | in the SDC | early sign-off passes on both levels | c074312, CI |
-| Cells | 15,000 a partition, 14,000 at the top (customer's estimate) | 31,817 a partition, 42,546 at the top | c074312, part_route_3; top_placement_2 |
+| Cells | 15,000 a partition, 14,000 at the top (customer's estimate) | 31,817 a partition, 40,683 at the top (limit 42,000) | c074312, part_route_3; 230bcff, top_route_5 |
 | Four-state control outputs after reset | never unknown | none unknown in 8,030 checked cycles | d854c8f, `scripts/xcheck.sh` |
 
 The cell counts are about twice the customer's estimate: the kit has no
 full-adder cell, so each Farrow track (about 2,600 cells) and the solver's
-two 33 x 33 multipliers are large. TAPS is at 4, its smallest accepted
+two 33 x 33 multipliers are large. The top synthesizes its adders with
+Han-Carlson carry networks, which took it from 42,546 cells to 40,683. TAPS is at 4, its smallest accepted
 value. The record in `runs/part_synthesis.rst` gives the counts by module.
 
 ## Using the repository
