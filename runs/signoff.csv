@@ -18,3 +18,22 @@ tvr_part,setup_slack_ns,0.62739
 tvr_part,synth_cells,31817
 tvr_part,timed_endpoints,12689
 tvr_part,wire_length_um,1.16248e+06
+tvr_top,bench_cycles,46019
+tvr_top,bench_fit_delay_max,85
+tvr_top,bench_restart_cycles_max,193
+tvr_top,bench_track_msps,90.001
+tvr_top,bench_window_end_ns,377866
+tvr_top,bench_window_start_ns,16521.9
+tvr_top,cell_area_um2,1.01318e+06
+tvr_top,core_area_um2,9.76306e+06
+tvr_top,die_area_um2,1.01498e+07
+tvr_top,excepted_endpoints,1252
+tvr_top,exceptions,10
+tvr_top,hold_slack_ns,0.053442
+tvr_top,max_delays_ns,8.333
+tvr_top,period_ns,8.333
+tvr_top,power_mw,280.488
+tvr_top,setup_slack_ns,0.146325
+tvr_top,synth_cells,43174
+tvr_top,timed_endpoints,35122
+tvr_top,wire_length_um,4.3946e+06

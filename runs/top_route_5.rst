@@ -31,14 +31,22 @@ stage's own timing read::
 Sign-off
 --------
 
-The whole sign-off ran with ``--record`` (out folder top_full3); its DRC
-was still running when this record was written. The DRC of top_route_3's
-GDS alone (out folder top_drc1, 86 minutes on 4 threads) passed. Passed:
+The whole sign-off ran with ``--record`` (out folder top_full3, 2 hours on 8
+threads, DRC 7,167 s of it)::
+
+    SIGNOFF FAIL tvr_top (not signed off): 26 passed; failed: slack, clocks, record; open: antenna, electrical
+
+Slack, clocks and record failed only on their pending rows, which the run
+showed to be stale ("nothing fails under the pending row"); the rows are
+removed, and the record's 19 figures went to runs/signoff.csv. DRC passed
+(3 of 3 items; density not checked), as it had on top_route_3's GDS alone
+(out folder top_drc1). Passed:
 lock, design, size (40,683 cells against at most 42,000), structure, bench,
 equiv, crossings, coverage, placement, grid, parasitics, corners, macros,
 power, routing, exceptions, constrained, sdc, gatesim, rtl, ir, lvs,
-mutants, and slack and clocks, whose rows in the pending list were then
-stale and were removed. The worst slacks over the three corners::
+mutants, drc, levels, goals, and slack and clocks. Static IR drop at the
+top is 0.059% on VDD and 0.074% on VSS (0.133% and 0.138% with the
+partition's, own split). The worst slacks over the three corners::
 
     func  setup +0.146 ns (slow)   hold +0.074 ns (fast)
     shift setup +22.97 ns (slow)   hold +0.053 ns (fast)

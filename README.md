@@ -14,12 +14,13 @@ one hardened partition (`tvr_part`) placed four times.
 The design is **not signed off**. The partition is: its whole sign-off
 gives SIGNOFF PASS (29 checks, run part_route_3, commit c074312). The top
 is routed to GDS with its four partitions (run top_route_5) and its whole
-sign-off ran (out folder top_full3): every check that had finished when
-this was written passes but three; its DRC was still running. Open are
+sign-off ran (out folder top_full3): 26 checks pass, DRC and LVS
+included. It printed SIGNOFF FAIL only on three pending rows that it showed
+to be stale (slack, clocks, record), which are removed. Open are
 electrical (259 ports meet a partition pin with no buffer between,
 since the top removes those port buffers; slew and load on the fit and
-pitch nets that cross the die), one antenna net (ratio 784 against 200),
-and the record. Flat timing of both levels passes in functional mode and
+pitch nets that cross the die) and one antenna net (ratio 784 against
+200). Flat timing of both levels passes in functional mode and
 misses by 0.148 ns in shift mode, on removal at the partitions' reset
 synchronizers. Every open item stands in `signoff/pending` with its figure.
 `make signoff` and `make views` have not yet run end to end; their stages
@@ -42,7 +43,7 @@ after the command).
 | Fit at the partitions after its stamp time | within 100 core cycles | 85 cycles at most | c074312, part_route_3 bench |
 | Partition sign-off (`signoff run signoff/tvr_part.toml`) | SIGNOFF PASS | SIGNOFF PASS, 29 checks | c074312, part_route_3 |
 | Setup and hold, partition, both modes, three corners | met | setup +0.627 ns, hold +0.015 ns | c074312, part_route_3 |
-| Top sign-off (`signoff run signoff/tvr_top.toml`) | SIGNOFF PASS | electrical, antenna and record open; DRC still running when this was written; all else passes | 230bcff, top_route_5 (top_full3) |
+| Top sign-off (`signoff run signoff/tvr_top.toml`) | SIGNOFF PASS | electrical and antenna open, all else passes (DRC included) | 230bcff, top_route_5 (top_full3, top_pend) |
 | Setup and hold, top, both modes, three corners | met | setup +0.146 ns (func, slow), hold +0.053 ns (shift, fast) | 230bcff, top_route_5 |
 | Flat timing across both levels (own check) | met | func: setup +0.554 ns, hold +0.011 ns (slow); shift: removal -0.148 ns (fast) at the partitions' reset synchronizers | 230bcff, top_route_5 |
 | clk_core insertion and skew (own check, flat) | 5.1 ns, 0.7 ns | 3.137 to 3.721 ns, skew 0.583 ns (slow) | 230bcff, top_route_5 |
@@ -53,9 +54,9 @@ after the command).
 | Scan shift through every chain (own check) | intact | all ten top chains on the final netlists (5,996 and 598 spine flops, 2,213 and 532 in each partition) | 230bcff, top_route_5 |
 | Partition utilization (own check) | 52% | 51.9% routed | c074312, part_route_3 |
 | Top channels (own check) | at most 40 um | 36.96 um and 36.54 um, routed | 230bcff, top_route_5 |
-| Static IR drop | 1.0% a level, 2% in all (own split) | partition 0.074%, top 0.065%, 0.13% in all | c074312, part_route_3; d125ec6, top_route_3 |
+| Static IR drop | 1.0% a level, 2% in all (own split) | partition 0.074%, top 0.074%, 0.14% in all | c074312, part_route_3; 230bcff, top_route_5 |
 | TopMetal2 spacing, TM2.bR (own check) | met | 0 pairs in the top's final GDS | 230bcff, top_route_5 |
-| DRC and LVS | clean | partition clean; top LVS clean (partitions as checked blocks); sign-off DRC passed on top_route_3 (out folder top_drc1) and was running on top_route_5 when this was written | c074312, part_route_3; 230bcff, top_route_5 |
+| DRC and LVS | clean | partition clean; top DRC and LVS clean (partitions as checked blocks) | c074312, part_route_3; 230bcff, top_route_5 |
 | Port budgets (AFE 5.0, servo 10.0, detectors 4.2, write bus 3.8 ns) | in the SDC | early sign-off passes on both levels | c074312, CI |
 | Cells | 15,000 a partition, 14,000 at the top (customer's estimate) | 31,817 a partition, 40,683 at the top (limit 42,000) | c074312, part_route_3; 230bcff, top_route_5 |
 | Four-state control outputs after reset | never unknown | none unknown in 8,030 checked cycles | d854c8f, `scripts/xcheck.sh` |
