@@ -67,6 +67,17 @@ The two partition rows are separated by a channel of at most 40 um, and the
 height is the two partitions, the channel and the two edge margins. Mirroring the east pair puts every
 partition's sample pins on the die edge and its core-side pins on the spine.
 
+The west and east edge margins each hold the power ring outside the core
+(30.24 um) and, inside it, a strip of rows 7.68 um (16 sites) wide along the
+core edge, 2.4 um short of the partitions. Each port on those edges (a quad's
+sample, clock and reset ports) drives its partition pin through a buffer on
+these rows, level with the port; each quad reset port's buffer is a delay
+cell (``sg13g2_dlygate4sd3_1``), which gives the partition's reset
+synchronizers the removal margin that shift mode needs. A TopMetal1 pair
+(1.8 um straps, VSS then VDD) runs along each strip and meets the TopMetal2
+straps and ring. Runs up to top_route_5 had no rows there, removed those
+buffers, and failed sign-off's port-buffer check on 259 ports.
+
 The spine holds the write bus's first register, the register port and the
 servo detectors next to their pins on the north edge, and the detector output
 registers and the write bus's second register next to the south pins. The two
@@ -108,8 +119,8 @@ Power
 The 2% static IR-drop budget is shared as 1.0% at the top and 1.0% in the
 partition. The partition grid has Metal1 rails, Metal5 horizontal straps
 (crossing the SRAMs' Metal4 supply pins) and TopMetal1 vertical straps, which
-are the partition's supply pins. The top grid has Metal1 rails in the spine,
-TopMetal1 vertical and TopMetal2 horizontal straps and a TopMetal1/TopMetal2
-ring. Over a partition only TopMetal2 is used, joined to the partition's
+are the partition's supply pins. The top grid has Metal1 rails in the spine and on the edge rows,
+TopMetal1 vertical and TopMetal2 horizontal straps, a TopMetal1 pair over
+each edge strip, and a TopMetal1/TopMetal2 ring. Over a partition only TopMetal2 is used, joined to the partition's
 TopMetal1 pins. Any TopMetal2 line wider than 5 um keeps 5 um from a parallel
 neighbour over 50 um (the kit's TM2.bR), rings included.

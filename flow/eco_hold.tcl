@@ -169,7 +169,14 @@ remove_fillers
 # Both keep a margin: sign-off's slow corner takes the extraction's capacitance
 # times 1.12, and a net that the ECO's own view passed broke the load limit
 # by a third there (top_route_4).
+# The nets that a new buffer splits off have no parasitics here (EST-0027),
+# so repair sizes their drivers for pin loads alone: sg13g2_buf_1 buffers
+# then drove up to 452.9 fF of routed wire against their 300 fF limit
+# (top_route_5). TVR_ECO_DONT_USE keeps such cells out of this repair.
 if {[env_var_equals TVR_ECO_REPAIR 1]} {
+    if {[env_var_exists_and_non_empty TVR_ECO_DONT_USE]} {
+        set_dont_use $::env(TVR_ECO_DONT_USE)
+    }
     repair_design -slew_margin 20 -cap_margin 20 -verbose
     repair_timing -setup -setup_margin 0.1 -verbose
     detailed_placement

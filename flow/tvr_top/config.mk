@@ -44,10 +44,21 @@ export FOOTPRINT_TCL = $(FLOW_DIR)/tvr_top/pins.tcl
 export TVR_SCAN_CHAINS = clk_core 8 clk_svo 9
 export TVR_SCAN_PATH = straight
 
+# Rows along the west and east core edges, 16 sites wide, for the buffers of
+# the ports there (flow/rows.tcl, strapped in flow/tvr_top/pdn.tcl)
+export TVR_EDGE_ROWS = 7.68
+
 # Place
 # The scan chains are stitched after global placement, and the port buffers
-# in front of the partitions removed.
+# in front of the partitions put on the edge rows.
 export PLACE_DENSITY = 0.55
+
+# Repair load and slew with wide margins before routing
+# The nets that cross the die to the partitions routed up to half again as
+# long as their placement estimates, and broke the load and slew limits
+# after routing (top_route_3 to top_route_5).
+export CAP_MARGIN = 40
+export SLEW_MARGIN = 30
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/tvr_top/global_place.tcl
 
 # Skip the detailed placer's improvement pass
@@ -69,3 +80,4 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 export TVR_ECO_REPAIR = 1
 export TVR_ECO_CLOCK_SLEW = 0.15
 export TVR_ECO_CLOCK_DELAY = clk_svo sg13g2_buf_2 5
+export TVR_ECO_DONT_USE = sg13g2_buf_1

@@ -3,8 +3,8 @@
 # Put a diode beside every partition input and every gate a partition drives
 # The partition's abstract has no antenna values, so the router's antenna
 # check cannot see the gates behind its pins or the drivers that reach a top
-# gate only through upper metal. The sample ports run straight across the
-# edge margin, which has no rows, and are left out.
+# gate only through upper metal. Nets that a port drives directly are left
+# out: the port buffers on the edge rows stand between.
 set block [ord::get_db_block]
 set diode [[ord::get_db] findMaster sg13g2_antennanp]
 set count 0

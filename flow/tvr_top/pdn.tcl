@@ -19,6 +19,18 @@ add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 5.0
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 75.6 -offset 20.0 -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal2 -width 4.0 -pitch 75.6 -offset 20.0 -extend_to_core_ring
+# Strap the rows along the west and east core edges, which hold the port
+# buffers, with a TopMetal1 pair in each strip (TVR_EDGE_ROWS wide), since
+# the spine's straps do not reach them. Offsets give a strap's centre: each
+# pair (VSS, then VDD, 1.8 um wide and 1.8 um apart) starts 0.36 um inside
+# the core at the west and ends 0.72 um inside it at the east, at least
+# 3.9 um from the partitions, nearer to which the grid cut a strap away.
+if {[info exists ::env(TVR_EDGE_ROWS)] && $::env(TVR_EDGE_ROWS) ne ""} {
+    set block [ord::get_db_block]
+    set core_width [ord::dbu_to_microns [[$block getCoreArea] dx]]
+    add_pdn_stripe -grid core -layer TopMetal1 -width 1.8 -spacing 1.8 -offset 1.26 \
+        -pitch [expr {$core_width - 6.48}] -number_of_straps 2 -starts_with GROUND -extend_to_core_ring
+}
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
