@@ -235,6 +235,14 @@ puts "ECO: removed the wires of $removed nets"
 source $::env(FASTROUTE_TCL)
 global_route {*}$::env(GLOBAL_ROUTE_ARGS)
 
+# Break long runs into gates with jumpers while the routes are still global
+# Once detailed wires exist, repair_antennas only adds diodes, and the router
+# joined them to the net on Metal3, so they never guarded the 706.6 um
+# Metal2 run that reached a buffer at a partition's edge: pitch[2] kept a
+# ratio of 784 against 200 after five rounds (top_route_5). Rerouted with a
+# jumper on its global route, that net read 7.3.
+repair_antennas -jumper_only -allow_congestion
+
 # Route the nets again
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
 if {[env_var_exists_and_non_empty OR_SEED]} {
