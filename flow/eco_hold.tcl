@@ -25,7 +25,23 @@ proc read_routed_parasitics {spef} {
     }
 }
 define_process_corner -ext_model_index 0 X
-read_routed_parasitics $::env(RESULTS_DIR)/5_4_eco_before.spef
+
+# Or read sign-off's own parasitics of this database (TVR_ECO_SPEF_DIR, one
+# CORNER_*.spef for each corner)
+# Sign-off's extraction gives each via 20 ohm or more, and read setup 0.36 ns
+# worse than this stage's own at a top clock gate's enable (-0.29 ns against
+# +0.07, top_route_6).
+if {[env_var_exists_and_non_empty TVR_ECO_SPEF_DIR]} {
+    foreach corner $::env(CORNERS) {
+        set spef [glob -nocomplain $::env(TVR_ECO_SPEF_DIR)/${corner}_*.spef]
+        if {[llength $spef] != 1} {
+            error "expected one sign-off SPEF for the $corner corner in $::env(TVR_ECO_SPEF_DIR), found [llength $spef]"
+        }
+        read_spef -corner $corner [lindex $spef 0]
+    }
+} else {
+    read_routed_parasitics $::env(RESULTS_DIR)/5_4_eco_before.spef
+}
 
 # Clock each SRAM's read port no later than its read registers
 # The tree builder gives the SRAMs a branch of their own, which ended later
@@ -178,7 +194,8 @@ if {[env_var_equals TVR_ECO_REPAIR 1]} {
         set_dont_use $::env(TVR_ECO_DONT_USE)
     }
     repair_design -slew_margin 20 -cap_margin 20 -verbose
-    repair_timing -setup -setup_margin 0.1 -verbose
+    set setup_margin [expr {[env_var_exists_and_non_empty TVR_ECO_SETUP_MARGIN] ? $::env(TVR_ECO_SETUP_MARGIN) : 0.1}]
+    repair_timing -setup -setup_margin $setup_margin -verbose
     detailed_placement
     report_worst_slack -max
 }
@@ -254,7 +271,7 @@ tvr_antenna_rounds $route_args
 
 # Fill and connect the new cells
 filler_placement $::env(FILL_CELLS)
-global_connect
+source [file join [file dirname [info script]] supply_connect.tcl]
 check_placement
 
 # Write the database, then report hold after the repair
