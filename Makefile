@@ -37,7 +37,7 @@ place: tvr_part-place tvr_part-check tvr_top-place tvr_top-check
 # The partition is finished first, so that the top reads its routed views.
 signoff:
 	$(MAKE) -f flow/flow.mk tvr_part-finish
-	$(MAKE) -f flow/flow.mk tvr_top-finish
+	$(MAKE) -f flow/flow.mk tvr_top-eco-signoff
 	$(MAKE) -f flow/flow.mk views
 	bash scripts/signoff.sh
 

@@ -112,6 +112,24 @@ tvr_top-eco: tvr_top-route
 tvr_top-finish: tvr_top-eco
 	$(ORFS) $(TOP) finish
 
+# A second routed-database round on sign-off's own parasitics
+# Sign-off's extraction reads the top's long paths slower than the flow's
+# (setup -0.29 ns against +0.07 at a clock gate, top_route_6), so its
+# parasitics of the finished top drive one more repair and reroute, and the
+# top is finished again. The first round's result is kept as 5_4_eco1.odb.
+# The clk_svo delay chain is already in, so the round adds none.
+TOP_ECO_PARASITICS = $(FLOW_WORK)/eco_parasitics
+tvr_top-eco-signoff: tvr_top-finish
+	if [ ! -f $(TOP_RESULTS)/5_4_eco1.odb ] || [ $(TOP_RESULTS)/5_3_fillcell.odb -nt $(TOP_RESULTS)/5_4_eco1.odb ]; then \
+		cd $(FLOW_ROOT) && signoff run signoff/tvr_top.toml -D work=$(FLOW_WORK) --only parasitics --out $(TOP_ECO_PARASITICS) && \
+		cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_4_eco1.odb && \
+		$(ORFS) $(TOP) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco \
+			TVR_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) TVR_ECO_CLOCK_DELAY= TVR_ECO_SPEF_DIR=$(TOP_ECO_PARASITICS)/parasitics && \
+		cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_route.odb && \
+		rm -f $(TOP_RESULTS)/6_* && \
+		$(ORFS) $(TOP) finish; \
+	fi
+
 tvr_top-check:
 	$(ORFS) $(TOP) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
 		TVR_CHECK_STAGE=$(or $(TVR_STAGE),3_place)
@@ -136,7 +154,7 @@ tvr_top-abstract:
 # Hand-off views of both routed levels: GDS, LEF, Liberty, netlist, SPEF and
 # the constraints of each mode
 VIEWS = $(FLOW_WORK)/views
-views: tvr_part-finish tvr_top-finish
+views: tvr_part-finish tvr_top-eco-signoff
 	$(MAKE) -f $(FLOW_MAKEFILE) tvr_part-abstract tvr_top-abstract
 	mkdir -p $(VIEWS)
 	for level in tvr_part tvr_top; do \
@@ -152,4 +170,4 @@ views: tvr_part-finish tvr_top-finish
 	done
 	ls -l $(VIEWS)
 
-.PHONY: tvr_top-abstract views
+.PHONY: tvr_top-abstract tvr_top-eco-signoff views
