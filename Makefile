@@ -48,6 +48,7 @@ check-faults:
 	bash tests/scan/bad_input.sh $(FLOW_WORK)/results/ihp-sg13g2/tvr_part/base/6_final.v
 	FLAT_RUN=$(FLOW_WORK)/results/ihp-sg13g2/tvr_part/base bash tests/flat/bad_input.sh
 	bash tests/tm2/bad_input.sh
+	bash tests/antenna_strict/bad_input.sh
 	bash tests/ir/bad_input.sh
 
 # What CI runs
