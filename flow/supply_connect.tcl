@@ -15,7 +15,10 @@ foreach inst [$block getInsts] {
         set iterm [$inst findITerm $pin]
         set net [$block findNet $net_name]
         if {$iterm ne "NULL" && $net ne "NULL" && [$iterm getNet] eq "NULL"} {
+            # A dont-touch cell's pins take no connection (ODB-0369)
+            $inst setDoNotTouch 0
             $iterm connect $net
+            $inst setDoNotTouch 1
         }
     }
 }
