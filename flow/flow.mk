@@ -112,22 +112,30 @@ tvr_top-eco: tvr_top-route
 tvr_top-finish: tvr_top-eco
 	$(ORFS) $(TOP) finish
 
-# A second routed-database round on sign-off's own parasitics
+# Routed-database rounds on sign-off's own parasitics
 # Sign-off's extraction reads the top's long paths slower than the flow's
 # (setup -0.29 ns against +0.07 at a clock gate, top_route_6), so its
-# parasitics of the finished top drive one more repair and reroute, and the
-# top is finished again. The first round's result is kept as 5_4_eco1.odb.
-# The clk_svo delay chain is already in, so the round adds none.
+# parasitics of the finished top drive more rounds of repair and reroute,
+# each followed by the finish stage: one at a setup margin of 0.1 ns, and
+# one at 0.3 ns, since the full reroute of a round moved a path by 0.2 ns
+# (+0.17 ns before it, -0.037 ns after it). Each round's input is kept as
+# 5_4_ecoN.odb. The clk_svo delay chain is already in, so no round adds one.
 TOP_ECO_PARASITICS = $(FLOW_WORK)/eco_parasitics
+TOP_ECO_MARGINS = 0.1 0.3
 tvr_top-eco-signoff: tvr_top-finish
 	if [ ! -f $(TOP_RESULTS)/5_4_eco1.odb ] || [ $(TOP_RESULTS)/5_3_fillcell.odb -nt $(TOP_RESULTS)/5_4_eco1.odb ]; then \
-		cd $(FLOW_ROOT) && signoff run signoff/tvr_top.toml -D work=$(FLOW_WORK) --only parasitics --out $(TOP_ECO_PARASITICS) && \
-		cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_4_eco1.odb && \
-		$(ORFS) $(TOP) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco \
-			TVR_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) TVR_ECO_CLOCK_DELAY= TVR_ECO_SPEF_DIR=$(TOP_ECO_PARASITICS)/parasitics && \
-		cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_route.odb && \
-		rm -f $(TOP_RESULTS)/6_* && \
-		$(ORFS) $(TOP) finish; \
+		round=1; \
+		for margin in $(TOP_ECO_MARGINS); do \
+			(cd $(FLOW_ROOT) && signoff run signoff/tvr_top.toml -D work=$(FLOW_WORK) --only parasitics --out $(TOP_ECO_PARASITICS)) && \
+			cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_4_eco$$round.odb && \
+			$(ORFS) $(TOP) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco \
+				TVR_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) TVR_ECO_SETUP_MARGIN=$$margin TVR_ECO_CLOCK_DELAY= \
+				TVR_ECO_SPEF_DIR=$(TOP_ECO_PARASITICS)/parasitics && \
+			cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_route.odb && \
+			rm -f $(TOP_RESULTS)/6_* && \
+			$(ORFS) $(TOP) finish || exit 1; \
+			round=$$((round + 1)); \
+		done; \
 	fi
 
 tvr_top-check:
