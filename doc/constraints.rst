@@ -312,10 +312,14 @@ row, a 36.54 um channel, a partition row and a 40.32 um margin, 2,710.26 um in
 all, which is a whole number of rows. The margins and channels are
 multiples of the track pitches (0.48 um across, 0.42 um up), so that every
 partition's pins fall on the top's tracks. The core lies 30.24 um inside the
-die and the ring sits in the margin. No row lies within 10 um of a macro, so
-the west and east margins hold no cells. A quad's sample, clock and reset
-ports therefore drive their partition pins directly, without a port buffer,
-and the partition repairs their hold inside.
+die and the ring sits in the margin. No row lies within 10 um of a macro
+except a strip of rows 7.68 um wide along the west and east core edges
+(``TVR_EDGE_ROWS``), which ends 2.4 um short of the partitions and carries a
+TopMetal1 pair of its own. Each port on those edges drives its partition
+pin through a buffer on the strip, level with the port, and each quad
+reset through a delay cell after it (sign-off holds every switching port to
+a buffer or pad). Up to top_route_5 the strip had no rows, the ports drove
+their partition pins directly, and sign-off failed 259 ports.
 
 The stamp SRAMs stand upright (784.48 um tall, 64.36 um wide) against the
 spine's sides, centred on the channel between the partition rows.
@@ -379,8 +383,16 @@ from the database that the previous one saved under ``build/flow``.
        slew and load with 20% margins and setup with 0.1 ns
        (``TVR_ECO_REPAIR``), since the top skips the flow's repair after
        global routing, buffers far clock sinks and delays the clk_svo tree
-       (*Floorplan, clocking and power*); antenna repair runs up to five
-       rounds (``flow/antenna_rounds.tcl``)
+       (*Floorplan, clocking and power*); jumpers go on the global routes
+       before the reroute, and antenna repair runs up to five rounds
+       (``flow/antenna_rounds.tcl``)
+   * - ``make tvr_top-eco-signoff``
+     - two more rounds of that stage on the finished top, each reading
+       sign-off's own parasitics of the finished database
+       (``TVR_ECO_SPEF_DIR``) and repairing setup to 0.1 ns and then 0.3
+       ns, each followed by the finish stage: sign-off's extraction read a
+       clock gate's enable 0.36 ns slower than the stage's own
+       (run top_route_6)
    * - ``make tvr_part-abstract``
      - writes the partition's LEF and one Liberty view per corner, each in
        its own session
@@ -393,7 +405,8 @@ from the database that the previous one saved under ``build/flow``.
        GDS, LEF, Liberty for each corner, netlist, SPEF, and each mode's
        constraints as the final layout resolves them
    * - ``make signoff``
-     - runs both levels to GDS, the partition first, writes the views, and
+     - runs both levels to GDS, the partition first, with the top's rounds
+       on sign-off's parasitics, writes the views, and
        runs ``scripts/signoff.sh``: the sign-off command on each level and
        the project's own checks
    * - ``make check-faults``
