@@ -30,3 +30,4 @@ top_route_3,d125ec6,tvr_top,6_final,-0.113,-0.118,-0.139,12,0,1023700,SRAMs agai
 top_deskew_1,before dcc5c16,tvr_top,4_1_cts,,,,,,,buffer chains in front of each partition's clk_adc pin (13 to 15 cells); every sample input then needed 1.9 ns more hold: 6223 hold buffers and DPL-0036; chains taken out
 top_route_4,dcc5c16,tvr_top,6_final,-0.006,,-0.101,0,,,ties beside the stamp SRAMs and Han-Carlson adders: no global-route overflow; one routed-database repair round; sign-off: slack clocks electrical antenna open
 top_route_5,230bcff,tvr_top,6_final,0.146,0.00,0.053,0,,,routed-database stage of top_route_4 again with margins, far clock sinks buffered and clk_svo delayed; sign-off: electrical antenna record open
+top_route_6,098b929,tvr_top,6_final,0.243,0.00,0.052,0,0,1022900,port buffers on edge rows and reset delay cells; 40%/30% load and slew margins; jumpers before the reroute; two more routed-database rounds on sign-off parasitics (setup margins 0.1 and 0.3 ns); sign-off: SIGNOFF PASS (top_full6); strict antenna deck: 2 gates inside u_stamp_ram0 over 220

@@ -110,3 +110,45 @@ stopped sign-off was still reading the other; its results were then copied
 into the work folder. A check of slack, electrical, antenna, grid and
 clocks (out folder top6c_quick) passed all five, with setup +0.243 ns and
 hold +0.052 ns.
+
+Sign-off
+--------
+
+The whole sign-off of round 3's database ran with ``--record`` (out folder
+top_full6, 10 threads, DRC 4,893 s of it)::
+
+    PASS  slack        42 of 42 items passed, 153 s
+    PASS  ir           2 of 2 items passed, 460 s
+    PASS  lvs          11 of 11 items passed, 741 s
+    PASS  drc          3 of 3 items passed, 4893 s
+    SIGNOFF PASS tvr_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+The record's 19 figures went to runs/signoff.csv. The worst slacks over the
+three corners and both modes: setup +0.243 ns (functional, slow corner,
+from u_part0's scan_out[1] to its port; +0.373 ns between registers), hold
++0.052 ns (fast corner, u_part3's det_data[30] into u_det_out). Static IR
+drop at the top is 0.215% on VDD and 0.170% on VSS, worst at port buffers
+on the east edge rows (0.288% and 0.234% with the partition's, own split).
+Size: 40,680 cells against at most 42,000.
+
+Own checks
+----------
+
+On round 3's database:
+
+* Flat timing passes in both modes: functional setup +0.293 ns and hold
+  +0.011 ns (slow), setup +2.754 ns and hold +0.021 ns (fast); shift mode
+  hold +0.011 ns (slow) and +0.021 ns (fast). The removal miss of
+  top_route_5 at the partitions' reset synchronizers is gone.
+* Flat clock tree: clk_core 2.988 to 3.474 ns, skew 0.486 ns; clk_adc 1.319
+  to 1.585 ns, skew 0.261 ns; clk_svo 2.152 to 2.358 ns, skew 0.206 ns (slow
+  corner); every SRAM's B_CLK at least 0.010 ns ahead of its read registers.
+* Scan shift through all ten chains of the final netlists, channels
+  (36.96 um and 36.54 um) and TopMetal2 spacing (0 pairs): pass.
+* The kit's antenna deck made strict at each metal step
+  (``scripts/antenna_strict.sh``, 3 threads, about 20 minutes) fails on
+  two gates inside the stamp SRAM u_fit_solver/u_stamp_ram0 (COLDEC2 and
+  ROWREG4 registers), 235.17 and 230.44 on Metal4 against 220; every other
+  gate is within 220. On round 1's GDS it had found one gate inside
+  u_stamp_ram1 at 221.03, and on top_route_5's 12 gates, 11 of them behind
+  partition pins that their ports reached with no buffer or diode.

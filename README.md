@@ -11,21 +11,20 @@ one hardened partition (`tvr_part`) placed four times.
 
 ![Routed top level with its four partitions](runs/tvr_top_routed.png)
 
-The design is **not signed off**. The partition is: its whole sign-off
+Both levels pass the sign-off command. The partition's whole sign-off
 gives SIGNOFF PASS (29 checks, run part_route_3, commit c074312). The top
-is routed to GDS with its four partitions (run top_route_5) and its whole
-sign-off ran (out folder top_full3): 26 checks pass, DRC and LVS
-included. It printed SIGNOFF FAIL only on three pending rows that it showed
-to be stale (slack, clocks, record), which are removed. Open are
-electrical (259 ports meet a partition pin with no buffer between,
-since the top removes those port buffers; slew and load on the fit and
-pitch nets that cross the die) and one antenna net (ratio 784 against
-200). Flat timing of both levels passes in functional mode and
-misses by 0.148 ns in shift mode, on removal at the partitions' reset
-synchronizers. Every open item stands in `signoff/pending` with its figure.
-`make signoff` and `make views` have not yet run end to end; their stages
-were run one by one (`runs/part_route_3.rst`, `runs/top_route_4.rst`,
-`runs/top_route_5.rst`).
+is routed to GDS with its four partitions (run top_route_6, commit 098b929)
+and its whole sign-off (out folder top_full6) gives SIGNOFF PASS (30
+checks, DRC and LVS included). The top keeps a buffer at every port on rows
+along its west and east core edges, delays each quad reset for shift-mode
+removal, puts jumpers on long runs into gates, and repairs its routed
+database in two more rounds on sign-off's own parasitics
+(`runs/top_route_6.rst`). Flat timing of both levels passes in both modes.
+One own check is open and stands in `signoff/pending`: two input gates
+inside a stamp SRAM read antenna ratios of 235 and 230 against 220 in the
+kit's antenna deck made strict at each metal step. `make signoff` and
+`make views` have not yet run end to end; their stages were run one by one
+(`runs/part_route_3.rst`, `runs/top_route_6.rst`).
 
 The RTL is frozen at commit d854c8f (`runs/rtl_freeze.rst`).
 
@@ -43,22 +42,23 @@ after the command).
 | Fit at the partitions after its stamp time | within 100 core cycles | 85 cycles at most | c074312, part_route_3 bench |
 | Partition sign-off (`signoff run signoff/tvr_part.toml`) | SIGNOFF PASS | SIGNOFF PASS, 29 checks | c074312, part_route_3 |
 | Setup and hold, partition, both modes, three corners | met | setup +0.627 ns, hold +0.015 ns | c074312, part_route_3 |
-| Top sign-off (`signoff run signoff/tvr_top.toml`) | SIGNOFF PASS | electrical and antenna open, all else passes (DRC included) | 230bcff, top_route_5 (top_full3, top_pend) |
-| Setup and hold, top, both modes, three corners | met | setup +0.146 ns (func, slow), hold +0.053 ns (shift, fast) | 230bcff, top_route_5 |
-| Flat timing across both levels (own check) | met | func: setup +0.554 ns, hold +0.011 ns (slow); shift: removal -0.148 ns (fast) at the partitions' reset synchronizers | 230bcff, top_route_5 |
-| clk_core insertion and skew (own check, flat) | 5.1 ns, 0.7 ns | 3.137 to 3.721 ns, skew 0.583 ns (slow) | 230bcff, top_route_5 |
-| clk_adc insertion and skew (own check, flat) | 4.6 ns, 0.5 ns | 1.317 to 1.580 ns, skew 0.261 ns (slow) | 230bcff, top_route_5 |
-| clk_svo insertion and skew (own check, flat) | 2.7 ns, 0.5 ns | 2.084 to 2.271 ns, skew 0.187 ns (slow) | 230bcff, top_route_5 |
-| B_CLK no later than its read registers (own check, flat) | met | at least +0.010 ns in all eight SRAMs | 230bcff, top_route_5 |
-| Gate-level bench runs | pass | partition 24 of 24, top 24 of 24 on the synthesized and final netlists | c074312, part_route_3; 230bcff, top_route_5 |
-| Scan shift through every chain (own check) | intact | all ten top chains on the final netlists (5,996 and 598 spine flops, 2,213 and 532 in each partition) | 230bcff, top_route_5 |
+| Top sign-off (`signoff run signoff/tvr_top.toml`) | SIGNOFF PASS | SIGNOFF PASS, 30 checks (DRC 4,893 s) | 098b929, top_route_6 (top_full6) |
+| Setup and hold, top, both modes, three corners | met | setup +0.243 ns (func, slow, at an output port; +0.373 ns between registers), hold +0.052 ns (fast) | 098b929, top_route_6 (top_full6) |
+| Flat timing across both levels (own check) | met | func: setup +0.293 ns, hold +0.011 ns (slow), setup +2.754 ns, hold +0.021 ns (fast); shift: hold +0.011 ns (slow), +0.021 ns (fast) | 098b929, top_route_6 |
+| clk_core insertion and skew (own check, flat) | 5.1 ns, 0.7 ns | 2.988 to 3.474 ns, skew 0.486 ns (slow) | 098b929, top_route_6 |
+| clk_adc insertion and skew (own check, flat) | 4.6 ns, 0.5 ns | 1.319 to 1.585 ns, skew 0.261 ns (slow) | 098b929, top_route_6 |
+| clk_svo insertion and skew (own check, flat) | 2.7 ns, 0.5 ns | 2.152 to 2.358 ns, skew 0.206 ns (slow) | 098b929, top_route_6 |
+| B_CLK no later than its read registers (own check, flat) | met | at least +0.010 ns in all eight SRAMs | 098b929, top_route_6 |
+| Gate-level bench runs | pass | partition 24 of 24, top 24 of 24 on the synthesized and final netlists | c074312, part_route_3; 098b929, top_route_6 (top_full6) |
+| Scan shift through every chain (own check) | intact | all ten top chains on the final netlists (5,996 and 598 spine flops, 2,213 and 532 in each partition) | 098b929, top_route_6 |
 | Partition utilization (own check) | 52% | 51.9% routed | c074312, part_route_3 |
-| Top channels (own check) | at most 40 um | 36.96 um and 36.54 um, routed | 230bcff, top_route_5 |
-| Static IR drop | 1.0% a level, 2% in all (own split) | partition 0.074%, top 0.074%, 0.14% in all | c074312, part_route_3; 230bcff, top_route_5 |
-| TopMetal2 spacing, TM2.bR (own check) | met | 0 pairs in the top's final GDS | 230bcff, top_route_5 |
-| DRC and LVS | clean | partition clean; top DRC and LVS clean (partitions as checked blocks) | c074312, part_route_3; 230bcff, top_route_5 |
+| Top channels (own check) | at most 40 um | 36.96 um and 36.54 um, routed | 098b929, top_route_6 |
+| Static IR drop | 1.0% a level, 2% in all (own split) | partition 0.074%, top 0.215% (VDD, at an edge-row port buffer), 0.288% in all | c074312, part_route_3; 098b929, top_route_6 (top_full6) |
+| TopMetal2 spacing, TM2.bR (own check) | met | 0 pairs in the top's final GDS | 098b929, top_route_6 |
+| Antenna ratio at each metal step, strict copy of the kit's deck (own check) | at most 220 | 2 gates over, inside stamp SRAM u_stamp_ram0: 235.17 and 230.44 (Metal4); every partition edge within 220 | 098b929, top_route_6 |
+| DRC and LVS | clean | partition clean; top DRC and LVS clean (partitions as checked blocks) | c074312, part_route_3; 098b929, top_route_6 (top_full6) |
 | Port budgets (AFE 5.0, servo 10.0, detectors 4.2, write bus 3.8 ns) | in the SDC | early sign-off passes on both levels | c074312, CI |
-| Cells | 15,000 a partition, 14,000 at the top (customer's estimate) | 31,817 a partition, 40,683 at the top (limit 42,000) | c074312, part_route_3; 230bcff, top_route_5 |
+| Cells | 15,000 a partition, 14,000 at the top (customer's estimate) | 31,817 a partition, 40,683 at the top (limit 42,000) | c074312, part_route_3; 098b929, top_route_6 |
 | Four-state control outputs after reset | never unknown | none unknown in 8,030 checked cycles | d854c8f, `scripts/xcheck.sh` |
 
 The cell counts are about twice the customer's estimate: the kit has no
@@ -84,7 +84,7 @@ Yosys with its built-in slang front end, Verilator 5 and Icarus Verilog.
 | `make lint` | Verilator lint of the whole RTL |
 | `make tvr_part-check`, `make tvr_top-check` | the placed design against the floorplan and scan targets |
 | `make early` | `signoff run --early` on both levels |
-| `make signoff` | both levels to GDS (the partition first), the hand-off views, then `scripts/signoff.sh`: the sign-off command on each level and the own checks (flat timing, flat clock tree, scan shift, utilization and channels, TopMetal2 spacing, IR-drop split); hours, outside CI |
+| `make signoff` | both levels to GDS (the partition first, the top with two routed-database rounds on sign-off's own parasitics), the hand-off views, then `scripts/signoff.sh`: the sign-off command on each level and the own checks (flat timing, flat clock tree, scan shift, utilization and channels, TopMetal2 spacing, the strict antenna deck, IR-drop split); hours, outside CI |
 | `make views` | the hand-off views of both routed levels in `build/flow/views`: GDS, LEF, Liberty for each corner, netlist, SPEF and each mode's constraints |
 | `make check-faults` | each own check run once on a planted fault, which it must fail |
 
