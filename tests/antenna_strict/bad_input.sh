@@ -7,25 +7,7 @@ python=${PYTHON_EXE:-python3}
 check="bash $root/scripts/antenna_strict.sh"
 reader="$python $root/scripts/antenna_strict.py"
 cell=antenna_case
-passed=0
-failed=0
-
-# Compare one run's exit code with the expected one
-expect() {
-  local name=$1 want=$2
-  shift 2
-  echo "case $name: expecting exit $want"
-  "$@" > "$work/$name.log" 2>&1
-  local got=$?
-  sed 's/^/    /' "$work/$name.log"
-  if [ "$got" -eq "$want" ]; then
-    echo "case $name: exit $got, as expected"
-    passed=$((passed + 1))
-  else
-    echo "case $name: exit $got, expected $want"
-    failed=$((failed + 1))
-  fi
-}
+source "$root/tests/expect.sh"
 
 # Build the layouts
 rm -rf "$work"

@@ -5,25 +5,7 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 work=${IR_WORK:-$root/build/tm2/ir_cases}
 make="python3 $root/tests/ir/make_result.py"
 check="python3 $root/scripts/ir_split.py"
-passed=0
-failed=0
-
-# Compare one run's exit code with the expected one
-expect() {
-  local name=$1 want=$2
-  shift 2
-  echo "case $name: expecting exit $want"
-  "$@" > "$work/$name.log" 2>&1
-  local got=$?
-  sed 's/^/    /' "$work/$name.log"
-  if [ "$got" -eq "$want" ]; then
-    echo "case $name: exit $got, as expected"
-    passed=$((passed + 1))
-  else
-    echo "case $name: exit $got, expected $want"
-    failed=$((failed + 1))
-  fi
-}
+source "$root/tests/expect.sh"
 
 # Fabricate the results
 rm -rf "$work"
