@@ -35,11 +35,21 @@ place: tvr_part-place tvr_part-check tvr_top-place tvr_top-check
 
 # Every level to GDS, then the command and the own checks
 # The partition is finished first, so that the top reads its routed views.
+# Each stage's wall-clock time goes to build/stage_times.csv.
+# The partition's command runs beside the top's flow, at six threads each.
+# Each stage's wall-clock time goes to build/stage_times.csv.
 signoff:
-	$(MAKE) -f flow/flow.mk tvr_part-finish
-	$(MAKE) -f flow/flow.mk tvr_top-eco-signoff
-	$(MAKE) -f flow/flow.mk views
-	bash scripts/signoff.sh
+	bash scripts/timed.sh tvr_part-finish $(MAKE) -f flow/flow.mk tvr_part-finish tvr_part-views
+	$(MAKE) -j2 signoff-partition signoff-top-flow
+	bash scripts/timed.sh views $(MAKE) -f flow/flow.mk views
+	bash scripts/timed.sh checks bash scripts/signoff.sh
+
+.PHONY: signoff-partition signoff-top-flow
+signoff-partition:
+	SIGNOFF_CORES=6 bash scripts/timed.sh tvr_part-signoff bash scripts/signoff.sh --partition
+
+signoff-top-flow:
+	bash scripts/timed.sh tvr_top-finish $(MAKE) -j1 -f flow/flow.mk tvr_top-eco-signoff FLOW_CORES=8
 
 # Each own check fails on a planted fault
 check-faults:

@@ -18,23 +18,61 @@ TOP_RESULTS = $(FLOW_WORK)/results/$(FLOW_PLATFORM)/tvr_top/base
 # parasitics, which the sign-off extraction differs from by a few ps.
 ECO_HOLD_MARGIN = 0.05
 
+# Content stamps of the stages
+# Each level is made in three cached parts: the front (synthesis to the
+# filled, routed database), the routed-database repair with the finish, and
+# the views. A part whose inputs' content changed since its outputs were made,
+# or whose outputs carry no stamp, loses its outputs and the parts after it,
+# and is made again; a part that was stopped resumes from its last finished
+# stage. flow/stamp.py computes and compares the stamps.
+STAMPS = $(FLOW_WORK)/stamps
+STAMP = cd $(FLOW_ROOT) && $(PYTHON_EXE) flow/stamp.py
+TOOL_VERSIONS := $(shell openroad -version 2>/dev/null | head -1)/$(shell yosys -V 2>/dev/null)/$(PDK_ROOT)/$(FLOW_HOME)
+NOT_FRONT = flow/eco_hold.tcl flow/abstract.tcl flow/views.tcl flow/image.tcl flow/ci_checks.tcl
+in_root = $(patsubst $(FLOW_ROOT)/%,%,$(wildcard $(addprefix $(FLOW_ROOT)/,$(1))))
+front_inputs = $(call in_root,rtl/* design.json designs/*.json constraints/* flow/common.mk flow/rtl_files.py \
+	flow/stamp.py flow/$(1)/*) $(filter-out $(NOT_FRONT),$(call in_root,flow/*.tcl))
+level_dirs = $(foreach kind,results logs reports objects,'$(FLOW_WORK)/$(kind)/$(FLOW_PLATFORM)/$(1)/base/*')
+after_eco = '$(1)/5_4_eco*.odb' '$(1)/5_route.odb' '$(1)/6_*' \
+	'$(subst /results/,/logs/,$(1))/5_4_eco*' '$(subst /results/,/logs/,$(1))/6_*'
+stamp_of = $$(cat $(STAMPS)/$(1) 2>/dev/null || echo none)
+
+.PHONY: tvr_part-stamp tvr_part-stamp-eco tvr_top-stamp tvr_top-stamp-eco
+tvr_part-stamp:
+	@$(STAMP) tvr_part-front $(STAMPS)/tvr_part-front --inputs $(call front_inputs,tvr_part) \
+		--text "$(TOOL_VERSIONS)" --clear $(call level_dirs,tvr_part) >/dev/null
+
+tvr_part-stamp-eco: tvr_part-stamp
+	@$(STAMP) tvr_part-eco $(STAMPS)/tvr_part-eco --inputs flow/eco_hold.tcl \
+		--text "$(call stamp_of,tvr_part-front)" "ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)" \
+		--clear $(call after_eco,$(PART_RESULTS)) >/dev/null
+
+tvr_top-stamp: tvr_part-views
+	@$(STAMP) tvr_top-front $(STAMPS)/tvr_top-front --inputs $(call front_inputs,tvr_top) \
+		--text "$(TOOL_VERSIONS)" "$(call stamp_of,tvr_part-views)" --clear $(call level_dirs,tvr_top) >/dev/null
+
+tvr_top-stamp-eco: tvr_top-stamp
+	@$(STAMP) tvr_top-eco $(STAMPS)/tvr_top-eco --inputs flow/eco_hold.tcl \
+		--text "$(call stamp_of,tvr_top-front)" "ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)" "$(TOP_ECO_MARGINS)" \
+		--clear $(call after_eco,$(TOP_RESULTS)) >/dev/null
+
 .PHONY: tvr_part-synth tvr_part-floorplan tvr_part-place tvr_part-route tvr_part-eco tvr_part-finish tvr_part-ci tvr_part-check \
 	tvr_part-abstract tvr_part-image tvr_part-image-routed tvr_part-clean
 
 # Partition stages
-tvr_part-synth:
+tvr_part-synth: tvr_part-stamp
 	$(ORFS) $(PART) synth
 
-tvr_part-floorplan:
+tvr_part-floorplan: tvr_part-stamp
 	$(ORFS) $(PART) floorplan
 
-tvr_part-place:
+tvr_part-place: tvr_part-stamp
 	$(ORFS) $(PART) place
 
 # Partition through placement, held to the flow's checks
 # Detailed placement follows global placement, so that the supply check sees
 # every cell on its rails.
-tvr_part-ci:
+tvr_part-ci: tvr_part-stamp
 	$(ORFS) $(PART) place
 	$(ORFS) $(PART) run RUN_SCRIPT=$(FLOW_ROOT)/flow/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks \
 		TVR_CHECK_STAGE=$(or $(TVR_STAGE),3_place)
@@ -46,11 +84,11 @@ tvr_part-check:
 	$(ORFS) $(PART) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
 		TVR_CHECK_STAGE=$(or $(TVR_STAGE),3_place)
 
-tvr_part-route:
+tvr_part-route: tvr_part-stamp
 	$(ORFS) $(PART) route
 
 # Hold repair on the routed partition with extracted parasitics
-tvr_part-eco: tvr_part-route
+tvr_part-eco: tvr_part-stamp-eco tvr_part-route
 	if [ ! -f $(PART_RESULTS)/5_4_eco.odb ] || [ $(PART_RESULTS)/5_3_fillcell.odb -nt $(PART_RESULTS)/5_4_eco.odb ]; then \
 		$(ORFS) $(PART) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco \
 			TVR_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) && \
@@ -83,26 +121,29 @@ tvr_part-clean:
 
 # Partition views, written again whenever the partition is placed again
 tvr_part-views: tvr_part-place
+	@$(STAMP) tvr_part-views $(STAMPS)/tvr_part-views --inputs flow/abstract.tcl \
+		--text "$(call stamp_of,tvr_part-front)" "$(call stamp_of,tvr_part-eco)" \
+		--clear '$(PART_RESULTS)/tvr_part.lef' '$(PART_RESULTS)/tvr_part_*.lib' >/dev/null
 	if [ ! -f $(PART_RESULTS)/tvr_part.lef ] || [ $(PART_RESULTS)/3_place.odb -nt $(PART_RESULTS)/tvr_part.lef ] \
 		|| [ $(PART_RESULTS)/6_final.odb -nt $(PART_RESULTS)/tvr_part.lef ]; then \
 		$(MAKE) -f $(FLOW_MAKEFILE) tvr_part-abstract; \
 	fi
 
 # Top stages, on the partition's abstract
-tvr_top-synth: tvr_part-views
+tvr_top-synth: tvr_part-views tvr_top-stamp
 	$(ORFS) $(TOP) synth
 
-tvr_top-floorplan: tvr_part-views
+tvr_top-floorplan: tvr_part-views tvr_top-stamp
 	$(ORFS) $(TOP) floorplan
 
-tvr_top-place: tvr_part-views
+tvr_top-place: tvr_part-views tvr_top-stamp
 	$(ORFS) $(TOP) place
 
-tvr_top-route: tvr_part-views
+tvr_top-route: tvr_part-views tvr_top-stamp
 	$(ORFS) $(TOP) route
 
 # Hold repair on the routed top with extracted parasitics
-tvr_top-eco: tvr_top-route
+tvr_top-eco: tvr_top-stamp-eco tvr_top-route
 	if [ ! -f $(TOP_RESULTS)/5_4_eco.odb ] || [ $(TOP_RESULTS)/5_3_fillcell.odb -nt $(TOP_RESULTS)/5_4_eco.odb ]; then \
 		$(ORFS) $(TOP) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco \
 			TVR_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) && \
@@ -163,7 +204,7 @@ tvr_top-abstract:
 # the constraints of each mode
 VIEWS = $(FLOW_WORK)/views
 views: tvr_part-finish tvr_top-eco-signoff
-	$(MAKE) -f $(FLOW_MAKEFILE) tvr_part-abstract tvr_top-abstract
+	$(MAKE) -f $(FLOW_MAKEFILE) tvr_part-views tvr_top-abstract
 	mkdir -p $(VIEWS)
 	for level in tvr_part tvr_top; do \
 		results=$(FLOW_WORK)/results/$(FLOW_PLATFORM)/$$level/base; \

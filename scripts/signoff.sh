@@ -10,16 +10,46 @@ part=$work/results/ihp-sg13g2/tvr_part/base
 top=$work/results/ihp-sg13g2/tvr_top/base
 source scripts/steps.sh
 
+# Stamp of what a level's command run reads: the flow's stage stamps, the
+# command's version and every tracked file but the documents and records
+command_stamp() {
+  local files
+  files=$(git ls-files | grep -vE '^(doc/|runs/|README|\.ci/)') || return 1
+  {
+    cat "$work"/stamps/tvr_part-front "$work"/stamps/tvr_part-eco "$work"/stamps/tvr_part-views
+    [ "$1" = tvr_top ] && cat "$work"/stamps/tvr_top-front "$work"/stamps/tvr_top-eco
+    signoff --version
+    sha256sum $files
+  } | sha256sum | cut -d' ' -f1
+}
+
 # Take only a SIGNOFF PASS from the command
+# A PASS whose stamp matches what the run would read now is kept, and said so.
 signed_off() {
   local level=$1
+  local stamp
+  stamp=$(command_stamp "$level") || return 1
+  if [ -f "$out/$level.stamp" ] && [ "$(cat "$out/$level.stamp")" = "$stamp" ] \
+    && grep -q "^SIGNOFF PASS" "$out/$level.log"; then
+    echo "kept: SIGNOFF PASS of $out/$level (stamp ${stamp:0:12}, inputs unchanged)"
+    return 0
+  fi
+  rm -f "$out/$level.stamp"
   mkdir -p "$out"
   signoff run "signoff/$level.toml" -D "work=$work" -j "$cores" $record --out "$out/$level" \
     > "$out/$level.log" 2>&1
   local status=$?
   tail -n 60 "$out/$level.log"
-  [ $status -eq 0 ] && grep -q "^SIGNOFF PASS" "$out/$level.log"
+  [ $status -eq 0 ] && grep -q "^SIGNOFF PASS" "$out/$level.log" || return 1
+  echo "$stamp" > "$out/$level.stamp"
 }
+
+# The partition's command alone, run beside the top's flow
+if [ "${1:-}" = "--partition" ]; then
+  step "tvr_part: signoff" signed_off tvr_part
+  [ $failed -eq 0 ]
+  exit
+fi
 
 # Hold the routed layout to the floorplan targets
 floorplan() {

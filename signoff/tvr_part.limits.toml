@@ -27,3 +27,8 @@ modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.2]
 
+
+# Outline at RTL freeze: 52% utilization of the routed partition
+[[goal]]
+figure = "die_area_um2"
+max = 1680000

@@ -71,3 +71,8 @@ load_ff = 20
 [[goal]]
 figure = "bench_track_msps"
 min = 90.0
+
+# Outline at RTL freeze: four 52% partitions, channels of at most 40 um
+[[goal]]
+figure = "die_area_um2"
+max = 10150000
