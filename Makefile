@@ -49,7 +49,7 @@ signoff-partition:
 	SIGNOFF_CORES=6 bash scripts/timed.sh tvr_part-signoff bash scripts/signoff.sh --partition
 
 signoff-top-flow:
-	bash scripts/timed.sh tvr_top-finish $(MAKE) -j1 -f flow/flow.mk tvr_top-eco-signoff FLOW_CORES=8
+	bash scripts/timed.sh tvr_top-finish $(MAKE) -j1 -f flow/flow.mk tvr_top-finish FLOW_CORES=8
 
 # Each own check fails on a planted fault
 check-faults:

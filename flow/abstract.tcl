@@ -25,7 +25,8 @@ if {$routed} {
 read_sdc $::env(TVR_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {$routed} {
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+    source [file join [file dirname [info script]] parasitics.tcl]
+    tvr_read_routed_parasitics $::env(OBJECTS_DIR)/abstract_$::env(CORNERS)
 } else {
     estimate_parasitics -placement
 }

@@ -73,4 +73,5 @@ export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 # Decap cells placed by the filler break the kit's M1.b rule, so fill with
 # filler cells alone.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl
 export SKIP_REPORT_METRICS = 1

@@ -17,31 +17,8 @@ set block [ord::get_db_block]
 # Extract the routed wires for every corner
 # The estimates that the flow repaired against missed the routed clock wires
 # by up to 0.3 ns at the SRAMs' write ports.
-proc read_routed_parasitics {spef} {
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
-    write_spef $spef
-    foreach corner $::env(CORNERS) {
-        read_spef -corner $corner $spef
-    }
-}
-define_process_corner -ext_model_index 0 X
-
-# Or read sign-off's own parasitics of this database (TVR_ECO_SPEF_DIR, one
-# CORNER_*.spef for each corner)
-# Sign-off's extraction gives each via 20 ohm or more, and read setup 0.36 ns
-# worse than this stage's own at a top clock gate's enable (-0.29 ns against
-# +0.07, top_route_6).
-if {[env_var_exists_and_non_empty TVR_ECO_SPEF_DIR]} {
-    foreach corner $::env(CORNERS) {
-        set spef [glob -nocomplain $::env(TVR_ECO_SPEF_DIR)/${corner}_*.spef]
-        if {[llength $spef] != 1} {
-            error "expected one sign-off SPEF for the $corner corner in $::env(TVR_ECO_SPEF_DIR), found [llength $spef]"
-        }
-        read_spef -corner $corner [lindex $spef 0]
-    }
-} else {
-    read_routed_parasitics $::env(RESULTS_DIR)/5_4_eco_before.spef
-}
+source [file join [file dirname [info script]] parasitics.tcl]
+tvr_read_routed_parasitics $::env(RESULTS_DIR)/5_4_eco_before
 
 # Clock each SRAM's read port no later than its read registers
 # The tree builder gives the SRAMs a branch of their own, which ended later
@@ -277,5 +254,5 @@ check_placement
 # Write the database, then report hold after the repair
 # Extraction drops the router's patch wires, so it must follow the write.
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
-read_routed_parasitics $::env(RESULTS_DIR)/5_4_eco_after.spef
+tvr_read_routed_parasitics $::env(RESULTS_DIR)/5_4_eco_after
 report_hold after

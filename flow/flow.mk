@@ -28,9 +28,11 @@ ECO_HOLD_MARGIN = 0.05
 STAMPS = $(FLOW_WORK)/stamps
 STAMP = cd $(FLOW_ROOT) && $(PYTHON_EXE) flow/stamp.py
 TOOL_VERSIONS := $(shell openroad -version 2>/dev/null | head -1)/$(shell yosys -V 2>/dev/null)/$(PDK_ROOT)/$(FLOW_HOME)
-NOT_FRONT = flow/eco_hold.tcl flow/abstract.tcl flow/views.tcl flow/image.tcl flow/ci_checks.tcl
+ECO_INPUTS = flow/eco_hold.tcl flow/parasitics.tcl flow/final_report.tcl
+NOT_FRONT = $(ECO_INPUTS) flow/abstract.tcl flow/views.tcl flow/image.tcl flow/ci_checks.tcl
 in_root = $(patsubst $(FLOW_ROOT)/%,%,$(wildcard $(addprefix $(FLOW_ROOT)/,$(1))))
-front_inputs = $(call in_root,rtl/* design.json designs/*.json constraints/* flow/common.mk flow/rtl_files.py \
+front_inputs = $(call in_root,rtl/* design.json designs/*.json constraints/tvr_common.sdc constraints/$(1).* \
+	flow/common.mk flow/rtl_files.py \
 	flow/stamp.py flow/$(1)/*) $(filter-out $(NOT_FRONT),$(call in_root,flow/*.tcl))
 level_dirs = $(foreach kind,results logs reports objects,'$(FLOW_WORK)/$(kind)/$(FLOW_PLATFORM)/$(1)/base/*')
 after_eco = '$(1)/5_4_eco*.odb' '$(1)/5_route.odb' '$(1)/6_*' \
@@ -43,7 +45,7 @@ tvr_part-stamp:
 		--text "$(TOOL_VERSIONS)" --clear $(call level_dirs,tvr_part) >/dev/null
 
 tvr_part-stamp-eco: tvr_part-stamp
-	@$(STAMP) tvr_part-eco $(STAMPS)/tvr_part-eco --inputs flow/eco_hold.tcl \
+	@$(STAMP) tvr_part-eco $(STAMPS)/tvr_part-eco --inputs $(ECO_INPUTS) \
 		--text "$(call stamp_of,tvr_part-front)" "ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)" \
 		--clear $(call after_eco,$(PART_RESULTS)) >/dev/null
 
@@ -52,8 +54,8 @@ tvr_top-stamp: tvr_part-views
 		--text "$(TOOL_VERSIONS)" "$(call stamp_of,tvr_part-views)" --clear $(call level_dirs,tvr_top) >/dev/null
 
 tvr_top-stamp-eco: tvr_top-stamp
-	@$(STAMP) tvr_top-eco $(STAMPS)/tvr_top-eco --inputs flow/eco_hold.tcl \
-		--text "$(call stamp_of,tvr_top-front)" "ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)" "$(TOP_ECO_MARGINS)" \
+	@$(STAMP) tvr_top-eco $(STAMPS)/tvr_top-eco --inputs $(ECO_INPUTS) \
+		--text "$(call stamp_of,tvr_top-front)" "ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)" \
 		--clear $(call after_eco,$(TOP_RESULTS)) >/dev/null
 
 .PHONY: tvr_part-synth tvr_part-floorplan tvr_part-place tvr_part-route tvr_part-eco tvr_part-finish tvr_part-ci tvr_part-check \
@@ -153,32 +155,6 @@ tvr_top-eco: tvr_top-stamp-eco tvr_top-route
 tvr_top-finish: tvr_top-eco
 	$(ORFS) $(TOP) finish
 
-# Routed-database rounds on sign-off's own parasitics
-# Sign-off's extraction reads the top's long paths slower than the flow's
-# (setup -0.29 ns against +0.07 at a clock gate, top_route_6), so its
-# parasitics of the finished top drive more rounds of repair and reroute,
-# each followed by the finish stage: one at a setup margin of 0.1 ns, and
-# one at 0.3 ns, since the full reroute of a round moved a path by 0.2 ns
-# (+0.17 ns before it, -0.037 ns after it). Each round's input is kept as
-# 5_4_ecoN.odb. The clk_svo delay chain is already in, so no round adds one.
-TOP_ECO_PARASITICS = $(FLOW_WORK)/eco_parasitics
-TOP_ECO_MARGINS = 0.1 0.3
-tvr_top-eco-signoff: tvr_top-finish
-	if [ ! -f $(TOP_RESULTS)/5_4_eco1.odb ] || [ $(TOP_RESULTS)/5_3_fillcell.odb -nt $(TOP_RESULTS)/5_4_eco1.odb ]; then \
-		round=1; \
-		for margin in $(TOP_ECO_MARGINS); do \
-			(cd $(FLOW_ROOT) && signoff run signoff/tvr_top.toml -D work=$(FLOW_WORK) --only parasitics --out $(TOP_ECO_PARASITICS)) && \
-			cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_4_eco$$round.odb && \
-			$(ORFS) $(TOP) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco \
-				TVR_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) TVR_ECO_SETUP_MARGIN=$$margin TVR_ECO_CLOCK_DELAY= \
-				TVR_ECO_SPEF_DIR=$(TOP_ECO_PARASITICS)/parasitics && \
-			cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_route.odb && \
-			rm -f $(TOP_RESULTS)/6_* && \
-			$(ORFS) $(TOP) finish || exit 1; \
-			round=$$((round + 1)); \
-		done; \
-	fi
-
 tvr_top-check:
 	$(ORFS) $(TOP) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
 		TVR_CHECK_STAGE=$(or $(TVR_STAGE),3_place)
@@ -203,7 +179,7 @@ tvr_top-abstract:
 # Hand-off views of both routed levels: GDS, LEF, Liberty, netlist, SPEF and
 # the constraints of each mode
 VIEWS = $(FLOW_WORK)/views
-views: tvr_part-finish tvr_top-eco-signoff
+views: tvr_part-finish tvr_top-finish
 	$(MAKE) -f $(FLOW_MAKEFILE) tvr_part-views tvr_top-abstract
 	mkdir -p $(VIEWS)
 	for level in tvr_part tvr_top; do \
@@ -219,4 +195,4 @@ views: tvr_part-finish tvr_top-eco-signoff
 	done
 	ls -l $(VIEWS)
 
-.PHONY: tvr_top-abstract tvr_top-eco-signoff views
+.PHONY: tvr_top-abstract views
