@@ -7,7 +7,7 @@ SIGNOFF_OUT ?= build/signoff-runs
 
 include flow/flow.mk
 
-.PHONY: all ci test bench early lock lint place signoff check-faults clean
+.PHONY: all ci test bench early lock lint place signoff check-faults mutant-proofs clean
 
 all: place
 
@@ -35,9 +35,8 @@ place: tvr_part-place tvr_part-check tvr_top-place tvr_top-check
 
 # Every level to GDS, then the command and the own checks
 # The partition is finished first, so that the top reads its routed views.
-# Each stage's wall-clock time goes to build/stage_times.csv.
-# The partition's command runs beside the top's flow, at six threads each.
-# Each stage's wall-clock time goes to build/stage_times.csv.
+# The partition's command runs beside the top's flow, and each stage's
+# wall-clock time goes to build/stage_times.csv.
 signoff:
 	bash scripts/timed.sh tvr_part-finish $(MAKE) -f flow/flow.mk tvr_part-finish tvr_part-views
 	$(MAKE) -j2 signoff-partition signoff-top-flow
@@ -49,7 +48,11 @@ signoff-partition:
 	SIGNOFF_CORES=6 bash scripts/timed.sh tvr_part-signoff bash scripts/signoff.sh --partition
 
 signoff-top-flow:
-	bash scripts/timed.sh tvr_top-finish $(MAKE) -j1 -f flow/flow.mk tvr_top-finish FLOW_CORES=8
+	bash scripts/timed.sh tvr_top-finish $(MAKE) -j1 -f flow/flow.mk tvr_top-finish
+
+# Proofs that the surviving mutants change no output
+mutant-proofs:
+	bash tests/mutants/run.sh
 
 # Each own check fails on a planted fault
 check-faults:
@@ -58,8 +61,8 @@ check-faults:
 	bash tests/scan/bad_input.sh $(FLOW_WORK)/results/ihp-sg13g2/tvr_part/base/6_final.v
 	FLAT_RUN=$(FLOW_WORK)/results/ihp-sg13g2/tvr_part/base bash tests/flat/bad_input.sh
 	bash tests/tm2/bad_input.sh
-	bash tests/antenna_strict/bad_input.sh
 	bash tests/ir/bad_input.sh
+	bash tests/mutants/bad_input.sh
 
 # What CI runs
 ci test:

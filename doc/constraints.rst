@@ -271,20 +271,25 @@ Partition floorplan
 
 The arrangement is the one that *Floorplan, clocking and power*
 describes. The core is sized for 52% utilization of the routed partition,
-(macro area + routed cell area) / 0.52. The two SRAMs take 301,301 um2. The
+(macro area + routed cell area) / 0.52. The two SRAMs take 301,300 um2. The
 first routed partition (run part_route_2, on a core of 1,240.80 x 1,239.84
 um) had 545,050 um2 of cells, fill left out, after scan insertion, the clock
 tree and 0.2 ns of hold repair, and filled 55.0% of that core. Half a point
 is kept for the hold buffers that the routed database's repair adds, so the
 core is sized to 51.5%:
 
-   (301,301 + 545,050) / 0.515 = 1,643,400 um2,
+   (301,300 + 545,050) / 0.515 = 1,643,400 um2,
 
 which is laid out as 1,281.60 x 1,281.42 um (2,670 sites by 339 rows,
 1,642,268 um2). The die adds 6.72 um at the sides and 7.56 um at the bottom
 and top, which keeps the core's corners on the routing tracks and the rows,
 so the outline is 1,295.04 x 1,296.54 um. runs/ records the utilization that
-each routed run reaches.
+each routed run reaches (51.9% in run part_route_3, with 550,530 um2 of
+cells).
+
+The locked limits hold the partition's die_area_um2 to at most 1,680,000
+um2. The outline is 1,679,071 um2, 929 um2 (0.06%) under that goal, so the
+core has no room for another row (4,895 um2).
 
 The flow places ``u_ram_lo`` in the core's north-west corner (R0) and
 ``u_ram_hi`` in its south-west corner (MX). No row lies within 10 um of an
@@ -309,13 +314,24 @@ The top's outline follows from the partition's. From west to east it is a
 a 36.96 um channel, the mirrored east partitions and a 40.32 um margin,
 3,744.96 um in all. From south to north it is a 40.32 um margin, a partition
 row, a 36.54 um channel, a partition row and a 40.32 um margin, 2,710.26 um in
-all, which is a whole number of rows. The margins and channels are
-multiples of the track pitches (0.48 um across, 0.42 um up), so that every
-partition's pins fall on the top's tracks. The core lies 30.24 um inside the
+all, which is a whole number of rows::
+
+   2 x 40.32 + 2 x 1,295.04 + 2 x 36.96 + 1,000.32 = 3,744.96 um
+   2 x 40.32 + 2 x 1,296.54 + 36.54 = 2,710.26 um
+
+The die is 10,149,815 um2. The locked limits hold the top's die_area_um2 to
+at most 10,150,000 um2, which leaves 185 um2 (0.002%). One more track in a
+column channel would add 1,301 um2 and one in the row channel 1,573 um2, so
+the outline cannot grow.
+
+The margins and channels are multiples of the track pitches (0.48 um
+across, 0.42 um up), so that every partition's pins fall on the top's
+tracks. The core lies 30.24 um inside the
 die and the ring sits in the margin. No row lies within 10 um of a macro
 except a strip of rows 7.68 um wide along the west and east core edges
 (``TVR_EDGE_ROWS``), which ends 2.4 um short of the partitions and carries a
-TopMetal1 pair of its own. Each port on those edges drives its partition
+TopMetal1 pair of its own. The west and east margins are therefore 30.24 +
+7.68 + 2.40 = 40.32 um. Each port on those edges drives its partition
 pin through a buffer on the strip, level with the port, and each quad
 reset through a delay cell after it (sign-off holds every switching port to
 a buffer or pad). Up to top_route_5 the strip had no rows, the ports drove
@@ -358,6 +374,91 @@ TopMetal1 supply pins. The ring's TopMetal2 sides are wider than 5 um and
 keep 5 um apart, and the straps are narrower than 5 um, which keeps the grid
 within TM2.bR.
 
+Parasitics
+----------
+
+The routed repair, the partition's timing views and the final report
+extract the routed wires with OpenRCX and the kit flow's pattern rules,
+which is the extraction that sign-off makes. Each signal via carries its own
+20 ohm from the technology LEF, so the 2 ohm that the platform's RC settings
+write into the database never reaches the extraction. What you must match is
+the corner scale: sign-off reads the one extraction with every capacitance
+times 1.12 at the slow corner and 0.88 at the fast one, so each corner reads
+its own scaled copy of the SPEF (``flow/parasitics.tcl``). Read the routed
+parasitics before the constraints, since port budgets count from the register
+nearest the clock's mean arrival at the moment the constraints are read.
+
+On top_route_6 this brought every net's resistance and capacitance equal to
+sign-off's and every slow-corner endpoint within 0.9 ps of sign-off's slack.
+The unscaled extraction had read setup up to 0.50 ns better and hold up to
+0.23 ns worse, and reading the constraints first moved port paths by up to
+38 ps. The run record *RC correlation with sign-off* gives the tables.
+
+.. list-table:: Flow slack minus sign-off's, slow corner, top_route_6
+   :header-rows: 1
+
+   * - Extraction
+     - Setup, worst 100
+     - Hold, worst 100
+     - Endpoints over 50 ps
+   * - Unscaled (before)
+     - up to +490.6 ps
+     - down to -102.5 ps
+     - 9,238 setup, 4,837 hold
+   * - Scaled, constraints read first
+     - up to -28.2 ps
+     - up to +25.5 ps
+     - 0
+   * - Scaled, parasitics read first
+     - within 0.9 ps
+     - within 0.9 ps
+     - 0
+
+Placement, the tree and global routing estimate wires from per-layer values
+(``flow/layer_rc.tcl``), taken from sign-off's extraction of long single-layer
+nets on the same top. The platform's values gave Metal2 and Metal3 3.5 to 6
+times the extracted resistance, Metal5 less than half of its capacitance, and
+each via 2 ohm.
+
+.. list-table:: Estimate values, slow corner (the fast corner takes 0.88/1.12 of the capacitance)
+   :header-rows: 1
+
+   * - Layer
+     - Platform ohm/um
+     - Flow ohm/um
+     - Platform fF/um
+     - Flow fF/um
+   * - Metal2
+     - 2.535
+     - 0.44
+     - 0.169
+     - 0.131
+   * - Metal3
+     - 1.543
+     - 0.44
+     - 0.183
+     - 0.171
+   * - Metal4
+     - 0.631
+     - 0.44
+     - 0.166
+     - 0.179
+   * - Metal5
+     - 0.684
+     - 0.44
+     - 0.086
+     - 0.197
+   * - Any layer (placement)
+     - 2.073
+     - 0.438
+     - 0.173
+     - 0.169
+   * - Via1 to Via4
+     - 2 ohm
+     - 20 ohm
+     -
+     -
+
 Running the flow
 ----------------
 
@@ -376,25 +477,17 @@ from the database that the previous one saved under ``build/flow``.
      - places the partition and runs ``flow/ci_checks.tcl`` and
        ``scripts/check_floorplan.tcl`` on it
    * - ``make tvr_part-eco``, ``tvr_top-eco``
-     - repairs hold on the routed database with extracted parasitics
+     - repairs hold on the routed database with sign-off's parasitics
        (``flow/eco_hold.tcl``), clocks each partition SRAM's read port no
-       later than its read registers, routes every net again and writes
-       ``5_route.odb`` for the finish stage; at the top it first repairs
-       slew and load with 20% margins and setup with 0.1 ns
-       (``TVR_ECO_REPAIR``), since the top skips the flow's repair after
-       global routing, buffers far clock sinks and delays the clk_svo tree
-       (*Floorplan, clocking and power*); jumpers go on the global routes
-       before the reroute, and antenna repair runs up to five rounds
-       (``flow/antenna_rounds.tcl``)
-   * - ``make tvr_top-eco-signoff``
-     - two more rounds of that stage on the finished top, each reading
-       sign-off's own parasitics of the finished database
-       (``TVR_ECO_SPEF_DIR``) and repairing setup to 0.1 ns and then 0.3
-       ns, each followed by the finish stage: sign-off's extraction read a
-       clock gate's enable 0.36 ns slower than the stage's own
-       (run top_route_6)
+       later than its read registers, and routes again only the nets that
+       the repair changed; at the top it first repairs slew and load with
+       20% margins and setup with 0.1 ns (``TVR_ECO_REPAIR``), since the top
+       skips the flow's repair after global routing, buffers far clock sinks
+       and delays the clk_svo tree (*Floorplan, clocking and power*);
+       antenna repair runs up to five rounds (``flow/antenna_rounds.tcl``)
    * - ``make tvr_part-abstract``
-     - writes the partition's LEF and one Liberty view per corner, each in
+     - writes the partition's LEF, with each pin's antenna areas
+       (``flow/antenna_lef.py``), and one Liberty view per corner, each in
        its own session
    * - ``make tvr_top-synth``, ``-floorplan``, ``-place``
      - runs the top on the partition's abstract
@@ -405,9 +498,9 @@ from the database that the previous one saved under ``build/flow``.
        GDS, LEF, Liberty for each corner, netlist, SPEF, and each mode's
        constraints as the final layout resolves them
    * - ``make signoff``
-     - runs both levels to GDS, the partition first, with the top's rounds
-       on sign-off's parasitics, writes the views, and
-       runs ``scripts/signoff.sh``: the sign-off command on each level and
-       the project's own checks
+     - runs both levels to GDS, the partition first, runs the sign-off
+       command on the partition beside the top's flow, writes the views, and
+       runs ``scripts/signoff.sh``: the sign-off command on the top and the
+       project's own checks
    * - ``make check-faults``
      - shows each own check failing on a planted fault

@@ -94,15 +94,17 @@ so.
        bypass, so shifting a 0 through one resets its region.
      - The bypass acts at the output of each retiming flop, and reset
        synchronizer and retiming flops are kept out of the chains.
-     - Scan shift simulation through every chain (not written yet; it comes
-       with scan insertion).
+     - Scan shift simulation through every chain (``scripts/scan_shift.sh``),
+       all ten chains intact on the final netlists (run top_route_6).
    * - DR-10
      - medium
      - With the stamp SRAMs at mid-height of the spine, about 370 tracks pass
        beside u_stamp_ram0 against about 368.
      - Stamp SRAMs and solver in the north of the spine, so only the write
        bus and the clock and reset trunks pass them.
-     - Global route of the top with no overflow (not run yet).
+     - Global route of the top. It overflowed beside and over the SRAMs in
+       runs top_route_1 and top_route_2 and has none from run top_route_4
+       on, with the SRAMs upright against the spine's sides (see below).
    * - DR-11
      - medium
      - The solver cannot hold a 36-bit multiplier, its sums and temporaries in
@@ -159,10 +161,11 @@ a second review of the same kind:
 * The lane takes 64 core cycles a stamp instead of at most 60. The bench
   measures at most 85 core cycles from a stamp's time value to the fit at the
   partitions, inside the 100 required.
-* The first synthesis gave about 30,300 cells a partition (Farrow lanes of
-  about 2,600 cells each at TAPS 4, because the kit has no full-adder cell)
-  and about 42,000 at the top (two 33 x 33 multipliers and the normalized
-  arithmetic of the solver). TAPS 4 is the smallest accepted value. The
+* Synthesis before RTL freeze gave about 30,300 cells a partition (Farrow
+  lanes of about 2,600 cells each at TAPS 4, because the kit has no
+  full-adder cell) and about 42,500 at the top (two 33 x 33 multipliers and
+  the normalized arithmetic of the solver), against the specification's
+  estimates of 15,000 and 14,000. TAPS 4 is the smallest accepted value. The
   partition outline and the die were recomputed from these areas (see
   *Floorplan, clocking and power*).
 * The stamp SRAMs stand upright against the spine's sides instead of lying
@@ -174,5 +177,6 @@ a second review of the same kind:
 * The partition times its clk_adc inputs from the edge at its pin and repairs
   their hold inside, because the top has no clk_adc tree in front of it.
 * The top synthesizes its adders with Han-Carlson carry networks instead of
-  the flow's Kogge-Stone ones: 40,683 cells without buffers and ties against
-  42,546, under the 42,000 that the specification's limit allows.
+  the flow's Kogge-Stone ones: 40,680 cells without buffers and ties against
+  42,546, under the 42,000 that the specification's limit allows (sign-off
+  of run top_route_6).

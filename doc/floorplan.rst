@@ -14,17 +14,20 @@ Partition
 ---------
 
 The partition holds two SRAMs of 685.49 x 219.77 um (301,300 um2 together)
-and about 15,000 cells. Its core area is sized for 52% utilization::
+and 31,817 synthesized cells (30,286 without buffers and ties, run
+part_route_3). Its core area is sized for 52% utilization::
 
     core area = (macro area + placed cell area) / 0.52
 
-The plan's estimate (15,000 cells at about 17 um2, scan flops and about 15%
-for the clock tree and repair) gave a first core of about 1.23 mm2 (1,100 x
-1,120 um). The first synthesis at TAPS 4, the smallest accepted value, gave
-about 30,300 cells. The first routed partition filled 55.0% of a core of
-1,240.80 x 1,239.84 um, so the core was recomputed from the routed area to
-1,281.60 x 1,281.42 um (die 1,295.04 x 1,296.54 um), as the constraints guide
-derives. runs/ records each figure with its run.
+The specification's estimate (15,000 cells at about 17 um2, scan flops and
+about 15% for the clock tree and repair) gave a first core of about 1.23 mm2
+(1,100 x 1,120 um). Synthesis at TAPS 4, the smallest accepted value, gave
+about twice that many cells, because the kit has no full-adder cell. The
+first routed partition filled 55.0% of a core of 1,240.80 x 1,239.84 um, so
+the core was recomputed from the routed area to 1,281.60 x 1,281.42 um (die
+1,295.04 x 1,296.54 um), as the constraints guide derives. The locked limits
+hold the partition's die area to at most 1,680,000 um2. runs/ records each
+figure with its run.
 
 u_ram_lo sits on the north edge (R0, pins facing south) and u_ram_hi on the
 south edge (MX, pins facing north), both flush with the outer (west) edge, so
@@ -39,9 +42,12 @@ half and det_data the lower half.
 Top level
 ---------
 
-The plan's die was about 3,360 x 2,360 um. With the larger partition it is
-3,744.96 x 2,710.26 um, with channels of 36.96 um between the columns and
-36.54 um between the rows. From west to east:
+The plan's die, drawn around partitions of the specification's estimate
+(1,100 x 1,120 um), was about 3,360 x 2,360 um. With the larger partition it is
+3,744.96 x 2,710.26 um (10,149,815 um2, against at most 10,150,000 um2 in
+the locked limits), with channels of 36.96 um between the columns and
+36.54 um between the rows. The top holds 43,174 synthesized cells (40,680
+without buffers and ties, run top_route_6). From west to east:
 
 .. list-table::
    :header-rows: 1

@@ -22,18 +22,31 @@ unset -nocomplain ::env(TVR_TEST_CLOCK)
 if {$routed} {
     set ::clock_tree_built 1
 }
-read_sdc $::env(TVR_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
+# Port budgets count from the register nearest the clock's mean arrival when
+# the constraints are read, so routed parasitics come first.
+source $::env(LAYER_PARASITICS_FILE)
 if {$routed} {
     source [file join [file dirname [info script]] parasitics.tcl]
     tvr_read_routed_parasitics $::env(OBJECTS_DIR)/abstract_$::env(CORNERS)
+    read_sdc $::env(TVR_SDC)
 } else {
+    read_sdc $::env(TVR_SDC)
     estimate_parasitics -placement
 }
 
-# Write the view for this corner and the abstract
+# Write the timing view for this corner
 set corner $::env(CORNERS)
 write_timing_model -scene $corner -library_name $::env(DESIGN_NAME)_$corner \
     $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
-write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
+
+# Give each pin of the abstract its antenna areas
+# write_abstract_lef writes none, so the antenna check of the level above would
+# see neither the gates behind an input nor the driver behind an output. The
+# plain abstract stays in the objects folder, so that a failed step leaves no
+# LEF without the areas among the results.
+write_abstract_lef -bloat_occupied_layers $::env(OBJECTS_DIR)/abstract.lef
+set layout [expr {$routed ? "6_final.odb" : "3_place.odb"}]
+exec $::env(OPENROAD_EXE) -python -no_init -no_splash [file join [file dirname [info script]] antenna_lef.py] \
+    $::env(RESULTS_DIR)/$layout $::env(OBJECTS_DIR)/abstract.lef $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef \
+    $::env(TECH_LEF) >@ stdout 2>@ stderr
 puts "Abstract: wrote $::env(DESIGN_NAME)_$corner.lib and $::env(DESIGN_NAME).lef"

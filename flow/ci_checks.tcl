@@ -44,7 +44,7 @@ foreach line [split $log "\n"] {
         fail "the SDC names something that does not exist: $line"
     }
 }
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
 
 # Check that every exception matches some path

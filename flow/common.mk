@@ -32,6 +32,9 @@ export CORNERS = slow fast
 
 # Floorplan
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
+
+# Layer RC of the estimates, from sign-off's extraction
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
@@ -73,5 +76,4 @@ export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 # Decap cells placed by the filler break the kit's M1.b rule, so fill with
 # filler cells alone.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
-export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl
 export SKIP_REPORT_METRICS = 1

@@ -28,7 +28,7 @@ ECO_HOLD_MARGIN = 0.05
 STAMPS = $(FLOW_WORK)/stamps
 STAMP = cd $(FLOW_ROOT) && $(PYTHON_EXE) flow/stamp.py
 TOOL_VERSIONS := $(shell openroad -version 2>/dev/null | head -1)/$(shell yosys -V 2>/dev/null)/$(PDK_ROOT)/$(FLOW_HOME)
-ECO_INPUTS = flow/eco_hold.tcl flow/parasitics.tcl flow/final_report.tcl
+ECO_INPUTS = flow/eco_hold.tcl flow/parasitics.tcl
 NOT_FRONT = $(ECO_INPUTS) flow/abstract.tcl flow/views.tcl flow/image.tcl flow/ci_checks.tcl
 in_root = $(patsubst $(FLOW_ROOT)/%,%,$(wildcard $(addprefix $(FLOW_ROOT)/,$(1))))
 front_inputs = $(call in_root,rtl/* design.json designs/*.json constraints/tvr_common.sdc constraints/$(1).* \
@@ -123,7 +123,7 @@ tvr_part-clean:
 
 # Partition views, written again whenever the partition is placed again
 tvr_part-views: tvr_part-place
-	@$(STAMP) tvr_part-views $(STAMPS)/tvr_part-views --inputs flow/abstract.tcl \
+	@$(STAMP) tvr_part-views $(STAMPS)/tvr_part-views --inputs flow/abstract.tcl flow/antenna_lef.py \
 		--text "$(call stamp_of,tvr_part-front)" "$(call stamp_of,tvr_part-eco)" \
 		--clear '$(PART_RESULTS)/tvr_part.lef' '$(PART_RESULTS)/tvr_part_*.lib' >/dev/null
 	if [ ! -f $(PART_RESULTS)/tvr_part.lef ] || [ $(PART_RESULTS)/3_place.odb -nt $(PART_RESULTS)/tvr_part.lef ] \

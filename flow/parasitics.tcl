@@ -1,61 +1,59 @@
 # Routed parasitics as sign-off extracts them
 
-# Give each cut layer the kit's resistance
-# The platform's RC settings give every via 2 ohm, and the database keeps
-# that, while sign-off's extraction takes the technology LEF's 20 ohm (Via1 to
-# Via4). The flow read a top clock gate's enable 0.36 ns better than sign-off
-# did with the 2 ohm vias (top_route_6).
-proc tvr_kit_cut_resistance {} {
-    set layer ""
-    set cut 0
-    set file [open $::env(TECH_LEF)]
-    while {[gets $file line] >= 0} {
-        set line [string trim [lindex [split $line #] 0]]
-        if {[regexp {^LAYER\s+(\S+)} $line -> name]} {
-            set layer $name
-            set cut 0
-        } elseif {$layer ne "" && [regexp {^TYPE\s+CUT} $line]} {
-            set cut 1
-        } elseif {$cut && [regexp {^RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
-            [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-            puts "parasitics: $layer $ohms ohm a cut"
-        } elseif {$layer ne "" && [regexp "^END\\s+$layer\$" $line]} {
-            set layer ""
-            set cut 0
-        }
-    }
-    close $file
-}
-
 # Capacitance scale of each corner
-# Sign-off reads the one extraction with every capacitance times 1.12 at the
-# slow corner and 0.88 at the fast one (its SPEF headers' C_UNIT).
+# The extraction is sign-off's own, with the kit flow's rules and each via's
+# resistance from the technology LEF. Sign-off then reads it with every
+# capacitance times 1.12 at the slow corner and 0.88 at the fast one (its
+# SPEF headers' C_UNIT). Read unscaled at both, setup on the top read up to
+# 0.50 ns better than sign-off's and hold up to 0.23 ns worse (run
+# rc_correlation).
 set ::tvr_cap_scale [dict create slow 1.12 typ 1.0 fast 0.88]
 
+# Copy a SPEF with its capacitance unit scaled
+proc tvr_write_scaled_spef {from to scale} {
+    set in [open $from]
+    set out [open $to w]
+    set scaled 0
+    while {[gets $in line] >= 0} {
+        if {[regexp {^\*C_UNIT\s+1\s+PF} $line]} {
+            set line "*C_UNIT $scale PF"
+            incr scaled
+        }
+        puts $out $line
+    }
+    close $in
+    close $out
+    if {$scaled != 1} {
+        error "parasitics: $from has $scaled C_UNIT lines of 1 PF, expected one"
+    }
+}
+
 # Extract the routed wires and annotate each corner with its own copy
-proc tvr_read_routed_parasitics {prefix} {
-    tvr_kit_cut_resistance
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $prefix.spef
+# Given the database file, the extraction runs in a session of its own,
+# since extraction drops the router's patches from the wires it reads, and
+# wires that are kept for the router must stay as they are.
+proc tvr_read_routed_parasitics {prefix {database ""}} {
+    if {$database eq ""} {
+        define_process_corner -ext_model_index 0 X
+        extract_parasitics -ext_model_file $::env(RCX_RULES)
+        write_spef $prefix.spef
+    } else {
+        set script [open $prefix.tcl w]
+        puts $script "read_db $database"
+        puts $script "define_process_corner -ext_model_index 0 X"
+        puts $script "extract_parasitics -ext_model_file $::env(RCX_RULES)"
+        puts $script "write_spef $prefix.spef"
+        close $script
+        file delete $prefix.spef
+        exec $::env(OPENROAD_EXE) -no_init -no_splash -exit -threads $::env(NUM_CORES) $prefix.tcl >@ stdout 2>@ stderr
+        if {![file exists $prefix.spef]} {
+            error "parasitics: the extraction of $database wrote no $prefix.spef"
+        }
+    }
     foreach corner $::env(CORNERS) {
         set scale [dict get $::tvr_cap_scale $corner]
         set spef $prefix.$corner.spef
-        set in [open $prefix.spef]
-        set out [open $spef w]
-        set scaled 0
-        while {[gets $in line] >= 0} {
-            if {[regexp {^\*C_UNIT\s+1\s+PF} $line]} {
-                set line "*C_UNIT $scale PF"
-                incr scaled
-            }
-            puts $out $line
-        }
-        close $in
-        close $out
-        if {$scaled != 1} {
-            error "parasitics: $prefix.spef has $scaled C_UNIT lines of 1 PF, expected one"
-        }
+        tvr_write_scaled_spef $prefix.spef $spef $scale
         read_spef -corner $corner $spef
         puts "parasitics: $corner corner read with capacitance times $scale"
     }

@@ -3,10 +3,10 @@ Partition synthesis and core size
 
 The first full synthesis of ``tvr_part`` (Yosys with the slang frontend,
 hierarchical, ABC area script, ``flow/tvr_part/config.mk``) gave more than
-twice the planned 15,000 cells, almost all of it in the Farrow lanes. The RTL
-was then reworked into a Horner step module. A second synthesis gave 31,113
-cells, and the latest, on which the floorplan now stands, 30,310. Counts leave
-out ABC's buffers, which the floorplan removes.
+twice the specification's estimate of 15,000 cells, almost all of it in the
+Farrow lanes. The RTL was then reworked into a Horner step module. A second
+synthesis gave 31,113 cells, and the latest, on which the floorplan now
+stands, 30,310. Counts leave out ABC's buffers, which the floorplan removes.
 
 .. list-table::
    :header-rows: 1

@@ -8,7 +8,8 @@ Top placement
 took as hardened blocks with the views that ``make tvr_part-abstract`` wrote
 from the placed partition (one Liberty file a corner, each in its own
 session). The latest synthesis gave 42,459 cells without buffers (640,599
-um2), against the plan's 15,000 for the top (the first gave 39,979):
+um2), against the specification's estimate of 14,000 for the top (the plan
+took 15,000; the first synthesis gave 39,979):
 
 .. list-table::
    :header-rows: 1

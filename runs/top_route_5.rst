@@ -41,7 +41,7 @@ showed to be stale ("nothing fails under the pending row"); the rows are
 removed, and the record's 19 figures went to runs/signoff.csv. DRC passed
 (3 of 3 items; density not checked), as it had on top_route_3's GDS alone
 (out folder top_drc1). Passed:
-lock, design, size (40,683 cells against at most 42,000), structure, bench,
+lock, design, size (40,680 cells against at most 42,000), structure, bench,
 equiv, crossings, coverage, placement, grid, parasitics, corners, macros,
 power, routing, exceptions, constrained, sdc, gatesim, rtl, ir, lvs,
 mutants, drc, levels, goals, and slack and clocks. Static IR drop at the

@@ -1,5 +1,5 @@
-Top with port buffers on edge rows, two routed-database rounds
-==============================================================
+Top with port buffers on edge rows, two more routed-database rounds
+===================================================================
 
 The top was run again from its floorplan on the synthesis of top_route_5
 (unchanged RTL and constraints), with commits e386dd0 to 1f5a1f3 of the
@@ -88,9 +88,9 @@ top_full5) was stopped in DRC; until then it read::
     FAIL  slack        41 of 42 items passed, 141 s
             fail setup/func/slow_1p08V_125C: -0.037169 ns (at least 0), u_fit_solver/u_lane0/step[0]$_DFF_PN0_/Q to u_fit_solver/u_lane0/u_sums/select[6]$_DFF_PN0_/D; 2 of 14581 endpoints miss, by 0.07354 ns in all
 
-and passed 24 other checks, grid, electrical, antenna, clocks, IR, LVS and
-mutants among them. The full reroute had moved that path by 0.2 ns (+0.17
-ns against sign-off's parasitics before it). On this database the flat
+and passed 26 other checks, grid, electrical, antenna, clocks, gatesim, IR,
+LVS and mutants among them. The full reroute had moved that path by 0.2 ns
+(+0.17 ns against sign-off's parasitics before it). On this database the flat
 timing passed (functional setup +0.195 ns, hold +0.011 ns slow, +0.002 ns
 fast; shift hold +0.011 ns slow, +0.002 ns fast), as did the flat clock
 tree, the scan shift of all ten chains and TopMetal2 spacing.
@@ -118,6 +118,7 @@ The whole sign-off of round 3's database ran with ``--record`` (out folder
 top_full6, 10 threads, DRC 4,893 s of it)::
 
     PASS  slack        42 of 42 items passed, 153 s
+    PASS  gatesim      24 of 24 items passed, 325 s
     PASS  ir           2 of 2 items passed, 460 s
     PASS  lvs          11 of 11 items passed, 741 s
     PASS  drc          3 of 3 items passed, 4893 s
@@ -129,7 +130,10 @@ from u_part0's scan_out[1] to its port; +0.373 ns between registers), hold
 +0.052 ns (fast corner, u_part3's det_data[30] into u_det_out). Static IR
 drop at the top is 0.215% on VDD and 0.170% on VSS, worst at port buffers
 on the east edge rows (0.288% and 0.234% with the partition's, own split).
-Size: 40,680 cells against at most 42,000.
+Size: 40,680 cells without buffers and ties (43,174 with them) against at
+most 42,000. The gatesim check ran all 12 bench runs on the top's
+synthesized and final netlists, with the partitions as RTL, each from three
+random start states and from all ones.
 
 Own checks
 ----------

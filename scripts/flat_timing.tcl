@@ -1,5 +1,7 @@
 # Flat timing across both levels
 
+set ::flat_root [file normalize [file join [file dirname [info script]] ..]]
+
 set level $::env(FLAT_LEVEL)
 set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
@@ -270,15 +272,22 @@ proc flat_load {} {
         puts "Placed $made diodes from [file tail $file] in [expr {$path eq "" ? $level : $path}]"
     }
 
-    # Read the parasitics
-    # The same SPEF serves both corners.
+    # Read the parasitics with the corner's capacitance scale
+    # Sign-off reads the one extraction with every capacitance times 1.12 at
+    # the slow corner and 0.88 at the fast one, so a copy with that C_UNIT is
+    # read here.
+    source [file join $::flat_root flow parasitics.tcl]
+    set scale [dict get $::tvr_cap_scale $corner]
+    set index 0
     foreach {path file} $parasitics {
         if {![file exists $file]} continue
-        step "read SPEF [expr {$path eq "" ? $level : $path}]" {} {
+        set copy $work/parasitics.$mode.$corner.[incr index].spef
+        step "read SPEF [expr {$path eq "" ? $level : $path}] with capacitance times $scale" {} {
+            tvr_write_scaled_spef $file $copy $scale
             if {$path eq ""} {
-                read_spef $file
+                read_spef $copy
             } else {
-                read_spef -path $path $file
+                read_spef -path $path $copy
             }
         }
     }

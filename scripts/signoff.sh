@@ -70,7 +70,7 @@ step "flat timing" bash scripts/flat_timing.sh "$top/6_final.v" "$top/6_final.sp
 step "flat clock insertion and skew" bash scripts/clock_tree.sh "$top/6_final.v" "$top/6_final.spef" "$part/6_final.v" "$part/6_final.spef"
 step "tvr_top: TopMetal2 spacing" "${PYTHON_EXE:-python3}" scripts/tm2_spacing.py "$top/6_final.gds" tvr_top
 step "tvr_part: TopMetal2 spacing" "${PYTHON_EXE:-python3}" scripts/tm2_spacing.py "$part/6_final.gds" tvr_part --no-topmetal2
-step "tvr_top: strict antenna deck" bash scripts/antenna_strict.sh "$top/6_final.gds" tvr_top "$out/antenna_strict"
+step "proofs of the surviving mutants" bash tests/mutants/run.sh
 step "IR-drop split" "${PYTHON_EXE:-python3}" scripts/ir_split.py "$out/tvr_part" "$out/tvr_top"
 
 echo

@@ -61,6 +61,13 @@ export CAP_MARGIN = 40
 export SLEW_MARGIN = 30
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/tvr_top/global_place.tcl
 
+# Repair hold after the tree with a narrow margin
+# At the shared 0.2 ns, 4,492 of the top's 5,329 hold buffers padded paths
+# that met hold in both modes without them, 3,665 of them on scan hops
+# (run hold_classes on top_route_6). The routed repair takes the last hold
+# misses, at the stamp SRAMs' write ports too, with sign-off's parasitics.
+export HOLD_SLACK_MARGIN = 0.05
+
 # Skip the detailed placer's improvement pass
 # It takes the upright stamp SRAMs as lying flat, moves the cells beside them
 # off their sites and fails the placement check (DPL-0033).
@@ -68,9 +75,10 @@ export ENABLE_DPO = 0
 
 # Route
 # The top's own global routing stage guards the gates across the
-# partitions' edges with diodes, which the partition's abstract hides from
-# the router's antenna check, and hands the last overflow over the stamp
-# SRAMs' supply vias to the detailed router.
+# partitions' edges with diodes and hands the last overflow over the stamp
+# SRAMs' supply vias to the detailed router. The partition's abstract gives
+# each pin's antenna areas, but the router does not count the partition's
+# own wiring behind an input.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/tvr_top/global_route.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 

@@ -38,7 +38,7 @@ after the command).
 |---|---|---|---|
 | Track rate, all four quads at 90 MHz | 90 MS/s per track | 90.001 MS/s, no sample lost | c074312, part_route_3 bench |
 | Output words against the reference model | bit-exact | every word equal in all 12 bench runs | c074312, part_route_3 bench |
-| Restart after a sample-clock stop | within 800 core cycles | 193 cycles at 90 MHz, 534 at 60 MHz with D = 256 | d854c8f, bench `test=stop_adc`, `test=slow` |
+| Restart after a sample-clock stop | within 800 core cycles | 193 cycles at 90 MHz, 535 at 60 MHz with D = 256 (RTL); at most 193 and 536 on each level's synthesized and final netlists | d854c8f, bench `test=stop_adc`, `test=slow`; c074312, part_route_3 and 098b929, top_route_6 (gatesim) |
 | Fit at the partitions after its stamp time | within 100 core cycles | 85 cycles at most | c074312, part_route_3 bench |
 | Partition sign-off (`signoff run signoff/tvr_part.toml`) | SIGNOFF PASS | SIGNOFF PASS, 29 checks | c074312, part_route_3 |
 | Setup and hold, partition, both modes, three corners | met | setup +0.627 ns, hold +0.015 ns | c074312, part_route_3 |
@@ -49,7 +49,7 @@ after the command).
 | clk_adc insertion and skew (own check, flat) | 4.6 ns, 0.5 ns | 1.319 to 1.585 ns, skew 0.261 ns (slow) | 098b929, top_route_6 |
 | clk_svo insertion and skew (own check, flat) | 2.7 ns, 0.5 ns | 2.152 to 2.358 ns, skew 0.206 ns (slow) | 098b929, top_route_6 |
 | B_CLK no later than its read registers (own check, flat) | met | at least +0.010 ns in all eight SRAMs | 098b929, top_route_6 |
-| Gate-level bench runs | pass | partition 24 of 24, top 24 of 24 on the synthesized and final netlists | c074312, part_route_3; 098b929, top_route_6 (top_full6) |
+| Gate-level bench runs (sign-off's gatesim, no cell delays) | pass | all 12 runs on the synthesized and the final netlist from four start states, 24 of 24 items at each level: the partition's netlist in all four places under the top's RTL, the top's netlist with the partitions as RTL; no run has both levels' netlists together | c074312, part_route_3 (part_full5); 098b929, top_route_6 (top_full6) |
 | Scan shift through every chain (own check) | intact | all ten top chains on the final netlists (5,996 and 598 spine flops, 2,213 and 532 in each partition) | 098b929, top_route_6 |
 | Partition utilization (own check) | 52% | 51.9% routed | c074312, part_route_3 |
 | Top channels (own check) | at most 40 um | 36.96 um and 36.54 um, routed | 098b929, top_route_6 |
@@ -58,14 +58,22 @@ after the command).
 | Antenna ratio at each metal step, strict copy of the kit's deck (own check) | at most 220 | 2 gates over, inside stamp SRAM u_stamp_ram0: 235.17 and 230.44 (Metal4); every partition edge within 220 | 098b929, top_route_6 |
 | DRC and LVS | clean | partition clean; top DRC and LVS clean (partitions as checked blocks) | c074312, part_route_3; 098b929, top_route_6 (top_full6) |
 | Port budgets (AFE 5.0, servo 10.0, detectors 4.2, write bus 3.8 ns) | in the SDC | early sign-off passes on both levels | c074312, CI |
-| Cells | 15,000 a partition, 14,000 at the top (customer's estimate) | 31,817 a partition, 40,683 at the top (limit 42,000) | c074312, part_route_3; 098b929, top_route_6 |
+| Cells without buffers and ties (the specification's estimates: 15,000 a partition, 14,000 at the top) | at most 45,000 and 42,000 (1.5 times the locked 30,000 and 28,000) | 30,286 a partition, 40,680 at the top (31,817 and 43,174 as synthesized) | c074312, part_route_3; 098b929, top_route_6 (top_full6) |
+| Partition outline (locked goal on die_area_um2) | at most 1,680,000 um2 | 1,679,071 um2 (1,295.04 x 1,296.54 um) | c074312, part_route_3 |
+| Top die (locked goal on die_area_um2) | at most 10,150,000 um2 | 10,149,815 um2 (3,744.96 x 2,710.26 um) | 098b929, top_route_6 (top_full6) |
 | Four-state control outputs after reset | never unknown | none unknown in 8,030 checked cycles | d854c8f, `scripts/xcheck.sh` |
 
-The cell counts are about twice the customer's estimate: the kit has no
-full-adder cell, so each Farrow track (about 2,600 cells) and the solver's
-two 33 x 33 multipliers are large. The top synthesizes its adders with
-Han-Carlson carry networks, which took it from 42,546 cells to 40,683. TAPS is at 4, its smallest accepted
-value. The record in `runs/part_synthesis.rst` gives the counts by module.
+The cell counts are about twice the specification's estimate at a partition
+and three times at the top: the kit has no full-adder cell, so each Farrow
+track (about 2,600 cells) and the solver's two 33 x 33 multipliers are large.
+The top synthesizes its adders with Han-Carlson carry networks, which took it
+from 42,546 cells to 40,680, both without buffers and ties. TAPS is at 4, its
+smallest accepted value. The record in `runs/part_synthesis.rst` gives the
+counts by module. Both outlines are derived from the measured areas in the
+constraints guide (*Partition floorplan* and *Top floorplan*). Their
+die_area_um2 goals joined the locked limits after the sign-off runs
+part_full5 and top_full6, so the command has not yet judged them; the areas
+above are the ones that those runs recorded in `runs/signoff.csv`.
 
 ## Using the repository
 
