@@ -52,17 +52,6 @@ foreach net [$block getNets] {
     dict set before_nets [$net getName] [net_pins $net]
 }
 
-# Record the worst endpoints' slack
-proc worst_endpoints {delay count} {
-    set slacks [dict create]
-    foreach path_end [find_timing_paths -path_delay $delay -group_path_count $count -endpoint_path_count 1 -sort_by_slack] {
-        dict set slacks [get_full_name [get_property $path_end endpoint]] [get_property $path_end slack]
-    }
-    return $slacks
-}
-set setup_before [worst_endpoints max 2000]
-set hold_before [worst_endpoints min 2000]
-
 # Keep every net's global route
 # The incremental global router routes every net afresh when it starts,
 # blind to the kept wires, so nets that are only routed again in detail
@@ -460,45 +449,3 @@ check_placement
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
 tvr_read_routed_parasitics $::env(RESULTS_DIR)/5_4_eco_after
 report_hold after
-
-# Compare the slack of worst endpoints whose paths the edits left alone
-# A path counts as touched when a pin on it, or its capture register's
-# clock pin, sits on a changed net or cell.
-proc pin_touched {pin} {
-    global changed_cells changed_nets
-    set net [get_nets -quiet -of_objects $pin]
-    if {$net ne "" && [dict exists $changed_nets [get_full_name $net]]} {
-        return 1
-    }
-    set inst [get_cells -quiet -of_objects $pin]
-    expr {$inst ne "" && [dict exists $changed_cells [get_full_name $inst]]}
-}
-proc untouched_drift {delay slacks_before count} {
-    set compared 0
-    set worst 0.0
-    set worst_end ""
-    foreach path_end [find_timing_paths -path_delay $delay -group_path_count $count -endpoint_path_count 1 -sort_by_slack] {
-        set end [get_property $path_end endpoint]
-        set name [get_full_name $end]
-        if {![dict exists $slacks_before $name]} continue
-        set touched 0
-        foreach point [get_property $path_end points] {
-            if {[pin_touched [get_property $point pin]]} {
-                set touched 1
-                break
-            }
-        }
-        set clock_pin [get_pins -quiet [get_full_name [get_cells -quiet -of_objects $end]]/CLK]
-        if {$touched || ($clock_pin ne "" && [pin_touched $clock_pin])} continue
-        set drift [expr {[get_property $path_end slack] - [dict get $slacks_before $name]}]
-        if {abs($drift) > abs($worst)} {
-            set worst $drift
-            set worst_end $name
-        }
-        incr compared
-    }
-    puts [format "ECO: %s drift of untouched paths: %d of the worst %d endpoints compared, largest %+.4f ns at %s" \
-        $delay $compared $count $worst $worst_end]
-}
-untouched_drift max $setup_before 100
-untouched_drift min $hold_before 100
