@@ -459,6 +459,22 @@ each via 2 ohm.
      -
      -
 
+Hold repair margins
+-------------------
+
+The partition repairs hold after the tree to 0.2 ns, because routing moved
+the clock of an SRAM write port by up to 0.5 ns against its data registers
+after a repair at 0.03 ns. The top repairs to 0.05 ns. At 0.2 ns the top
+carried 5,329 hold buffers in top_route_6, 13% of its cells, and 4,492 of
+them padded paths that met hold in both modes without them, 3,665 on scan
+hops from one flop's output straight to the next flop's scan input. The
+remaining classes are real: 499 buffers on the stamp crossing from clk_svo
+to clk_core, which the tester's one clock times as a same-clock path with
+the trees' 0.8 to 1.05 ns difference at the slow corner, 214 at the stamp
+SRAMs' write data, whose hold time is 0.91 ns, and about 250 at ports and
+partition outputs (run record *Hold buffers by class*). The routed repair
+takes the last misses at 0.05 ns on both levels with sign-off's parasitics.
+
 Running the flow
 ----------------
 
@@ -480,11 +496,14 @@ from the database that the previous one saved under ``build/flow``.
      - repairs hold on the routed database with sign-off's parasitics
        (``flow/eco_hold.tcl``), clocks each partition SRAM's read port no
        later than its read registers, and routes again only the nets that
-       the repair changed; at the top it first repairs slew and load with
+       the repair changed and the nets at block and edge pins, with every
+       net routed again if the router leaves violations
+       (run record *Incremental routing in the routed-database repair*);
+       at the top it first repairs slew and load with
        20% margins and setup with 0.1 ns (``TVR_ECO_REPAIR``), since the top
        skips the flow's repair after global routing, buffers far clock sinks
        and delays the clk_svo tree (*Floorplan, clocking and power*);
-       antenna repair runs up to five rounds (``flow/antenna_rounds.tcl``)
+       antenna repair runs up to five rounds on the nets it flags
    * - ``make tvr_part-abstract``
      - writes the partition's LEF, with each pin's antenna areas
        (``flow/antenna_lef.py``), and one Liberty view per corner, each in

@@ -31,3 +31,7 @@ top_deskew_1,before dcc5c16,tvr_top,4_1_cts,,,,,,,buffer chains in front of each
 top_route_4,dcc5c16,tvr_top,6_final,-0.006,,-0.101,0,,,ties beside the stamp SRAMs and Han-Carlson adders: no global-route overflow; one routed-database repair round; sign-off: slack clocks electrical antenna open
 top_route_5,230bcff,tvr_top,6_final,0.146,0.00,0.053,0,,,routed-database stage of top_route_4 again with margins, far clock sinks buffered and clk_svo delayed; sign-off: electrical antenna record open
 top_route_6,098b929,tvr_top,6_final,0.243,0.00,0.052,0,0,1022900,port buffers on edge rows and reset delay cells; 40%/30% load and slew margins; jumpers before the reroute; two more routed-database rounds on sign-off parasitics (setup margins 0.1 and 0.3 ns); sign-off: SIGNOFF PASS (top_full6); strict antenna deck: 2 gates inside u_stamp_ram0 over 220
+clean_1,9525ecd,tvr_part,6_final,0.629,0.00,0.022,0,0,552238,first clean make signoff: SIGNOFF PASS; routed repair at sign-off's corner scales rerouted all nets
+clean_1,9525ecd,tvr_top,6_final,-0.121,-0.121,,0,,,first clean make signoff: slack fails one output (scan_out[3]); DRC and LVS not finished at landing; own checks: flat hold -0.065 ns and clk_core skew 0.777 ns
+eco_inc_5,a85bb05 working tree,tvr_top,5_4_eco,0.13,0.00,0.07,,11,,incremental routing of the routed repair on a copy of top_route_6 (flow's own view): 2884 nets routed again and 11 router violations left before the net-name fix
+clean_2,b0d95dc,tvr_part,6_final,0.16,0.00,0.17,0,0,,second clean make signoff (flow's own view after the routed repair): 1042 nets routed again with no violation left; sign-off running at landing
