@@ -495,15 +495,14 @@ from the database that the previous one saved under ``build/flow``.
    * - ``make tvr_part-eco``, ``tvr_top-eco``
      - repairs hold on the routed database with sign-off's parasitics
        (``flow/eco_hold.tcl``), clocks each partition SRAM's read port no
-       later than its read registers, and routes again only the nets that
-       the repair changed and the nets at block and edge pins, with every
-       net routed again if the router leaves violations
-       (run record *Incremental routing in the routed-database repair*);
-       at the top it first repairs slew and load with
+       later than its read registers, and routes every net again (an
+       incremental reroute left opens, run record *Incremental routing in
+       the routed-database repair*); at the top it first repairs slew and load with
        20% margins and setup with 0.1 ns (``TVR_ECO_REPAIR``), since the top
        skips the flow's repair after global routing, buffers far clock sinks
        and delays the clk_svo tree (*Floorplan, clocking and power*);
-       antenna repair runs up to five rounds on the nets it flags
+       jumpers go on the global routes before the reroute, and antenna
+       repair runs up to five rounds (``flow/antenna_rounds.tcl``)
    * - ``make tvr_part-abstract``
      - writes the partition's LEF, with each pin's antenna areas
        (``flow/antenna_lef.py``), and one Liberty view per corner, each in

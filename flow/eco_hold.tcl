@@ -16,7 +16,7 @@ set block [ord::get_db_block]
 # The estimates that the flow repaired against missed the routed clock wires
 # by up to 0.3 ns at the SRAMs' write ports.
 source [file join [file dirname [info script]] parasitics.tcl]
-tvr_read_routed_parasitics $::env(RESULTS_DIR)/5_4_eco_before $::env(RESULTS_DIR)/5_route.odb
+tvr_read_routed_parasitics $::env(RESULTS_DIR)/5_4_eco_before
 
 # Read the constraints once the parasitics are in
 # Port budgets count from the register nearest the clock's mean arrival when
@@ -25,49 +25,6 @@ tvr_read_routed_parasitics $::env(RESULTS_DIR)/5_4_eco_before $::env(RESULTS_DIR
 # rc_correlation).
 set ::clock_tree_built 1
 read_sdc $::env(TVR_SDC)
-
-# Record every cell and connection before the edits
-# Only nets whose pins change are routed again, so that the wires of the
-# others, and the timing of paths through them, stay as they were.
-proc net_pins {net} {
-    set pins {}
-    foreach iterm [$net getITerms] {
-        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    }
-    foreach bterm [$net getBTerms] {
-        lappend pins [$bterm getName]
-    }
-    return [lsort $pins]
-}
-proc cell_state {inst} {
-    list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]
-}
-set before [dict create]
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [cell_state $inst]
-}
-set before_nets [dict create]
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    dict set before_nets [$net getName] [net_pins $net]
-}
-
-# Keep every net's global route
-# The incremental global router routes every net afresh when it starts,
-# blind to the kept wires, so nets that are only routed again in detail
-# take their first global route back.
-set guides [dict create]
-foreach net [$block getNets] {
-    set kept {}
-    foreach guide [$net getGuides] {
-        lappend kept [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] \
-            [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
-    }
-    dict set guides [$net getName] $kept
-}
-
-# Track the nets that the edits touch
-global_route -start_incremental
 
 # Clock each SRAM's read port no later than its read registers
 # The tree builder gives the SRAMs a branch of their own, which ended later
@@ -195,6 +152,12 @@ proc report_hold {label} {
 }
 report_hold before
 
+# Record every cell's master and place
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
 remove_fillers
 
 # Repair slew, load and setup with the routed parasitics (TVR_ECO_REPAIR)
@@ -237,14 +200,14 @@ foreach inst $locked {
 }
 
 # Count the new, resized and moved cells
-set changed_cells [dict create]
+set changed 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $before $name] || [dict get $before $name] ne [cell_state $inst]} {
-        dict set changed_cells $name 1
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {![dict exists $before $name] || [dict get $before $name] ne $now} {
+        incr changed
     }
 }
-set changed [dict size $changed_cells]
 puts "ECO: $changed new or changed cells"
 
 # Keep the routed database as it is when nothing changed
@@ -256,188 +219,38 @@ if {$changed == 0 && $::clock_moves == 0} {
     exit
 }
 
-# Find the nets whose pins changed
-# A net is new, lost or gained a pin, or reaches a cell that is new, resized
-# or moved.
-set changed_nets [dict create]
+# Remove every signal wire and route all nets again
+# The router stops (DRT-1010) on some of its own wires when it reads them
+# back, at SRAM pins and at edge pins, so no routed wire is kept.
+set removed 0
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
-    set name [$net getName]
-    set touched [expr {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_pins $net]}]
-    foreach iterm [$net getITerms] {
-        if {$touched} break
-        set touched [dict exists $changed_cells [[$iterm getInst] getName]]
-    }
-    if {$touched} {
-        dict set changed_nets $name 1
-    }
-}
-
-# Add the nets whose wires hold an extended point
-# The router misreads its own extended end points, which it writes at block
-# and edge pins, when it reads routed wires back from the database
-# (DRT-1010, a non-orthogonal wire). Those nets are routed anew with the
-# changed ones: 2,868 of 59,789 nets on the top (top_route_6).
-set decoder [odb::dbWireDecoder]
-set extended 0
-set extended_nets [dict create]
-foreach net [$block getNets] {
     set wire [$net getWire]
-    if {[$net getSigType] in {POWER GROUND} || $wire eq "NULL" || [dict exists $changed_nets [$net getName]]} continue
-    $decoder begin $wire
-    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-        if {$opcode == $odb::dbWireDecoder_POINT_EXT} {
-            dict set changed_nets [$net getName] 1
-            dict set extended_nets [$net getName] 1
-            incr extended
-            break
-        }
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr removed
     }
 }
-puts "ECO: $extended nets with extended points routed anew"
+puts "ECO: removed the wires of $removed nets"
+source $::env(FASTROUTE_TCL)
+global_route {*}$::env(GLOBAL_ROUTE_ARGS)
 
-# Route the changed nets again globally
-puts "ECO: [dict size $changed_nets] nets changed, the other wires kept"
-global_route -end_incremental -allow_congestion -verbose
+# Break long runs into gates with jumpers while the routes are still global
+# Once detailed wires exist, repair_antennas only adds diodes, and the router
+# joined them to the net on Metal3, so they never guarded the 706.6 um
+# Metal2 run that reached a buffer at a partition's edge: pitch[2] kept a
+# ratio of 784 against 200 after five rounds (top_route_5). Rerouted with a
+# jumper on its global route, that net read 7.3.
+repair_antennas -jumper_only -allow_congestion
 
-# Give a net its first global route back
-proc restore_guides {net} {
-    global guides
-    $net clearGuides
-    foreach kept [dict get $guides [$net getName]] {
-        lassign $kept layer via_layer box congested jumper terminal
-        set guide [odb::dbGuide_create $net $layer $via_layer $box $congested]
-        $guide setIsJumper $jumper
-        $guide setIsConnectedToTerm $terminal
-    }
-}
-foreach name [dict keys $extended_nets] {
-    restore_guides [$block findNet $name]
-}
-
-# Route given nets in detail and keep every other wire
-# The router routes every net that has guides, over its kept wires too, and
-# misreads some kept wires at block and edge pins while it does (DRT-1010), so
-# the nets that stay routed lose their guides first. It also held 510 kept
-# clock wires to their tree's double spacing once read back, though they were
-# routed to it, so no net keeps a non-default rule (top_route_6).
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 -droute_end_iter 16]
+# Route the nets again
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
 if {[env_var_exists_and_non_empty OR_SEED]} {
     lappend route_args -or_seed $::env(OR_SEED)
 }
-proc route_nets {names} {
-    global block route_args guides changed_nets
-    set rerouted [dict create]
-    foreach name $names {
-        set net [$block findNet $name]
-        if {$net eq "NULL"} continue
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-        if {[llength [$net getGuides]] == 0 && [dict exists $guides $name]} {
-            restore_guides $net
-        }
-        dict set rerouted $name 1
-        dict set changed_nets $name 1
-    }
-    set guided 0
-    foreach net [$block getNets] {
-        if {[$net getSigType] in {POWER GROUND}} continue
-        if {[dict exists $rerouted [$net getName]]} {
-            if {[llength [$net getGuides]] == 0} {
-                error "net [$net getName] has no global route to follow"
-            }
-            incr guided
-        } elseif {[$net getWire] ne "NULL"} {
-            $net clearGuides
-        }
-        if {[$net getNonDefaultRule] ne "NULL"} {
-            $net setNonDefaultRule NULL
-        }
-    }
-    puts "ECO: routing $guided nets in detail"
-    file delete -force $::env(REPORTS_DIR)/5_4_eco_drc.rpt
-    detailed_route {*}$route_args
-}
-
-# Route the changed nets, then the nets left in the router's violations
-# A violation against a kept wire stays, since the router keeps that wire,
-# so the nets that the report names are routed again, twice at most.
-proc reported_nets {} {
-    global block
-    set names {}
-    if {![file exists $::env(REPORTS_DIR)/5_4_eco_drc.rpt]} {
-        return {}
-    }
-    set report [open $::env(REPORTS_DIR)/5_4_eco_drc.rpt]
-    while {[gets $report line] >= 0} {
-        if {![regexp {^\s*srcs:} $line]} continue
-        foreach {-> name} [regexp -all -inline {net:(\S+)} $line] {
-            set net [$block findNet $name]
-            if {$net eq "NULL"} {
-                set net [$block findNet [string map {\\ ""} $name]]
-            }
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-                lappend names [$net getName]
-            }
-        }
-    }
-    close $report
-    return [lsort -unique $names]
-}
-route_nets [dict keys $changed_nets]
-for {set pass 1} {$pass <= 2} {incr pass} {
-    set left [reported_nets]
-    if {![llength $left]} break
-    puts "ECO: [llength $left] nets in the router's violations, routed again"
-    route_nets $left
-}
-
-# Route every net again where violations stay
-if {[llength [reported_nets]]} {
-    puts "ECO: violations left against kept wires, every net routed again"
-    foreach net [$block getNets] {
-        if {[$net getSigType] in {POWER GROUND}} continue
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-        dict set changed_nets [$net getName] 1
-    }
-    source $::env(FASTROUTE_TCL)
-    global_route {*}$::env(GLOBAL_ROUTE_ARGS)
-    repair_antennas -jumper_only -allow_congestion
-    file delete -force $::env(REPORTS_DIR)/5_4_eco_drc.rpt
-    detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
-}
-
-# Repair antennas on the routed nets
-# Each round puts diodes on the nets that break a rule, routes those nets
-# again, up to five rounds.
-for {set round 1} {$round <= 5} {incr round} {
-    set violations [check_antennas]
-    puts "ECO: antenna round $round, $violations nets break a rule"
-    if {$violations == 0} break
-    set pins_before [dict create]
-    foreach net [$block getNets] {
-        dict set pins_before [$net getName] [net_pins $net]
-    }
-    global_route -start_incremental
-    repair_antennas
-    global_route -end_incremental -allow_congestion
-    set repaired {}
-    foreach net [$block getNets] {
-        if {[$net getSigType] in {POWER GROUND}} continue
-        set name [$net getName]
-        if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
-            lappend repaired $name
-            dict set changed_nets $name 1
-        }
-    }
-    route_nets $repaired
-}
-if {[check_antennas] > 0} {
-    puts "ECO: antenna rounds left nets that break a rule"
-}
+detailed_route {*}$route_args
+source [file join [file dirname [info script]] antenna_rounds.tcl]
+tvr_antenna_rounds $route_args
 
 # Fill and connect the new cells
 filler_placement $::env(FILL_CELLS)

@@ -29,27 +29,10 @@ proc tvr_write_scaled_spef {from to scale} {
 }
 
 # Extract the routed wires and annotate each corner with its own copy
-# Given the database file, the extraction runs in a session of its own,
-# since extraction drops the router's patches from the wires it reads, and
-# wires that are kept for the router must stay as they are.
-proc tvr_read_routed_parasitics {prefix {database ""}} {
-    if {$database eq ""} {
-        define_process_corner -ext_model_index 0 X
-        extract_parasitics -ext_model_file $::env(RCX_RULES)
-        write_spef $prefix.spef
-    } else {
-        set script [open $prefix.tcl w]
-        puts $script "read_db $database"
-        puts $script "define_process_corner -ext_model_index 0 X"
-        puts $script "extract_parasitics -ext_model_file $::env(RCX_RULES)"
-        puts $script "write_spef $prefix.spef"
-        close $script
-        file delete $prefix.spef
-        exec $::env(OPENROAD_EXE) -no_init -no_splash -exit -threads $::env(NUM_CORES) $prefix.tcl >@ stdout 2>@ stderr
-        if {![file exists $prefix.spef]} {
-            error "parasitics: the extraction of $database wrote no $prefix.spef"
-        }
-    }
+proc tvr_read_routed_parasitics {prefix} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $prefix.spef
     foreach corner $::env(CORNERS) {
         set scale [dict get $::tvr_cap_scale $corner]
         set spef $prefix.$corner.spef

@@ -81,9 +81,10 @@ extraction. It repaired setup to +0.04 ns (short of its 0.1 ns margin), added
     FAIL  slack        41 of 42 items passed, 825 s
           fail output_setup/func/slow_1p08V_125C: -0.12095 ns (at least 0), u_part1/scan_out[1] to scan_out[3]; 1 of 448 endpoints miss, by 0.1209 ns in all
 
-The full reroute moved a path that the repair had closed, which is the
-cause that the incremental routing in commit b0d95dc addresses (run record
-*Incremental routing in the routed-database repair*). The tree's repair
+The full reroute moved a path that the repair had closed. Incremental
+routing (commits a85bb05 to b0d95dc) was meant to remove that cause, but
+left opens and was taken out again (run record *Incremental routing in the
+routed-database repair*). The tree's repair
 inserted 5,336 hold buffers at its 0.2 ns margin and the routed repair 38,
 close to top_route_6's 5,329.
 
@@ -114,6 +115,6 @@ Open
 
 The top's output setup miss stands in ``signoff/pending`` with its figure.
 The commit of this run predates the estimates from sign-off's extraction,
-the incremental routing, the partition's antenna LEF and the top's hold
-margin of 0.05 ns, which run clean_2 takes from a fresh clone of commit
-b0d95dc.
+the partition's antenna LEF and the top's hold margin of 0.05 ns. Run
+clean_2 took them from a fresh clone of commit b0d95dc, together with the
+incremental routing that has since been taken out.

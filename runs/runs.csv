@@ -34,4 +34,4 @@ top_route_6,098b929,tvr_top,6_final,0.243,0.00,0.052,0,0,1022900,port buffers on
 clean_1,9525ecd,tvr_part,6_final,0.629,0.00,0.022,0,0,552238,first clean make signoff: SIGNOFF PASS; routed repair at sign-off's corner scales rerouted all nets
 clean_1,9525ecd,tvr_top,6_final,-0.121,-0.121,,0,,,first clean make signoff: slack fails one output (scan_out[3]); DRC and LVS not finished at landing; own checks: flat hold -0.065 ns and clk_core skew 0.777 ns
 eco_inc_5,a85bb05 working tree,tvr_top,5_4_eco,0.13,0.00,0.07,,11,,incremental routing of the routed repair on a copy of top_route_6 (flow's own view): 2884 nets routed again and 11 router violations left before the net-name fix
-clean_2,b0d95dc,tvr_part,6_final,0.16,0.00,0.17,0,0,,second clean make signoff (flow's own view after the routed repair): 1042 nets routed again with no violation left; sign-off running at landing
+clean_2,b0d95dc,tvr_part,6_final,0.16,0.00,0.17,0,0,,second clean make signoff (flow's own view after the routed repair): incremental reroute of 1042 nets with no router violation left; sign-off LVS: 14 opens on rerouted nets, so incremental routing was taken out

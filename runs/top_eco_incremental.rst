@@ -8,22 +8,22 @@ setup repair ended at +0.17 ns on the flow's own view and read -0.037 ns
 after the full reroute. The same happened in the first clean ``make
 signoff`` (run clean_1, commit 9525ecd): the top's repair reached +0.04 ns,
 the full reroute left -0.12 ns, and sign-off failed one output by
--0.121 ns. The stage now routes again only what the repair changed. This
-record covers the runs that shaped it, all on a copy of top_route_6's routed
+-0.121 ns. From commit a85bb05 to b0d95dc the stage routed again only what
+the repair changed. This
+record covers the runs that shaped it and the run that took it out again, all on a copy of top_route_6's routed
 database (``5_route.odb``) with the repair at a hold margin of 0.05 ns and
 a setup margin of 0.1 ns, 4 to 6 threads.
 
-How it works
-------------
+How it worked
+-------------
 
-The stage records every cell and every net's pins, keeps every net's global
-route, and starts the incremental global router before its edits. After the
-repair it routes globally the nets that are new, lost or gained a pin, or
-reach a new, resized or moved cell, removes their wires, takes the global
-routes off every net that stays routed, and runs the detailed router. The
-router's violation report then names the nets to route again, two passes at
-most. If violations stay, every net is routed again as before, so the stage
-never hands on a database that the router left dirty.
+The stage recorded every cell and every net's pins, kept every net's global
+route, and started the incremental global router before its edits. After
+the repair it routed globally the nets that were new, lost or gained a pin,
+or reached a new, resized or moved cell, removed their wires, took the
+global routes off every net that stayed routed, and ran the detailed router.
+The router's violation report then named the nets to route again, two
+passes at most, and every net was routed again if violations stayed.
 
 Four router traps had to be handled on the way.
 
@@ -79,7 +79,7 @@ spacing between rerouted and kept nets near the new hold buffers and on
 three clock nets. The reroute passes did not clear them in that run
 (16, then 21 left), because the report escapes the clock nets' names and
 the pass did not find them; commit b0d95dc looks the names up as
-reported, and the full reroute now follows if violations stay. Antenna
+reported, and a full reroute followed if violations stayed. Antenna
 repair needed one round (2 nets).
 
 .. list-table:: Flow's own view, both corners, test database
@@ -112,6 +112,21 @@ put one diode on one net, and the flow's view stayed where it was::
     ECO: after the repair
     worst slack min 0.17
     worst slack max 0.16
+
+Sign-off's LVS check then failed the partition of clean_2 on 14 opens, on
+nets at its east edge that the repair had routed anew for their extended
+points::
+
+    FAIL  lvs          9 of 10 items passed, 469 s
+          fail opens: 14 opens: net9677 is in 7 pieces, the smallest with u_in/tbase_gray_q[22]$_DFF_PN0_/SCE (1279.92, 512.19), tbase_gray_q[23] is in 3 pieces, ...
+
+The router reported no violation, so the guides given back to those nets
+did not reach every pin, and the stage had no check of its own that would
+have caught it. The incremental routing was therefore taken out again, and
+the stage routes every net again as in clean_1, keeping the parasitics read
+before the constraints. Finding the open nets (a connectivity check of each
+rerouted net against its pins) and giving them a fresh global route is the
+next step for incremental routing.
 
 Not measured
 ------------

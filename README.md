@@ -20,8 +20,7 @@ moved. The top's DRC and LVS had not finished when this was written, and
 the own checks failed flat hold (-0.065 ns at 8 endpoints) and clk_core skew
 (0.777 ns against 0.7). These misses stand in `signoff/pending`.
 
-The flow has since been correlated with sign-off and its routed repair
-routes only what it changes. The routed repair, the partition's timing views
+The flow has since been correlated with sign-off. The routed repair, the partition's timing views
 and the final report read sign-off's own extraction with its corner scales,
 which brought every slow-corner endpoint of top_route_6 within 0.9 ps of
 sign-off's slack, and the placement and global-route estimates take
@@ -32,9 +31,12 @@ and sign-off's antenna check judge the nets at partition pins
 where 0.2 ns had added about 4,500 buffers that no path needed
 (`runs/hold_classes.rst`). Three of the four surviving mutants of the top
 are proved to change no output (`runs/mutants.rst`). The second clean run,
-from commit b0d95dc (run clean_2), had finished the partition when this was
-written; its partition repair routed 1,042 nets again with no violation
-left (`runs/top_eco_incremental.rst`).
+from commit b0d95dc (run clean_2), tried a routed repair that routes only
+what it changes: the partition's router left no violation, but sign-off's
+LVS found 14 opens on the nets that it had routed anew, so the repair routes
+every net again as before (`runs/top_eco_incremental.rst`). In clean_2 the
+top's tree repair inserted 805 hold buffers at the new margin, against
+5,336 in clean_1, and its global routing ended with no overflow.
 
 The RTL is frozen at commit d854c8f (`runs/rtl_freeze.rst`).
 
