@@ -36,7 +36,10 @@ what it changes: the partition's router left no violation, but sign-off's
 LVS found 14 opens on the nets that it had routed anew, so the repair routes
 every net again as before (`runs/top_eco_incremental.rst`). In clean_2 the
 top's tree repair inserted 805 hold buffers at the new margin, against
-5,336 in clean_1, and its global routing ended with no overflow.
+5,336 in clean_1, and its global routing ended with no overflow. The
+partition's setup on the flow's own view fell from +0.63 ns to +0.16 ns
+with the new estimates, which let its repair before routing do less;
+sign-off still timed that partition clean.
 
 The RTL is frozen at commit d854c8f (`runs/rtl_freeze.rst`).
 
