@@ -143,7 +143,12 @@ proc flat_load {} {
     }
     lassign [dict get $views $corner] cells memories
     set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-    set libraries [list $kit/sg13g2_stdcell/lib/$cells.lib]
+    # Take the cells' views that the flow and sign-off read
+    # The kit's own copy is a later revision (0.1.4 against 0.1.3) whose
+    # input capacitance has a minimum and a maximum. Read instead, it took
+    # 41 ps from a partition SRAM write port's hold and 0.37 ns from the
+    # solver's worst setup path against sign-off (run flat_hold).
+    set libraries [list $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/$cells.lib]
     # A test may give a changed copy of the cells' view
     if {[info exists ::env(FLAT_CELL_LIBERTY)]} {
         set libraries [list $::env(FLAT_CELL_LIBERTY)]
@@ -322,9 +327,20 @@ proc flat_load {} {
     # Read the constraints with the clocks propagated
     # The clocks are asynchronous, so OpenSTA's note that two of them have no
     # common period (1010) is allowed.
+    # Port budgets are taken from the hand-off constraints where given
+    # (FLAT_SDC_DIR). They count from the register nearest the clock's mean
+    # arrival, and sign-off and the hand-off views take that mean over the
+    # top's own registers. Read here, the committed constraints would take
+    # it over both levels and move the shift mode's reset budgets by up to
+    # 0.35 ns (run flat_hold).
     set ::clock_tree_built 1
-    step "read constraints/$level.$mode.sdc" {1010} {
-        read_sdc constraints/$level.$mode.sdc
+    set sdc constraints/$level.$mode.sdc
+    if {[info exists ::env(FLAT_SDC_DIR)]} {
+        set sdc $::env(FLAT_SDC_DIR)/$level.$mode.sdc
+        if {![file exists $sdc]} { fail "no hand-off constraints at $sdc" }
+    }
+    step "read $sdc" {1010} {
+        read_sdc $sdc
     }
 
     # Bound the partitions' own crossings, which the top's constraints leave to its views
@@ -363,6 +379,8 @@ proc ignores_data {function} {
     set names [lsort -unique [regexp -all -inline {[A-Za-z_][A-Za-z0-9_]*} $function]]
     if {"D" ni $names || "SCE" ni $names} { return 0 }
     set others [lsearch -all -inline -not -regexp $names {^(D|SCE)$}]
+    # Write a postfix complement (SCE') as a prefix one (!SCE)
+    set function [regsub -all {([A-Za-z_][A-Za-z0-9_]*)'} $function {!\1}]
     set formula [string map {* " && " + " || " ! " !"} $function]
     foreach name $names {
         set formula [regsub -all "\\m$name\\M" $formula "\$v($name)"]

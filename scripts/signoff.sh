@@ -66,8 +66,8 @@ step "tvr_part: utilization and floorplan" floorplan tvr_part
 step "tvr_top: channels and floorplan" floorplan tvr_top
 step "tvr_part: scan shift" bash scripts/scan_shift.sh tvr_part "$part/6_final.v"
 step "tvr_top: scan shift" bash scripts/scan_shift.sh tvr_top "$top/6_final.v" "$part/6_final.v"
-step "flat timing" bash scripts/flat_timing.sh "$top/6_final.v" "$top/6_final.spef" "$part/6_final.v" "$part/6_final.spef"
-step "flat clock insertion and skew" bash scripts/clock_tree.sh "$top/6_final.v" "$top/6_final.spef" "$part/6_final.v" "$part/6_final.spef"
+step "flat timing" env FLAT_SDC_DIR="$work/views" bash scripts/flat_timing.sh "$top/6_final.v" "$top/6_final.spef" "$part/6_final.v" "$part/6_final.spef"
+step "flat clock insertion and skew" env FLAT_SDC_DIR="$work/views" bash scripts/clock_tree.sh "$top/6_final.v" "$top/6_final.spef" "$part/6_final.v" "$part/6_final.spef"
 step "tvr_top: TopMetal2 spacing" "${PYTHON_EXE:-python3}" scripts/tm2_spacing.py "$top/6_final.gds" tvr_top
 step "tvr_part: TopMetal2 spacing" "${PYTHON_EXE:-python3}" scripts/tm2_spacing.py "$part/6_final.gds" tvr_part --no-topmetal2
 step "proofs of the surviving mutants" bash tests/mutants/run.sh

@@ -52,8 +52,8 @@ expect_failure "flat timing with adc_data[0] cut from the SPEF" "nets without pa
 # Shift with a scan flop whose next state keeps D while SCE is 1
 # A copy of the cells' slow view has the scan flops' function changed, so
 # that their data pins may no longer be left out in shift mode.
-cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-sed 's/next_state : "(SCE\*SCD)+(!SCE\*D)"/next_state : "(SCE*SCD)+D"/' "$cells" > "$work/cells.lib"
+cells=${FLOW_HOME:?FLOW_HOME is not set}/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+sed "s/next_state : \"(SCE\*SCD)+(SCE'\*D)\"/next_state : \"(SCE*SCD)+D\"/" "$cells" > "$work/cells.lib"
 if cmp -s "$cells" "$work/cells.lib"; then
   echo "  the scan flops' function was not found in $cells"
   failures=$((failures + 1))
