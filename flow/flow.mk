@@ -176,23 +176,81 @@ tvr_top-abstract:
 	$(ORFS) $(TOP) run RUN_SCRIPT=$(FLOW_ROOT)/flow/abstract.tcl RUN_LOG_NAME_STEM=abstract_fast CORNERS=fast
 	$(ORFS) $(TOP) run RUN_SCRIPT=$(FLOW_ROOT)/flow/abstract.tcl RUN_LOG_NAME_STEM=abstract_typ CORNERS=typ
 
-# Hand-off views of both routed levels: GDS, LEF, Liberty, netlist, SPEF and
-# the constraints of each mode
+# Hand-off views of both routed levels: GDS, LEF, Liberty and SPEF of each
+# corner, netlist, the constraints of each mode, the pin tables and a manifest
 VIEWS = $(FLOW_WORK)/views
+VIEW_CORNERS = slow typ fast
+VIEW_FILES = $(foreach level,tvr_part tvr_top,$(level).gds $(level).lef $(level).v $(level).func.sdc $(level).shift.sdc \
+	$(foreach corner,$(VIEW_CORNERS),$(level)_$(corner).lib $(level)_$(corner).spef) pins_$(level).rst)
+# The run is named after the folder that build/ leads to
+VIEWS_RUN = $(notdir $(realpath $(FLOW_WORK)/..))
 views: tvr_part-finish tvr_top-finish
 	$(MAKE) -f $(FLOW_MAKEFILE) tvr_part-views tvr_top-abstract
+	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)
 	for level in tvr_part tvr_top; do \
 		results=$(FLOW_WORK)/results/$(FLOW_PLATFORM)/$$level/base; \
-		cp $$results/6_final.gds $(VIEWS)/$$level.gds; \
-		cp $$results/6_final.v $(VIEWS)/$$level.v; \
-		cp $$results/6_final.spef $(VIEWS)/$$level.spef; \
-		cp $$results/$$level.lef $$results/$${level}_slow.lib $$results/$${level}_fast.lib $$results/$${level}_typ.lib $(VIEWS)/; \
+		cp $$results/6_final.gds $(VIEWS)/$$level.gds || exit 1; \
+		cp $$results/6_final.v $(VIEWS)/$$level.v || exit 1; \
+		cp $$results/$$level.lef $(VIEWS)/$$level.lef || exit 1; \
+		for corner in $(VIEW_CORNERS); do \
+			cp $$results/$${level}_$$corner.lib $(VIEWS)/$${level}_$$corner.lib || exit 1; \
+		done; \
 	done
+	$(ORFS) $(PART) run RUN_SCRIPT=$(FLOW_ROOT)/flow/views.tcl RUN_LOG_NAME_STEM=views_parasitics \
+		TVR_VIEW=parasitics TVR_VIEWS=$(VIEWS) CORNERS="$(VIEW_CORNERS)"
+	$(ORFS) $(TOP) run RUN_SCRIPT=$(FLOW_ROOT)/flow/views.tcl RUN_LOG_NAME_STEM=views_parasitics \
+		TVR_VIEW=parasitics TVR_VIEWS=$(VIEWS) CORNERS="$(VIEW_CORNERS)"
 	for mode in func shift; do \
-		$(ORFS) $(PART) run RUN_SCRIPT=$(FLOW_ROOT)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$mode TVR_MODE=$$mode TVR_VIEWS=$(VIEWS); \
-		$(ORFS) $(TOP) run RUN_SCRIPT=$(FLOW_ROOT)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$mode TVR_MODE=$$mode TVR_VIEWS=$(VIEWS); \
+		$(ORFS) $(PART) run RUN_SCRIPT=$(FLOW_ROOT)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$mode \
+			TVR_VIEW=constraints TVR_MODE=$$mode TVR_VIEWS=$(VIEWS) CORNERS="$(VIEW_CORNERS)" || exit 1; \
+		$(ORFS) $(TOP) run RUN_SCRIPT=$(FLOW_ROOT)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$mode \
+			TVR_VIEW=constraints TVR_MODE=$$mode TVR_VIEWS=$(VIEWS) CORNERS="$(VIEW_CORNERS)" || exit 1; \
 	done
+	for level in tvr_part tvr_top; do \
+		cd $(FLOW_ROOT) && $(PYTHON_EXE) scripts/pin_table.py $(VIEWS)/$$level.lef $(VIEWS)/pins_$$level.rst \
+			--run "$(VIEWS_RUN) (commit $$(git rev-parse --short HEAD))" || exit 1; \
+	done
+	$(MAKE) -f $(FLOW_MAKEFILE) views-manifest
 	ls -l $(VIEWS)
 
-.PHONY: tvr_top-abstract views
+# Manifest of the views
+# Each view names the result that it was copied or written from. The stages'
+# content stamps tie those results to the inputs of this checkout, so the
+# commit is the checkout's, marked dirty where files differ from it.
+views-manifest:
+	@cd $(FLOW_ROOT) && { \
+		commit=$$(git rev-parse HEAD) || exit 1; \
+		if [ -n "$$(git status --porcelain --untracked-files=no)" ]; then state=dirty; else state=clean; fi; \
+		echo "Revati-TVR hand-off views"; \
+		echo "Run: $(VIEWS_RUN), folder $(realpath $(FLOW_WORK))"; \
+		echo "Commit: $$commit (tree $$state)"; \
+		echo "Written: $$(date -u +%Y-%m-%dT%H:%M:%SZ)"; \
+		for stage in tvr_part-front tvr_part-eco tvr_part-views tvr_top-front tvr_top-eco; do \
+			echo "Stamp $$stage: $$(cat $(STAMPS)/$$stage 2>/dev/null || echo none)"; \
+		done; \
+		echo; \
+		printf '%-24s %-9s %s\n' View Level "Made from"; \
+		for level in tvr_part tvr_top; do \
+			results=$(abspath $(FLOW_WORK))/results/$(FLOW_PLATFORM)/$$level/base; \
+			printf '%-24s %-9s %s\n' $$level.gds $$level $$results/6_final.gds; \
+			printf '%-24s %-9s %s\n' $$level.lef $$level "$$results/$$level.lef (flow/abstract.tcl)"; \
+			for corner in $(VIEW_CORNERS); do \
+				printf '%-24s %-9s %s\n' $${level}_$$corner.lib $$level "$$results/$${level}_$$corner.lib (flow/abstract.tcl, $$corner corner alone)"; \
+			done; \
+			printf '%-24s %-9s %s\n' $$level.v $$level $$results/6_final.v; \
+			for corner in $(VIEW_CORNERS); do \
+				printf '%-24s %-9s %s\n' $${level}_$$corner.spef $$level "$$results/6_final.spef (flow/views.tcl, $$corner capacitance scale)"; \
+			done; \
+			for mode in func shift; do \
+				printf '%-24s %-9s %s\n' $$level.$$mode.sdc $$level "constraints/$$level.$$mode.sdc on $$results/6_final.odb (flow/views.tcl)"; \
+			done; \
+			printf '%-24s %-9s %s\n' pins_$$level.rst $$level "$$level.lef (scripts/pin_table.py)"; \
+		done; \
+	} > $(VIEWS)/MANIFEST
+	@for view in $(VIEW_FILES); do \
+		if [ ! -s $(VIEWS)/$$view ]; then echo "views: $$view is missing or empty"; exit 1; fi; \
+	done
+	@cat $(VIEWS)/MANIFEST
+
+.PHONY: tvr_top-abstract views views-manifest
