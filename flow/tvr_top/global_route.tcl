@@ -1,5 +1,29 @@
 # Top global routing
 
+# Remove the clock buffers that drive nothing
+# The clock balancing after the tree detaches them but leaves them in place,
+# since deleting cells there broke the next read of the constraints. No
+# timing has been run in this session yet, so they are deleted in the
+# database. A chain of them goes one buffer per pass.
+set block [ord::get_db_block]
+set removed 0
+set found 1
+while {$found} {
+    set found 0
+    foreach inst [$block getInsts] {
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+        set input [[$inst findITerm A] getNet]
+        set output [[$inst findITerm X] getNet]
+        if {$input ne "NULL" && [$input getSigType] ne "CLOCK"} continue
+        if {$output eq "NULL" || [llength [$output getBTerms]] || [llength [$output getITerms]] > 1} continue
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        incr removed
+        set found 1
+    }
+}
+puts "Global route: removed $removed clock buffers without loads"
+
 # Guard the partitions' edges with diodes
 source [file join [file dirname [info script]] partition_antennas.tcl]
 
