@@ -43,12 +43,20 @@ signoff:
 	bash scripts/timed.sh views $(MAKE) -f flow/flow.mk views
 	bash scripts/timed.sh checks bash scripts/signoff.sh
 
-.PHONY: signoff-partition signoff-top-flow
+.PHONY: signoff-partition signoff-top-flow eco-drift
+# The partition's verdict is read again by scripts/signoff.sh at the end, so
+# a failing partition lets the top's flow, the views and the checks go on.
 signoff-partition:
-	SIGNOFF_CORES=6 bash scripts/timed.sh tvr_part-signoff bash scripts/signoff.sh --partition
+	-SIGNOFF_CORES=6 bash scripts/timed.sh tvr_part-signoff bash scripts/signoff.sh --partition
 
 signoff-top-flow:
 	bash scripts/timed.sh tvr_top-finish $(MAKE) -j1 -f flow/flow.mk tvr_top-finish
+
+# Drift of the paths that the routed-database repair left alone
+# A measurement of the flow, outside the sign-off verdict
+eco-drift:
+	bash scripts/eco_drift.sh tvr_part
+	bash scripts/eco_drift.sh tvr_top
 
 # Proofs that the surviving mutants change no output
 mutant-proofs:
@@ -63,6 +71,7 @@ check-faults:
 	bash tests/tm2/bad_input.sh
 	bash tests/ir/bad_input.sh
 	bash tests/mutants/bad_input.sh
+	bash tests/drift/bad_input.sh
 
 # What CI runs
 ci test:

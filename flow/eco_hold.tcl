@@ -12,6 +12,37 @@ source $::env(LAYER_PARASITICS_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
+# Record every net's pins and global route before the edits
+# Routed again in detail along its first global route, a net whose pins did
+# not change gets nearly the wire that it had, so paths that the repair
+# leaves alone keep their timing.
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lappend pins [list [$inst getName] [[$iterm getMTerm] getName] \
+            [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+set first_pins [dict create]
+set first_guides [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set guides {}
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        lappend guides [list [$guide getLayer] [$guide getViaLayer] \
+            [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+            [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+    }
+    dict set first_pins [$net getName] [net_pins $net]
+    dict set first_guides [$net getName] $guides
+}
+
 # Extract the routed wires for every corner
 # The estimates that the flow repaired against missed the routed clock wires
 # by up to 0.3 ns at the SRAMs' write ports.
@@ -176,7 +207,34 @@ if {[env_var_equals TVR_ECO_REPAIR 1]} {
     if {[env_var_exists_and_non_empty TVR_ECO_DONT_USE]} {
         set_dont_use $::env(TVR_ECO_DONT_USE)
     }
+
+    # Keep the repair off nets that only their diodes put over the fanout limit
+    # The timer counts an antenna diode as a load, where sign-off counts it as
+    # capacitance alone. Split for that, a partition's SRAM address net got a
+    # sg13g2_buf_2 whose new wire had no parasitics, and both SRAMs' B_ADDR[4]
+    # broke their slew limit by 0.37 ns (run part_eco_1). The kit's limit is 8.
+    set held {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND CLOCK} || [$net isDoNotTouch]} continue
+        set loads 0
+        set diodes 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            incr loads
+            if {[string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
+                incr diodes
+            }
+        }
+        if {$loads > 8 && $loads - $diodes <= 8} {
+            $net setDoNotTouch 1
+            lappend held $net
+        }
+    }
+    puts "ECO: [llength $held] nets over the fanout limit by their diodes alone are left as they are"
     repair_design -slew_margin 20 -cap_margin 20 -verbose
+    foreach net $held {
+        $net setDoNotTouch 0
+    }
     set setup_margin [expr {[env_var_exists_and_non_empty TVR_ECO_SETUP_MARGIN] ? $::env(TVR_ECO_SETUP_MARGIN) : 0.1}]
     repair_timing -setup -setup_margin $setup_margin -verbose
     detailed_placement
@@ -221,7 +279,8 @@ if {$changed == 0 && $::clock_moves == 0} {
 
 # Remove every signal wire and route all nets again
 # The router stops (DRT-1010) on some of its own wires when it reads them
-# back, at SRAM pins and at edge pins, so no routed wire is kept.
+# back, at SRAM pins and at edge pins, and nets routed beside kept wires were
+# left open (run clean_2), so no routed wire is kept.
 set removed 0
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
@@ -242,6 +301,29 @@ global_route {*}$::env(GLOBAL_ROUTE_ARGS)
 # ratio of 784 against 200 after five rounds (top_route_5). Rerouted with a
 # jumper on its global route, that net read 7.3.
 repair_antennas -jumper_only -allow_congestion
+
+# Give every net whose pins stayed its first global route back
+# A fresh global route of the whole level moved one untouched output path by
+# 0.16 ns (run clean_1). Nets that are new or whose pins, or the cells at
+# them, changed keep the route just made.
+set kept 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    if {![dict exists $first_pins $name] || [dict get $first_pins $name] ne [net_pins $net]} continue
+    set guides [dict get $first_guides $name]
+    if {![llength $guides]} continue
+    $net clearGuides
+    foreach saved $guides {
+        lassign $saved layer via_layer x0 y0 x1 y1 congested jumper terminal
+        set box [odb::new_Rect $x0 $y0 $x1 $y1]
+        set guide [odb::dbGuide_create $net $layer $via_layer $box $congested]
+        $guide setIsJumper $jumper
+        $guide setIsConnectedToTerm $terminal
+    }
+    incr kept
+}
+puts "ECO: $kept nets keep their first global route, [expr {$removed - $kept}] follow the new one"
 
 # Route the nets again
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]

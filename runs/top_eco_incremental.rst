@@ -1,6 +1,12 @@
 Incremental routing in the routed-database repair
 =================================================
 
+The repair now routes every net again in detail, but each net whose pins
+did not change follows its first global route (run eco_guides_1 below). The
+drift of untouched paths fell by about half and the path that failed
+clean_1 moved by 10 ps, but the drift stays above 10 ps on many paths, so
+the incremental routing that this record began with is still open.
+
 The routed-database repair (``flow/eco_hold.tcl``) used to remove every
 signal wire and route the whole level again after its edits. On the top that
 moved paths that the repair never touched: in top_route_6 the first round's
@@ -139,3 +145,128 @@ name lookup fixed (commit b0d95dc) has not finished on the test database;
 its first use is the partition's repair in the second clean ``make
 signoff`` (run clean_2). The 2,868 nets at block and edge pins are routed
 anew in every round, so port paths are never untouched.
+
+Kept global routes
+------------------
+
+The third attempt keeps no routed wire. The stage records every net's pins,
+the cells at them and its global route before its edits, removes every
+signal wire after them and routes the level globally as before. Each net
+whose pins and cells did not change then gets its first global route back,
+and the detailed router routes every net. New nets and nets at new, resized
+or moved cells follow the new global route. None of the four traps above
+can arise, since the router reads no wire back, and no net is routed beside
+a kept wire.
+
+Run eco_guides_1 took the routed top of clean_1 before its repair
+(``5_3_fillcell.odb``, commit 9525ecd) through the stage as it now stands,
+at 4 threads::
+
+    ECO: 128 new or changed cells
+    ECO: removed the wires of 59756 nets
+    ECO: 59606 nets keep their first global route, 150 follow the new one
+    [INFO DRT-0199]   Number of violations = 0.
+    Antenna round 3: 0 nets break a rule
+    ECO: after the repair
+    worst slack min 0.04
+    worst slack max 0.03
+
+The repair itself ended at +0.04 ns of setup before the reroute, as in
+clean_1, whose full global route then left -0.12 ns at ``scan_out[3]``.
+With the first global routes that path moved by 10 ps.
+
+``make eco-drift`` (``scripts/eco_drift.sh``) measures the drift. It takes
+the worst 300 paths of each path group after the repair, at each corner and
+for setup and hold, and the worst path to the same endpoint before it. A
+path counts as untouched when its data and clock paths pass the same pins
+and cells with the same fanouts in both, and its slack change is the drift.
+
+.. list-table:: Drift of untouched paths (ps), clean_1's routed top
+   :header-rows: 1
+
+   * - Check
+     - Routing after the repair
+     - Untouched paths
+     - Over 10 ps
+     - Median
+     - 90th percentile
+     - Largest
+   * - setup, slow
+     - new global route (clean_1)
+     - 612
+     - 349
+     - 13.6
+     - 81.1
+     - -271.1
+   * - setup, slow
+     - first global routes (eco_guides_1)
+     - 597
+     - 275
+     - 8.3
+     - 49.8
+     - -191.7
+   * - hold, slow
+     - new global route (clean_1)
+     - 764
+     - 406
+     - 11.4
+     - 43.4
+     - -146.2
+   * - hold, slow
+     - first global routes (eco_guides_1)
+     - 762
+     - 256
+     - 5.3
+     - 22.2
+     - 90.4
+   * - setup, fast
+     - new global route (clean_1)
+     - 594
+     - 219
+     - 4.8
+     - 30.0
+     - -110.8
+   * - setup, fast
+     - first global routes (eco_guides_1)
+     - 568
+     - 100
+     - 2.8
+     - 14.1
+     - -58.2
+   * - hold, fast
+     - new global route (clean_1)
+     - 785
+     - 241
+     - 5.3
+     - 22.2
+     - -49.0
+   * - hold, fast
+     - first global routes (eco_guides_1)
+     - 779
+     - 88
+     - 3.3
+     - 10.6
+     - 35.6
+
+The drift that stays comes from the detailed router. On the largest one,
+``u_fit_solver/u_lane0/u_window/stripes[0]`` lost 192 ps at the slow corner
+because two nets of the path were routed on other tracks inside the same
+guides. ``net16924`` kept both its pins and all twelve guide boxes, and its
+extracted capacitance went from 72.3 fF to 87.9 fF, while
+``u_fit_solver/u_lane0/u_window/_1227_`` went from 21.4 fF to 27.0 fF.
+Keeping guides therefore bounds the drift only as far as the router's
+choice of tracks inside a guide allows, which is not within 10 ps.
+
+The opens of clean_2 are not explained yet. A guide box read back from the
+database could have been released before the stage gave it back; a test
+read all 267,089 boxes of a routed partition, read them all again, and found
+every stored box unchanged, so that cause is ruled out.
+
+Open
+----
+
+- Untouched paths still move by more than 10 ps (the table above): the
+  target of routing only what the repair changed is not met.
+- Routing with kept wires, which is the only way seen to hold untouched
+  paths, needs a check of each rerouted net's connectivity before it can
+  be used again.

@@ -24,15 +24,17 @@ command_stamp() {
 }
 
 # Take only a SIGNOFF PASS from the command
-# A PASS whose stamp matches what the run would read now is kept, and said so.
+# A finished run whose stamp matches what the run would read now is kept,
+# with its verdict, and said so.
 signed_off() {
   local level=$1
   local stamp
   stamp=$(command_stamp "$level") || return 1
   if [ -f "$out/$level.stamp" ] && [ "$(cat "$out/$level.stamp")" = "$stamp" ] \
-    && grep -q "^SIGNOFF PASS" "$out/$level.log"; then
-    echo "kept: SIGNOFF PASS of $out/$level (stamp ${stamp:0:12}, inputs unchanged)"
-    return 0
+    && grep -q "^SIGNOFF " "$out/$level.log"; then
+    echo "kept: $(grep "^SIGNOFF " "$out/$level.log") ($out/$level, stamp ${stamp:0:12}, inputs unchanged)"
+    grep -q "^SIGNOFF PASS" "$out/$level.log"
+    return
   fi
   rm -f "$out/$level.stamp"
   mkdir -p "$out"
@@ -40,8 +42,8 @@ signed_off() {
     > "$out/$level.log" 2>&1
   local status=$?
   tail -n 60 "$out/$level.log"
-  [ $status -eq 0 ] && grep -q "^SIGNOFF PASS" "$out/$level.log" || return 1
-  echo "$stamp" > "$out/$level.stamp"
+  grep -q "^SIGNOFF " "$out/$level.log" && echo "$stamp" > "$out/$level.stamp"
+  [ $status -eq 0 ] && grep -q "^SIGNOFF PASS" "$out/$level.log"
 }
 
 # The partition's command alone, run beside the top's flow

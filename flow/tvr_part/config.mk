@@ -35,3 +35,11 @@ export TVR_SCAN_PATH = loop
 
 # Place
 export PLACE_DENSITY = 0.55
+
+# Repair slew and load on the routed database as well as hold
+# Delay cells from the global route's hold repair drove 250 to 310 um of wire
+# to three of an SRAM's A_DIN pins and broke their 0.595 ns slew limit by up
+# to 0.1 ns at sign-off (clean_3). The global routes showed no slew miss
+# there, while the routed repair's extraction did.
+export TVR_ECO_REPAIR = 1
+export TVR_ECO_DONT_USE = sg13g2_buf_1
