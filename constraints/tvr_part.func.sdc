@@ -88,13 +88,14 @@ if {[info exists ::env(TVR_FREE_TEST_PORTS)]} {
 }
 
 # Tester interface in the flow
-# Only shift mode's minimum delays are added, for hold. The 40 ns period
-# leaves setup free, and a zero maximum keeps the functional maximum delays
-# from the asynchronous inputs met.
+# Only shift mode's minimum delays are added, for hold, since the 40 ns
+# period leaves setup free. A maximum on the inputs would count from its
+# reference register's clock arrival, which the functional maximum delays
+# from the asynchronous inputs leave out: a zero maximum read the register
+# port's read paths 3.9 ns short of what they are (run clean_3).
 if {[llength [get_clocks -quiet clk_test]] > 0} {
     set test [at_mean_arrival clk_test]
     set test_inputs [get_ports {rst_* adc_data* tbase_gray* fit_* cfg_* scan_in*}]
-    set_input_delay {*}$test -max 0.0 -add_delay $test_inputs
     set_input_delay {*}$test -min 0.0 -add_delay $test_inputs
     set_output_delay {*}$test -max 0.0 -add_delay [all_outputs]
     set_output_delay {*}$test -min 0.0 -add_delay [all_outputs]

@@ -68,13 +68,6 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/tvr_top/global_place.tcl
 # misses, at the stamp SRAMs' write ports too, with sign-off's parasitics.
 export HOLD_SLACK_MARGIN = 0.05
 
-# Repair setup after the tree to a margin for routing
-# A register-port read path (u_regport/reg_rdata[9]) met timing after the
-# tree in clean_1, missed by 0.62 ns there in clean_3 and by 0.49 ns once
-# routed. Repaired to 0.3 ns it read -0.075 ns after the tree and -0.25 ns at
-# global routing (run top_margin_1), which the routed repair can take.
-export SETUP_SLACK_MARGIN = 0.3
-
 # Balance the clk_core groups to the partitions' flops after the tree
 # The tree builder's own balancing spread the top's gated groups over 0.58 ns
 # on its placement estimates, and the flat skew of clean_1 was 0.777 ns
