@@ -151,27 +151,157 @@ if {[env_var_exists_and_non_empty TVR_ECO_CLOCK_SLEW]} {
 }
 
 # Delay a clock's whole tree at its port (TVR_ECO_CLOCK_DELAY: port, cell,
-# count)
+# tester clock, offset and latest arrival in ns)
 # In shift mode one tester clock enters every port, and registers on port
-# paths must lie within 3% of the period of the clock's mean arrival. The
-# top's clk_svo tree is short (1.76 ns at the slow corner against a mean of
-# 3.33 ns, limit 1.2 ns, top_route_4), so a chain of cells in front of its
-# root brings its registers nearer the mean.
+# paths must lie within 3% of its period (1.2 ns) of its mean arrival. The
+# top's clk_svo tree is short: with five sg13g2_buf_2 in front of its root,
+# u_svo_reset_sync/stage1 still came 1.317 ns before the mean at sign-off's
+# slow corner (run clean_3), while the clock's insertion may not pass
+# 2.7 ns. Cells go in front of the root, one at a time, until the port's
+# earliest register is no more than the offset before the tester clock's
+# mean, or until one more would take its latest register past the latest
+# arrival given, both as the slow corner reads them.
+proc clock_sink_range {sinks} {
+    set earliest ""
+    set latest ""
+    foreach pin $sinks {
+        set arrival [get_property $pin arrival_max_rise]
+        if {$earliest eq "" || $arrival < $earliest} {
+            set earliest $arrival
+        }
+        if {$latest eq "" || $arrival > $latest} {
+            set latest $arrival
+        }
+    }
+    return [list $earliest $latest]
+}
 if {[env_var_exists_and_non_empty TVR_ECO_CLOCK_DELAY]} {
-    lassign $::env(TVR_ECO_CLOCK_DELAY) port cell count
+    lassign $::env(TVR_ECO_CLOCK_DELAY) port cell tester offset latest_allowed
     set net [[$block findBTerm $port] getNet]
+    set sinks {}
+    foreach pin [all_registers -clock_pins] {
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {[[$inst getMaster] isBlock]} continue
+        foreach clock [get_property $pin clocks] {
+            if {[get_name $clock] eq $port} {
+                lappend sinks $pin
+                break
+            }
+        }
+    }
+    if {![llength $sinks]} {
+        error "ECO: no register takes the clock of port $port"
+    }
+    set box [[[lindex [$net getITerms] 0] getInst] getBBox]
+    set location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
     set loads {}
     foreach iterm [$net getITerms] {
         lappend loads [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
     }
-    set box [[[lindex [$net getITerms] 0] getInst] getBBox]
-    set location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
-    for {set index 0} {$index < $count} {incr index} {
+    set step 0.0
+    for {set count 0} {$count < 16} {incr count} {
+        set mean [mean_clock_arrival $tester slow]
+        lassign [clock_sink_range $sinks] earliest latest
+        puts [format "ECO: %s registers from %.3f to %.3f ns, %s mean %.3f ns, %d %s in front" \
+            $port $earliest $latest $tester $mean $count $cell]
+        if {$earliest >= $mean - $offset} break
+        if {$latest + $step > $latest_allowed} {
+            puts "ECO: $port is held at its latest arrival, [format %.3f [expr {$mean - $earliest}]] ns before the $tester mean"
+            break
+        }
         set made [insert_buffer -buffer_cell $cell -load_pins $loads -location $location \
             -buffer_name ${port}_delay -net_name ${port}_delay_net]
         set loads [sta::find_pin [get_full_name $made]/A]
+        set step [expr {[lindex [clock_sink_range $sinks] 1] - $latest}]
     }
-    puts "ECO: $count $cell in front of the $port tree"
+
+    # Delay the clock pins of this clock's registers on port paths alone
+    # Where the latest arrival holds the root back, only the registers that
+    # the port budgets count get cells of their own in front of their clock
+    # pins. They are found by following the nets from every input port and
+    # back from every output port through logic and buffers.
+    set registers [dict create]
+    foreach pin $sinks {
+        dict set registers [get_full_name [$pin instance]] $pin
+    }
+    set port_registers [dict create]
+    set visited [dict create]
+    set frontier {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] eq "INPUT" && [$bterm getNet] ne "NULL"} {
+            lappend frontier [$bterm getNet]
+        }
+    }
+    while {[llength $frontier]} {
+        set next {}
+        foreach net $frontier {
+            if {[dict exists $visited [$net getName]] || [$net getSigType] in {POWER GROUND CLOCK}} continue
+            dict set visited [$net getName] 1
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                if {[$inst findITerm CLK] ne "NULL"} {
+                    if {[dict exists $registers [$inst getName]] && [[$iterm getMTerm] getName] ne "CLK"} {
+                        dict set port_registers [$inst getName] 1
+                    }
+                    continue
+                }
+                if {[[$inst getMaster] isBlock]} continue
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend next [$output getNet]
+                    }
+                }
+            }
+        }
+        set frontier $next
+    }
+    set visited [dict create]
+    set frontier {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT" && [$bterm getNet] ne "NULL"} {
+            lappend frontier [$bterm getNet]
+        }
+    }
+    while {[llength $frontier]} {
+        set next {}
+        foreach net $frontier {
+            if {[dict exists $visited [$net getName]]} continue
+            dict set visited [$net getName] 1
+            foreach iterm [$net getITerms] {
+                if {![$iterm isOutputSignal]} continue
+                set inst [$iterm getInst]
+                if {[$inst findITerm CLK] ne "NULL"} {
+                    if {[dict exists $registers [$inst getName]]} {
+                        dict set port_registers [$inst getName] 1
+                    }
+                    continue
+                }
+                if {[[$inst getMaster] isBlock]} continue
+                foreach input [$inst getITerms] {
+                    if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                        lappend next [$input getNet]
+                    }
+                }
+            }
+        }
+        set frontier $next
+    }
+    set delayed 0
+    foreach name [dict keys $port_registers] {
+        set pin [dict get $registers $name]
+        set box [[sta::sta_to_db_inst [$pin instance]] getBBox]
+        set here [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+        for {set count 0} {$count < 8} {incr count} {
+            set arrival [get_property $pin arrival_max_rise]
+            if {$arrival >= [mean_clock_arrival $tester slow] - $offset || $arrival + $step > $latest_allowed} break
+            insert_buffer -buffer_cell $cell -load_pins $pin -location $here \
+                -buffer_name ${port}_port_delay -net_name ${port}_port_delay_net
+            incr delayed
+        }
+        puts [format "ECO: %s at %.3f ns" [get_full_name $pin] [get_property $pin arrival_max_rise]]
+    }
+    puts "ECO: [dict size $port_registers] $port registers on port paths, $delayed $cell in front of their clock pins"
 }
 
 # Report hold before the repair

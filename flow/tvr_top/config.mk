@@ -93,5 +93,5 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # (flow/eco_hold.tcl gives the figures)
 export TVR_ECO_REPAIR = 1
 export TVR_ECO_CLOCK_SLEW = 0.15
-export TVR_ECO_CLOCK_DELAY = clk_svo sg13g2_buf_2 5
+export TVR_ECO_CLOCK_DELAY = clk_svo sg13g2_buf_2 clk_test 1.1 2.65
 export TVR_ECO_DONT_USE = sg13g2_buf_1
