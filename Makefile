@@ -43,7 +43,7 @@ signoff:
 	bash scripts/timed.sh views $(MAKE) -f flow/flow.mk views
 	bash scripts/timed.sh checks bash scripts/signoff.sh
 
-.PHONY: signoff-partition signoff-top-flow eco-drift
+.PHONY: signoff-partition signoff-top-flow eco-drift liberty-check
 # The partition's verdict is read again by scripts/signoff.sh at the end, so
 # a failing partition lets the top's flow, the views and the checks go on.
 signoff-partition:
@@ -57,6 +57,10 @@ signoff-top-flow:
 eco-drift:
 	bash scripts/eco_drift.sh tvr_part
 	bash scripts/eco_drift.sh tvr_top
+
+# The partition's timing views against flat timing of the routed top
+liberty-check:
+	bash scripts/liberty_check.sh $(FLOW_WORK)/results/ihp-sg13g2
 
 # Proofs that the surviving mutants change no output
 mutant-proofs:
