@@ -35,3 +35,14 @@ clean_1,9525ecd,tvr_part,6_final,0.629,0.00,0.022,0,0,552238,first clean make si
 clean_1,9525ecd,tvr_top,6_final,-0.121,-0.121,,0,,,first clean make signoff: slack fails one output (scan_out[3]); DRC and LVS not finished at landing; own checks: flat hold -0.065 ns and clk_core skew 0.777 ns
 eco_inc_5,a85bb05 working tree,tvr_top,5_4_eco,0.13,0.00,0.07,,11,,incremental routing of the routed repair on a copy of top_route_6 (flow's own view): 2884 nets routed again and 11 router violations left before the net-name fix
 clean_2,b0d95dc,tvr_part,6_final,0.16,0.00,0.17,0,0,,second clean make signoff (flow's own view after the routed repair): incremental reroute of 1042 nets with no router violation left; sign-off LVS: 14 opens on rerouted nets, so incremental routing was taken out
+eco_guides_1,working tree before 9330cf1,tvr_top,5_4_eco,0.03,0.00,0.04,,0,,routed repair on clean_1's routed top with nets of unchanged pins on their first global route: 59606 of 59756 nets kept it; clean_1's failing output moved 10 ps (160 ps with a new global route); median drift of untouched paths 8.3 ps setup slow (13.6 before)
+clean_3,3415ea7,tvr_part,6_final,0.663,0.00,0.139,0,0,556656,third clean make signoff: SIGNOFF FAIL on slew at three u_ram_hi A_DIN pins (0.696 ns against 0.595); slack LVS DRC pass
+clean_3,3415ea7,tvr_top,6_final,0.042,0.00,0.025,0,TOP_DRC_COUNT,TOP_AREA,third clean make signoff: every timing item met; clocks fails shift port skew 1.317 ns against 1.2 at u_svo_reset_sync/stage1; slack fails only on clean_1's stale pending row; own check clk_core skew 0.764 ns
+part_grt_1,working tree before 9330cf1,tvr_part,5_1_grt,,,,0,,,second slew repair after the global route's hold repair on clean_3's partition: no slew miss seen on the global routes; dropped
+part_eco_1,working tree before 9330cf1,tvr_part,6_final,,,,,,,routed repair with slew repair on clean_3's partition: A_DIN slew passes; a diode-only fanout split left both SRAMs' B_ADDR[4] at 0.963 ns (sign-off electrical fails)
+part_eco_2,9330cf1,tvr_part,6_final,0.668,0.00,0.146,,,,as part_eco_1 with diode-only fanout nets left out: sign-off electrical 19 of 19 slack 42 of 42 LVS and antenna pass
+top_margin_1,working tree of 6d6c5fc,tvr_top,5_1_grt,-0.25,,0.02,0,,,tree repair at 0.3 ns setup margin from clean_3's placement (-0.075 ns after the tree); its target was a flow-only bound and the margin was taken out (f57cce3); its routed repair stopped on a Tcl error in an uncommitted version of the stage
+clk_delay_1,working tree of 8b86827,tvr_top,5_4_eco,,,,,,,clock edits of the routed repair on clean_3's routed top: clk_svo root held at 5 cells by its 2.65 ns latest arrival; 18 port registers get 19 cells; u_svo_reset_sync/stage1 1.152 ns from the clk_test mean
+flat_hold_1,0c9dfa6,tvr_top,6_final,-0.260,,0.019,,,,flat timing of clean_1 with the platform's cell views and the hand-off port budgets: every hold met (shift fast +0.034); setup -0.260 ns at scan_out[3] as sign-off's miss
+top_clock_skew_1,working tree of 6d6c5fc,tvr_top,5_1_grt,-0.28,,0.02,0,,,clk_core groups balanced after the tree on clean_1's placement: estimated skew 0.468 ns after the tree (0.739 without) and 546 hold buffers (802)
+flat_clean_3,0c9dfa6,tvr_top,6_final,0.042,,0.008,,,,flat timing of clean_3 with the scripts of 0c9dfa6 and clean_3's hand-off constraints: PASS in both modes at both corners
