@@ -263,6 +263,11 @@ databases, but not together and not through a clean ``make signoff``:
 The register-port read path of the top's flow and the stale pending row
 needed no change to the design. The routed repair of top_margin_1 stopped
 with ``Error: eco_hold.tcl, 298 extra characters after close-quote`` in a
-version of the stage that was never committed; the committed stage passed
-the same point on clean_3's routed top (run clk_delay_2, still routing when
-this was written).
+version of the stage that was never committed. The committed stage then ran
+end to end on clean_3's routed top (run clk_delay_2): 248 cells changed,
+274 nets took a new global route, the router left no violation, antenna
+repair ended clean after five rounds, and the flow's view read setup
++0.01 ns and hold +0.02 ns. Its drift of untouched paths was larger than on
+clean_1 (``make eco-drift``: median 24.5 ps and largest 327.2 ps for setup
+at the slow corner, against 8.3 and 191.7 ps in eco_guides_1), so keeping
+the first global routes does not bound the drift.

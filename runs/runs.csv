@@ -46,3 +46,4 @@ clk_delay_1,working tree of 8b86827,tvr_top,5_4_eco,,,,,,,clock edits of the rou
 flat_hold_1,0c9dfa6,tvr_top,6_final,-0.260,,0.019,,,,flat timing of clean_1 with the platform's cell views and the hand-off port budgets: every hold met (shift fast +0.034); setup -0.260 ns at scan_out[3] as sign-off's miss
 top_clock_skew_1,working tree of 6d6c5fc,tvr_top,5_1_grt,-0.28,,0.02,0,,,clk_core groups balanced after the tree on clean_1's placement: estimated skew 0.468 ns after the tree (0.739 without) and 546 hold buffers (802)
 flat_clean_3,0c9dfa6,tvr_top,6_final,0.042,,0.008,,,,flat timing of clean_3 with the scripts of 0c9dfa6 and clean_3's hand-off constraints: PASS in both modes at both corners
+clk_delay_2,8b86827,tvr_top,5_4_eco,0.01,0.00,0.02,,0,,the committed routed repair end to end on clean_3's routed top: 248 cells changed; 274 nets on a new global route; router 0 violations; antenna clean after 5 rounds; drift of untouched paths median 24.5 ps and largest 327.2 ps (setup slow)

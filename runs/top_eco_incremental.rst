@@ -262,6 +262,13 @@ database could have been released before the stage gave it back; a test
 read all 267,089 boxes of a routed partition, read them all again, and found
 every stored box unchanged, so that cause is ruled out.
 
+On clean_3's routed top the committed stage (run clk_delay_2) changed 248
+cells and gave 274 nets a new global route, and untouched paths moved
+further than in eco_guides_1: median 24.5 ps, 90th percentile 152.3 ps and
+largest 327.2 ps for setup at the slow corner, median 8.2 ps and largest
+225.8 ps for hold. Five antenna rounds routed the level again each time,
+which may add to it; this was not separated.
+
 Open
 ----
 
