@@ -41,8 +41,9 @@ databases, but not yet in a clean `make signoff`:
   0.739 to 0.468 ns after the tree, `runs/top_clock_skew.rst`).
 - The routed repair routes every net again along its first global route
   where its pins did not change. That moved clean_1's failing output by
-  10 ps instead of 160 ps, and halved the median drift of untouched paths,
-  but many still move by more than 10 ps (`runs/top_eco_incremental.rst`,
+  10 ps instead of 160 ps and halved the median drift of untouched paths
+  there, but on clean_3's top the drift was larger again, and many paths
+  still move by more than 10 ps (`runs/top_eco_incremental.rst`,
   `make eco-drift`).
 - The flat timing check reads the cells' views that the flow and sign-off
   read, and the hand-off constraints' port budgets. Both of clean_1's flat
@@ -99,7 +100,7 @@ after the command).
 | Top die (locked goal on die_area_um2) | at most 10,150,000 um2 | 10,149,815 um2 (3,744.96 x 2,710.26 um) | 098b929, top_route_6 (top_full6) |
 | Four-state control outputs after reset | never unknown | none unknown in 8,030 checked cycles | d854c8f, `scripts/xcheck.sh` |
 | Partition timing views against flat timing (`make liberty-check`) | within about 20 ps, pin by pin | fails: up to +1.666 ns at the slow corner, mostly where the views' port budgets name no reference register (`runs/liberty_check.rst`) | 9525ecd, liberty_check_1 on clean_1 |
-| Paths that the routed repair leaves alone (`make eco-drift`) | move by less than about 10 ps | fails: median 8.3 ps, 90th percentile 49.8 ps, largest 191.7 ps (setup, slow), with first global routes kept (`runs/top_eco_incremental.rst`) | working tree before 9330cf1, eco_guides_1 on clean_1 |
+| Paths that the routed repair leaves alone (`make eco-drift`) | move by less than about 10 ps | fails: with first global routes kept, median 8.3 ps and largest 191.7 ps on clean_1's top (eco_guides_1), median 24.5 ps and largest 327.2 ps on clean_3's (clk_delay_2), setup at the slow corner (`runs/top_eco_incremental.rst`) | working tree before 9330cf1, eco_guides_1; 8b86827, clk_delay_2 |
 
 The cell counts are about twice the specification's estimate at a partition
 and three times at the top: the kit has no full-adder cell, so each Farrow
