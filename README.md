@@ -23,9 +23,11 @@ failed two items:
 
 The partition's failed command stopped that `make signoff` before the top's
 command and the own checks, which were then run by hand in the same clone.
-The top's DRC, LVS and goals were still running when this was written. The
-own flat clock check failed the clk_core skew (0.764 ns
-against 0.7). These misses stand in `signoff/pending`.
+The top's DRC, LVS and goals were still running when this was written.
+The own checks failed the clk_core skew (0.764 ns against 0.7), the
+partition's utilization (52.2% against 52%) and, with that commit's script,
+flat timing, which passes on the same results with the current script.
+These misses stand in `signoff/pending`.
 
 The fixes since clean_3 have each been run on copies of clean_3's
 databases, but not yet in a clean `make signoff`:
