@@ -76,6 +76,8 @@ check-faults:
 	bash tests/ir/bad_input.sh
 	bash tests/mutants/bad_input.sh
 	bash tests/drift/bad_input.sh
+	bash tests/liberty_tables/bad_input.sh
+	bash tests/liberty_tables/interpolation.sh
 
 # What CI runs
 ci test:

@@ -25,6 +25,11 @@ if {$routed} {
 # Port budgets count from the register nearest the clock's mean arrival when
 # the constraints are read, so routed parasitics come first.
 source $::env(LAYER_PARASITICS_FILE)
+# Skip the shared constraints' driving cell while they are read. OpenSTA
+# keeps a driving cell over a later set_input_transition, and the views below
+# set the slew at the pins instead.
+rename set_driving_cell tvr_set_driving_cell
+proc set_driving_cell {args} {}
 if {$routed} {
     source [file join [file dirname [info script]] parasitics.tcl]
     tvr_read_routed_parasitics $::env(OBJECTS_DIR)/abstract_$::env(CORNERS)
@@ -33,11 +38,27 @@ if {$routed} {
     read_sdc $::env(TVR_SDC)
     estimate_parasitics -placement
 }
+rename set_driving_cell {}
+rename tvr_set_driving_cell set_driving_cell
 
-# Write the timing view for this corner
+# Write a timing model at each input slew
+# The top's nets reach the partition's pins with slews from a few tens of ps
+# to nearly 2 ns, and the first cell behind a pin slows with them, so every
+# input constraint becomes a table over the slew at the pin. The clock ports
+# stay ideal. Note that write_timing_model leaves out set_timing_derate, so
+# the constraints carry no on-chip variation.
 set corner $::env(CORNERS)
-write_timing_model -scene $corner -library_name $::env(DESIGN_NAME)_$corner \
-    $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
+set runs {}
+foreach slew {0.02 0.10 0.25 0.50 0.90 1.50 2.50} {
+    set_input_transition $slew [all_inputs -no_clocks]
+    set model $::env(OBJECTS_DIR)/$::env(DESIGN_NAME)_${corner}_slew_$slew.lib
+    write_timing_model -scene $corner -library_name $::env(DESIGN_NAME)_$corner $model
+    lappend runs $slew=$model
+}
+
+# Merge the models into the timing view for this corner
+exec $::env(PYTHON_EXE) [file join [file dirname [info script]] liberty_tables.py] \
+    $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib {*}$runs >@ stdout 2>@ stderr
 
 # Give each pin of the abstract its antenna areas
 # write_abstract_lef writes none, so the antenna check of the level above would

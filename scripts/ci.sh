@@ -30,6 +30,7 @@ step "four-state check fails on a bad input" bash tests/xcheck/bad_input.sh
 # Partition through placement, then the top's netlist
 step "partition flow through placement and its checks" make --no-print-directory tvr_part-ci FLOW_CORES=$cores
 step "floorplan check fails on a bad input" bash tests/floorplan/bad_input.sh
+step "view table merge fails on a bad input" bash tests/liberty_tables/bad_input.sh
 step "partition: early sign-off on the placed database" verdict build/ci/part_early.log \
   signoff/tvr_part.toml --early build/flow/results/ihp-sg13g2/tvr_part/base/3_place.odb --out build/ci/part_early
 step "top synthesis" make --no-print-directory tvr_top-synth FLOW_CORES=$cores
