@@ -60,7 +60,7 @@ eco-drift:
 
 # The partition's timing views against flat timing of the routed top
 liberty-check:
-	bash scripts/liberty_check.sh $(FLOW_WORK)/results/ihp-sg13g2
+	FLAT_SDC_DIR=$(FLOW_WORK)/views bash scripts/liberty_check.sh $(FLOW_WORK)/results/ihp-sg13g2
 
 # Proofs that the surviving mutants change no output
 mutant-proofs:

@@ -6,12 +6,23 @@ if [ $# -gt 1 ]; then
   echo "usage: $0 [RESULTS]"
   echo "RESULTS holds tvr_top/base and tvr_part/base of a routed run (default build/flow/results/ihp-sg13g2)."
   echo "LIBERTY_VIEWS names another folder for tvr_part_slow.lib and tvr_part_fast.lib."
+  echo "FLAT_SDC_DIR names the hand-off constraints that both models read (required)."
   exit 2
 fi
 results=${1:-$root/build/flow/results/ihp-sg13g2}
 views=${LIBERTY_VIEWS:-$results/tvr_part/base}
 tolerance=${LIBERTY_TOLERANCE:-0.020}
 work=${LIBERTY_WORK:-$root/build/liberty_check}
+
+# Read the hand-off constraints in both models
+# Their port budgets name the reference registers that the top's sign-off
+# takes. The committed constraints, read flat, would count the sample
+# inputs' 5.0 ns from the partitions' registers, 1.3 ns later.
+if [ -z "${FLAT_SDC_DIR:-}" ] || [ ! -f "$FLAT_SDC_DIR/tvr_top.func.sdc" ]; then
+  echo "liberty_check: FAIL, FLAT_SDC_DIR does not hold tvr_top.func.sdc (${FLAT_SDC_DIR:-unset})"
+  exit 1
+fi
+export FLAT_SDC_DIR
 
 # Take the routed netlists, parasitics and timing views
 top_netlist=$results/tvr_top/base/6_final.v
