@@ -18,6 +18,13 @@ if {[info exists ::env(TVR_TEST_CLOCK)] && [info exists ::clock_tree_built] && $
     set_clock_uncertainty -hold 0.050 [get_clocks clk_test]
 }
 
+# SRAM clock pins in the flow
+# The flow's repairs before the routed one give these pins more hold
+# uncertainty, because routing moves their clock most against its registers.
+if {[info exists ::env(TVR_SRAM_HOLD_UNCERTAINTY)] && [info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_clock_uncertainty -hold $::env(TVR_SRAM_HOLD_UNCERTAINTY) [get_pins -hierarchical */u_macro/*_CLK]
+}
+
 # Propagate the clocks once the tree is built
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]

@@ -18,7 +18,7 @@ if {$routed} {
 # write_timing_model would count a clock port's driver into every arc.
 set ::env(TVR_IDEAL_CLOCK_PORTS) 1
 # The views time functional mode only, without the flow's test clock.
-unset -nocomplain ::env(TVR_TEST_CLOCK)
+unset -nocomplain ::env(TVR_TEST_CLOCK) ::env(TVR_SRAM_HOLD_UNCERTAINTY)
 if {$routed} {
     set ::clock_tree_built 1
 }

@@ -59,10 +59,13 @@ export TVR_FREE_TEST_PORTS = 1
 # that shift-mode paths between domains get hold repair.
 export TVR_TEST_CLOCK = 1
 
-# Routing moved the SRAM write-port clock by up to 0.5 ns against its data
-# registers after a repair at 0.03 ns, and the port's hold time is 0.9 ns,
-# so hold is repaired with a wider margin.
-export HOLD_SLACK_MARGIN = 0.2
+# Hold is repaired with a narrow margin after the tree
+# At 0.2 ns, 4,492 of the top's 5,329 hold buffers padded paths that met hold
+# in both modes without them, 3,665 of them on scan hops (run hold_classes on
+# top_route_6), and 1,730 of the partition's 2,422 hold cells sat on scan
+# paths into SCD pins (clean_3). The routed repair takes the last hold misses
+# with sign-off's parasitics.
+export HOLD_SLACK_MARGIN = 0.05
 
 # Clock tree
 # The kit's fanout limit of 8 binds the tree too. Port budgets follow the

@@ -54,7 +54,9 @@ tvr_read_routed_parasitics $::env(RESULTS_DIR)/5_4_eco_before
 # the constraints are read. Read without parasitics, that register differed
 # from sign-off's and moved every port path by up to 38 ps (run
 # rc_correlation).
+# The SRAM clock pins' wider hold uncertainty stands for routing, done by now.
 set ::clock_tree_built 1
+unset -nocomplain ::env(TVR_SRAM_HOLD_UNCERTAINTY)
 read_sdc $::env(TVR_SDC)
 
 # Clock each SRAM's read port no later than its read registers

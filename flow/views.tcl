@@ -37,7 +37,7 @@ foreach corner $::env(CORNERS) {
 # Port budgets name a reference register once the tree is built, so the
 # written file reads again without the budget procedures. The flow's switches,
 # which add the test clock and free the test ports, are left out.
-unset -nocomplain ::env(TVR_TEST_CLOCK) ::env(TVR_FREE_TEST_PORTS)
+unset -nocomplain ::env(TVR_TEST_CLOCK) ::env(TVR_FREE_TEST_PORTS) ::env(TVR_SRAM_HOLD_UNCERTAINTY)
 set ::clock_tree_built 1
 set sdc constraints/$design.$::env(TVR_MODE).sdc
 read_sdc $sdc

@@ -9,6 +9,7 @@ foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(DRIFT_SPEF).$corner.spef
 }
 set ::clock_tree_built 1
+unset -nocomplain ::env(TVR_SRAM_HOLD_UNCERTAINTY)
 read_sdc $::env(TVR_SDC)
 
 # Report the worst paths, or the worst path to each endpoint listed

@@ -36,6 +36,20 @@ export TVR_SCAN_PATH = loop
 # Place
 export PLACE_DENSITY = 0.55
 
+# Repair load and slew with margins before routing
+# A delay cell from the tree's hold repair drove 350 um of wire to an SRAM
+# write-data pin. Its route grew from 47 to 75 fF in the routed repair,
+# and the pin's slew from 0.46 to 0.69 ns against 0.595 (part_util_1).
+export CAP_MARGIN = 40
+export SLEW_MARGIN = 30
+
+# Widen the SRAM clock pins' hold uncertainty before the routed repair
+# Routing moved the SRAM write-port clock by up to 0.5 ns against its data
+# registers after a repair at 0.03 ns, and the port's hold time is 0.9 ns.
+# The shared margin applies on top, 0.25 ns in all at these pins as before.
+# The routed repair reads the constraints without it.
+export TVR_SRAM_HOLD_UNCERTAINTY = 0.2
+
 # Repair slew and load on the routed database as well as hold
 # Delay cells from the global route's hold repair drove 250 to 310 um of wire
 # to three of an SRAM's A_DIN pins and broke their 0.595 ns slew limit by up

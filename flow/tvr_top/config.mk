@@ -61,13 +61,6 @@ export CAP_MARGIN = 40
 export SLEW_MARGIN = 30
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/tvr_top/global_place.tcl
 
-# Repair hold after the tree with a narrow margin
-# At the shared 0.2 ns, 4,492 of the top's 5,329 hold buffers padded paths
-# that met hold in both modes without them, 3,665 of them on scan hops
-# (run hold_classes on top_route_6). The routed repair takes the last hold
-# misses, at the stamp SRAMs' write ports too, with sign-off's parasitics.
-export HOLD_SLACK_MARGIN = 0.05
-
 # Balance the clk_core groups to the partitions' flops after the tree
 # The tree builder's own balancing spread the top's gated groups over 0.58 ns
 # on its placement estimates, and the flat skew of clean_1 was 0.777 ns
