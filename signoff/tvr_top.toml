@@ -20,6 +20,8 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 name = "tvr_part"
 lef = "$work/results/ihp-sg13g2/tvr_part/base/tvr_part.lef"
 gds = "$work/results/ihp-sg13g2/tvr_part/base/6_final.gds"
+# The partition's own sign-off, which DRC and LVS must have passed on this GDS
+report = "$work/../signoff-runs/tvr_part/report.json"
 lib = { slow = "$work/results/ihp-sg13g2/tvr_part/base/tvr_part_slow.lib", fast = "$work/results/ihp-sg13g2/tvr_part/base/tvr_part_fast.lib", typical = "$work/results/ihp-sg13g2/tvr_part/base/tvr_part_typ.lib" }
 
 [[timing.port]]
