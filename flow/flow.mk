@@ -97,8 +97,15 @@ tvr_part-eco: tvr_part-stamp-eco tvr_part-route
 		cp $(PART_RESULTS)/5_4_eco.odb $(PART_RESULTS)/5_route.odb; \
 	fi
 
+# Finish a level once per routed database
+# The flow's GDS merge always runs again when asked, which writes a new GDS
+# with a new time stamp. The top's sign-off accepts the partition only with
+# the GDS that the partition's own sign-off passed, so a finished GDS is
+# kept until the routed database or the partition's GDS is newer.
 tvr_part-finish: tvr_part-eco
-	$(ORFS) $(PART) finish
+	if [ ! -f $(PART_RESULTS)/6_final.gds ] || [ $(PART_RESULTS)/5_route.odb -nt $(PART_RESULTS)/6_final.gds ]; then \
+		$(ORFS) $(PART) finish; \
+	fi
 
 # Partition abstract for the top, one timing view per session
 tvr_part-abstract:
@@ -153,7 +160,10 @@ tvr_top-eco: tvr_top-stamp-eco tvr_top-route
 	fi
 
 tvr_top-finish: tvr_top-eco
-	$(ORFS) $(TOP) finish
+	if [ ! -f $(TOP_RESULTS)/6_final.gds ] || [ $(TOP_RESULTS)/5_route.odb -nt $(TOP_RESULTS)/6_final.gds ] \
+		|| [ $(PART_RESULTS)/6_final.gds -nt $(TOP_RESULTS)/6_final.gds ]; then \
+		$(ORFS) $(TOP) finish; \
+	fi
 
 tvr_top-check:
 	$(ORFS) $(TOP) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
