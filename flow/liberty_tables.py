@@ -170,6 +170,96 @@ def render(group, tables, index, out, template_after):
         out.append(group.closing)
 
 
+# Read the adjusts of the input constraints, one per slew, pin, clock, check and edge
+# An untimed entry names a constraint that no checked path supports, which
+# keeps its value and may be missing from the view.
+def read_adjusts(path, slews):
+    try:
+        with open(path) as handle:
+            lines = handle.read().splitlines()
+    except OSError as error:
+        raise LibertyError(f"cannot read {path}: {error}")
+    adjusts = {}
+    for number, text in enumerate(lines, 1):
+        if not text.strip() or text.lstrip().startswith("#"):
+            continue
+        fields = text.split()
+        if len(fields) != 6 or fields[3] not in ("setup", "hold") or fields[4] not in ("rise", "fall") \
+                or not re.fullmatch(r"[\w\[\]./]+", fields[1]) or not re.fullmatch(r"[\w\[\]./]+", fields[2]):
+            raise LibertyError(f"{path}:{number}: unparsed line: {text.strip()}")
+        try:
+            slew = float(fields[0])
+            value = None if fields[5] == "untimed" else float(fields[5])
+        except ValueError:
+            raise LibertyError(f"{path}:{number}: unparsed line: {text.strip()}")
+        if value is not None and not math.isfinite(value):
+            raise LibertyError(f"{path}:{number}: adjust {fields[5]!r} is not finite")
+        # Refuse an adjust that would time the pin better than the model does
+        if value is not None and value < -1e-4:
+            raise LibertyError(f"{path}:{number}: adjust {value:+.5f} ns would make the view more optimistic "
+                               f"than the model")
+        matches = [index for index, known in enumerate(slews) if abs(known - slew) < 1e-9]
+        if not matches:
+            raise LibertyError(f"{path}:{number}: slew {fields[0]} is not one of the runs' slews")
+        key = (matches[0], fields[1], fields[2], fields[3], fields[4])
+        if key in adjusts:
+            raise LibertyError(f"{path}:{number}: {' '.join(fields[:5])} is given twice")
+        adjusts[key] = value
+    if not any(value is not None for value in adjusts.values()):
+        raise LibertyError(f"{path}: no adjust found")
+    return adjusts
+
+
+# Find each constraint's pin, related clock pin, check and edge
+def constraint_keys(group, path, pin=None, found=None):
+    found = {} if found is None else found
+    for node in group.children:
+        if not isinstance(node, Group):
+            continue
+        if node.name == "pin":
+            constraint_keys(node, path, node.args.strip('"'), found)
+        elif node.name == "timing" and any(is_constraint(child) for child in node.children):
+            attributes = {child.name: child.value.strip().strip('"') for child in node.children
+                          if isinstance(child, Attribute) and child.name}
+            kind = attributes.get("timing_type", "")
+            check = "setup" if kind.startswith("setup_") else "hold" if kind.startswith("hold_") else None
+            if pin is None or check is None or "related_pin" not in attributes:
+                raise LibertyError(f"{path}:{node.line}: no adjust applies to a {kind or 'untyped'} "
+                                   f"constraint of pin {pin}")
+            for child in node.children:
+                if is_constraint(child):
+                    edge = "rise" if child.name == "rise_constraint" else "fall"
+                    found[id(child)] = (pin, attributes["related_pin"], check, edge)
+        else:
+            constraint_keys(node, path, pin, found)
+    return found
+
+
+# Add each adjust to its constraint at every slew
+def apply_adjusts(tables, keys, adjusts, slews, path):
+    used = set()
+    untimed = set()
+    for node_id, values in tables.items():
+        if node_id not in keys:
+            raise LibertyError(f"{path}: a constraint of the view stands outside a pin's timing group")
+        for index, slew in enumerate(slews):
+            key = (index,) + keys[node_id]
+            if key not in adjusts:
+                raise LibertyError(f"{path}: no adjust for {' '.join(keys[node_id])} at {slew:g} ns")
+            used.add(key)
+            if adjusts[key] is None:
+                untimed.add(keys[node_id])
+                continue
+            values[index] += adjusts[key]
+    unused = sorted(key for key, value in adjusts.items() if key not in used and value is not None)
+    if unused:
+        index, *rest = unused[0]
+        raise LibertyError(f"{path}: {' '.join(rest)} at {slews[index]:g} ns is not a constraint of the view "
+                           f"({len(unused)} such adjusts)")
+    timed = [adjusts[key] for key in used if adjusts[key] is not None]
+    return min(timed), max(timed), sorted(untimed)
+
+
 # Check the written view with the parser and the timer
 def check_written(path, slews, count, reader):
     found = 0
@@ -214,9 +304,17 @@ exit 0
 
 
 def main(argv):
+    adjust_path = None
+    if argv[:1] == ["--adjust"]:
+        if len(argv) < 2:
+            argv = []
+        else:
+            adjust_path, argv = argv[1], argv[2:]
     if len(argv) < 3:
-        print("usage: liberty_tables.py OUTPUT SLEW=VIEW SLEW=VIEW [...]", file=sys.stderr)
+        print("usage: liberty_tables.py [--adjust FILE] OUTPUT SLEW=VIEW SLEW=VIEW [...]", file=sys.stderr)
         print("Merges views written at each input slew (ns) into OUTPUT; the first view is the base.",
+              file=sys.stderr)
+        print("FILE lists SLEW PIN CLOCK setup|hold rise|fall ADJUST (ns), added to every constraint.",
               file=sys.stderr)
         return 2
     output = argv[0]
@@ -257,6 +355,15 @@ def main(argv):
         if not templates:
             raise LibertyError(f"{paths[0]}: no lu_table_template to place the new template after")
         print(f"liberty_tables: {len(tables)} constraints made tables over {len(slews)} input slews")
+
+        # Add the adjusts of the input constraints
+        if adjust_path is not None:
+            adjusts = read_adjusts(adjust_path, slews)
+            low, high, untimed = apply_adjusts(tables, constraint_keys(libraries[0], paths[0]), adjusts, slews,
+                                               adjust_path)
+            print(f"liberty_tables: adjusts of {low:.3f} to {high:.3f} ns from {adjust_path}")
+            for key in untimed:
+                print(f"liberty_tables: {' '.join(key)} has no checked path, kept as written")
 
         # Write the view and read it back
         index = ", ".join(f"{slew:.5f}" for slew in slews)

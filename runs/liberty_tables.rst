@@ -271,3 +271,226 @@ The top was not rebuilt or signed off on the new views. The views' stamp in
 the flow lists ``flow/abstract.tcl`` and ``flow/antenna_lef.py`` but not
 ``flow/liberty_tables.py``, so a change to the merge alone does not remake
 the views, and the Makefile's test target does not run the two new tests.
+
+On-chip variation and clock slew in the input constraints
+=========================================================
+
+Cause
+-----
+
+The liberty check on clean_4's routed results, with views written by the
+flow above from clean_4's partition, still found every clk_core input and
+``adc_data`` optimistic by a common offset. At the slow corner setup was
++0.04 to +0.14 ns and hold +0.18 to +0.35 ns. Two causes add up to it, as
+the section above describes. ``write_timing_model`` leaves out the 5%
+derate on the data path behind the pin and on the capture clock, and it
+times the partition with ideal clock ports. At the top the clock pins see
+0.10 to 0.16 ns of slew on ``clk_core`` and 0.38 ns on ``clk_adc`` at the
+slow corner, which delays the first clock buffers. That moves setup one way
+and hold the other.
+
+Change
+------
+
+``flow/abstract.tcl`` still writes the seven models with ideal clock ports.
+It then times the worst setup and hold path of every input, for each edge,
+capture clock and input slew, twice in the same session. The first time
+has the derate and the top's clock slew on the clock ports, and the second
+has neither. The difference is written to ``tvr_part_CORNER_adjust.txt`` in
+the objects folder, and ``flow/liberty_tables.py --adjust`` adds it to the
+matching constraint at that slew.
+
+Only the part of each path inside the partition counts. The input delays
+count from a reference register's clock, whose derated latency the top
+replaces with its own launch, so each slack is taken less the path's
+arrival at the port. Clock reconvergence pessimism removal is off while the
+paths are timed. In the partition the reference register and the capture
+register share the partition's clock tree, but at the top the launch
+register is the top's. An exact slack difference, the first approach
+tried, counted both of these and gave adjusts of 0.20 to 0.28 ns on the
+clk_core inputs instead of 0.12 to 0.20 ns.
+
+The clock slews are the lowest of the four instances on clean_4's top timed
+with the views, at the rising edge.
+
+.. list-table:: Clock slew at the partitions' pins, clean_4 top (ns)
+   :header-rows: 1
+
+   * - Pin
+     - Slow corner
+     - Fast corner
+   * - ``clk_core``
+     - 0.101 to 0.156
+     - 0.055 to 0.098
+   * - ``clk_adc``
+     - 0.381 to 0.390
+     - 0.142 to 0.144
+
+The views keep 0.100 and 0.380 ns at the slow corner and 0.055 and 0.140 ns
+at the fast one. A lower slew keeps setup on the safe side. The
+clock-to-output arcs keep the ideal clock ports. Run liberty_derate_clock
+wrote the models with the clock slew itself (not kept). It brought the
+inputs as close to flat timing, but it lengthened every clock-to-output arc
+by 56 ps at the slow corner, and the outputs' hold difference moved from -0.011 to +0.061 ns to +0.042 to
++0.115 ns. One arc serves early and late paths alike, so it can't carry the
+derate that would have offset this.
+
+``write_timing_model`` also writes a hold constraint from ``rst_core_n`` to
+``clk_adc``, where the constraints set a false path. No path is checked
+there, so the adjust file marks it untimed and the merge keeps its value::
+
+    Abstract: adjusts of 1095 timed input checks at 7 slews in .../tvr_part_slow_adjust.txt, clock port slews clk_core 0.100 clk_adc 0.380
+    liberty_tables: adjusts of 0.007 to 0.402 ns from .../tvr_part_slow_adjust.txt
+    liberty_tables: rst_core_n clk_adc hold rise has no checked path, kept as written
+
+Every adjust is at least zero, and the merge refuses a negative one, so no
+constraint is more optimistic than the model's. Apart from the input
+constraints, the new views are the same as those that the previous script
+writes from the same partition, line for line, and each constraint differs
+from them by its adjust alone. The three corners now take about 12 minutes
+instead of about 3, most of it in the more than 15,000 path searches per
+corner.
+
+``tests/liberty_tables/bad_input.sh`` has 12 new cases. A good adjust file
+and one with an extra untimed pin pass, and the adjusted tables hold the
+expected values. A missing pin, an unknown pin, an unparsed line, a braced
+Tcl name, a negative adjust, a repeated entry, a slew that is not a run's,
+a missing file and a missing argument each fail. All 26 cases pass::
+
+    liberty_tables: FAIL, .../adjust_missing_pin.txt: no adjust for b clk hold rise at 0.1 ns
+    liberty_tables: FAIL, .../adjust_unknown_pin.txt: c clk setup rise at 0.5 ns is not a constraint of the view (1 such adjusts)
+    liberty_tables: FAIL, .../adjust_unparsed.txt:5: unparsed line: 0.5 a clk setup 0.01000
+
+Results
+-------
+
+Run liberty_derate_1 is the liberty check on clean_4's results with the
+hand-off constraints and the new views. "Before" is the same check with the
+views of the section above, written from the same partition.
+
+.. list-table:: Slow corner, liberty_derate_1 (ns)
+   :header-rows: 1
+
+   * - Pins
+     - Setup before
+     - Setup after
+     - Hold before
+     - Hold after
+   * - ``tbase_gray``, ``fit_*``, ``cfg_*``
+     - +0.042 to +0.138
+     - -0.031 to +0.018
+     - +0.177 to +0.267
+     - -0.018 to +0.031
+   * - ``scan_in``
+     - +0.045 to +0.086
+     - -0.030 to +0.018
+     - +0.196 to +0.331
+     - -0.020 to +0.031
+   * - ``adc_data``
+     - +0.042 to +0.087
+     - +0.009 to +0.015
+     - +0.311 to +0.354
+     - -0.016 to -0.010
+   * - ``rst_core_n``
+     - -1.464 to -1.441
+     - -1.621 to -1.594
+     - +0.182 to +0.217
+     - -0.011 to +0.019
+   * - ``rst_adc_n``
+     - +1.256 to +1.258
+     - +1.225 to +1.227
+     - none
+     - none
+   * - ``det_*``, ``sts_*``
+     - -0.171 to +0.109
+     - -0.171 to +0.109
+     - -0.011 to +0.061
+     - -0.011 to +0.061
+   * - ``scan_out``
+     - +0.020 to +0.103
+     - +0.020 to +0.103
+     - -0.100 to -0.021
+     - -0.100 to -0.021
+
+.. list-table:: Fast corner, liberty_derate_1 (ns)
+   :header-rows: 1
+
+   * - Pins
+     - Setup before
+     - Setup after
+     - Hold before
+     - Hold after
+   * - ``tbase_gray``, ``fit_*``, ``cfg_*``
+     - +0.018 to +0.061
+     - -0.016 to +0.007
+     - +0.075 to +0.115
+     - -0.007 to +0.017
+   * - ``scan_in``
+     - +0.020 to +0.056
+     - -0.017 to +0.013
+     - +0.080 to +0.119
+     - -0.014 to +0.017
+   * - ``adc_data``
+     - +0.040 to +0.059
+     - +0.009 to +0.011
+     - +0.107 to +0.127
+     - -0.012 to -0.010
+   * - ``rst_core_n``
+     - -0.582 to -0.566
+     - -0.650 to -0.632
+     - +0.077 to +0.097
+     - -0.005 to +0.014
+   * - ``rst_adc_n``
+     - +0.607 to +0.609
+     - +0.596 to +0.598
+     - none
+     - none
+   * - ``det_*``, ``sts_*``
+     - -0.074 to +0.007
+     - -0.074 to +0.007
+     - -0.059 to +0.024
+     - -0.059 to +0.024
+   * - ``scan_out``
+     - +0.006 to +0.025
+     - +0.006 to +0.025
+     - -0.025 to -0.010
+     - -0.025 to -0.010
+
+The 2,168 setup and hold checks at the clk_core and ``adc_data`` inputs lay
+within 31 ps of flat timing at the slow corner and 17 ps at the fast one,
+against 0.35 and 0.13 ns before. At the fast corner none is over the check's
+20 ps tolerance. At the slow corner 204 are, all on ``cfg_*``, ``fit_*``,
+``tbase_gray`` and ``scan_in``, and 203 of them at ``u_part2``, whose
+``clk_core`` pin sees 0.156 ns against the 0.100 ns in the view. There
+setup is up to 31 ps pessimistic and hold up to 31 ps optimistic. The other
+three instances stay within 20 ps but for one check at ``u_part1``. The
+outputs did not change. The check still fails at both corners on
+``rst_core_n``, ``rst_adc_n`` and the outputs::
+
+    liberty_check slow: setup worst 0.589 flat, 0.689 abstract, largest difference -1.621, hold worst 0.629 flat, 0.660 abstract, largest difference -0.100 ns, 659 pin checks over 0.020 ns, FAIL
+    liberty_check fast: setup worst 2.930 flat, 2.916 abstract, largest difference -0.650, hold worst 0.276 flat, 0.286 abstract, largest difference -0.059 ns, 56 pin checks over 0.020 ns, FAIL
+
+Before, the same check counted 2,627 and 2,226 pin checks over 20 ps.
+``rst_core_n`` setup moved 0.16 ns further to the pessimistic side (the
+free test ports of the section above), and ``rst_adc_n`` 0.03 ns less
+optimistic.
+
+In run liberty_derate_0, with the derate adjusts alone (clock ports ideal
+in both timings, not kept), the clk_core inputs' setup difference at the slow corner was -0.084 to
+-0.035 ns and hold +0.041 to +0.091 ns, and ``adc_data``'s -0.132 to -0.126
+and +0.140 to +0.145 ns. That remainder is the clock slew, as expected.
+
+Not checked
+-----------
+
+The typical corner's clock ports stay ideal, since the liberty check does
+not time that corner and its slew was not measured. The clock slews are
+fixed values from clean_4's top and are not measured again when the top
+changes. The adjusts apply to the partition alone. The top's own views are
+merged without them, and the top's abstract was not run with this script.
+The branch for a placed database, which CI runs, ran once on clean_4's
+placed partition: all three corners in 10 min 49 s at three threads,
+against about 4 min before. Shift mode was not compared. The top was not
+rebuilt or signed off on the new views.
+The outputs, ``rst_core_n`` setup and ``rst_adc_n`` keep the differences
+described in the section above.

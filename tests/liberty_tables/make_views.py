@@ -118,7 +118,34 @@ def main():
     }
     for name, text in cases.items():
         (work / f"{name}.lib").write_text(text)
-    print(f"make_views: {len(cases)} views in {work}")
+
+    # Write the adjusts of the three good views
+    good = adjusts()
+    files = {
+        "adjust": good,
+        "adjust_missing_pin": [line for line in good if " b " not in line],
+        "adjust_unknown_pin": good + ["0.5 c clk setup rise 0.01000"],
+        "adjust_untimed_pin": good + ["0.5 c clk hold rise untimed"],
+        "adjust_unparsed": good[:3] + ["0.5 a clk setup 0.01000"] + good[3:],
+        "adjust_braced": [line.replace(" a ", " {a} ") for line in good],
+        "adjust_negative": good[:-1] + [good[-1].rsplit(" ", 1)[0] + " -0.01000"],
+        "adjust_twice": good + good[:1],
+        "adjust_other_slew": good + ["0.7 a clk setup rise 0.01000"],
+    }
+    for name, lines in files.items():
+        (work / f"{name}.txt").write_text("# slew pin clock check edge adjust (ns)\n" + "\n".join(lines) + "\n")
+    print(f"make_views: {len(cases)} views and {len(files)} adjust files in {work}")
+
+
+# List an adjust for every constraint of the good views
+def adjusts():
+    lines = []
+    for slew in ("0.1", "0.5", "2.0"):
+        for pin in ("a", "b"):
+            for check, value in (("setup", 0.02), ("hold", 0.01)):
+                for edge in ("rise", "fall"):
+                    lines.append(f"{slew} {pin} clk {check} {edge} {value:.5f}")
+    return lines
 
 
 if __name__ == "__main__":
