@@ -12,9 +12,11 @@ the hardened partition ``tvr_part`` inside it. For chip integration you need
 only the views of ``tvr_top``. The partition's views are handed over as
 well, so that you can time or check the block across its hierarchy.
 
-Figures marked clean_1 come from the first clean ``make signoff`` (run
-clean_1, commit 9525ecd), which is not signed off at the top (see Open
-items). The release run fills in the columns that are left open.
+Figures marked clean_4 come from the fourth clean ``make signoff`` (run
+clean_4, commit 1a9cfd3). Its partition is signed off and its top is not yet
+(see Open items). The few figures that clean_4 did not measure come from the
+first clean run (clean_1, commit 9525ecd) and are marked clean_1. The
+release run fills in the columns that are left open.
 
 Clocks
 ------
@@ -50,30 +52,30 @@ the four quads.
      -
      -
      -
-   * - clk_core, clean_1
+   * - clk_core, clean_4
      - 8.333
-     - 2.986 to 3.763
-     - 3.362
-     - 0.777
-     - 1.408 to 1.712
-     - 1.483
-     - 0.304
-   * - clk_adcN, clean_1
+     - 3.162 to 3.621
+     - 3.362 (clean_1)
+     - 0.459
+     - 1.316 to 1.633
+     - 1.483 (clean_1)
+     - 0.317
+   * - clk_adcN, clean_4
      - 11.111 (16.667 at 60 MHz)
-     - 1.322 to 1.591
-     - 1.488 to 1.496
-     - 0.262
-     - 0.603 to 0.751
-     - 0.640 to 0.643
-     - 0.145
-   * - clk_svo, clean_1
+     - 1.333 to 1.668
+     - 1.488 to 1.496 (clean_1)
+     - 0.327
+     - 0.568 to 0.753
+     - 0.640 to 0.643 (clean_1)
+     - 0.182
+   * - clk_svo, clean_4
      - 25.0
-     - 2.173 to 2.379
-     - 2.345
-     - 0.206
-     - 0.997 to 1.114
-     - 1.022
-     - 0.118
+     - 2.268 to 2.485
+     - 2.345 (clean_1)
+     - 0.217
+     - 0.918 to 1.017
+     - 1.022 (clean_1)
+     - 0.099
    * - clk_core, release
      - 8.333
      -
@@ -100,17 +102,22 @@ the four quads.
      -
 
 The mean is the average arrival at the clock's registers, SRAMs left out,
-measured flat on clean_1 as the constraints measure it. The port budgets
-below are counted from it.
+as the constraints measure it. The flat check of clean_4 does not report
+it, so the figures are clean_1's flat measurement. The port budgets below are
+counted from the top's register nearest the mean of the top's own registers.
+In the top's sign-off of clean_4 ``clk_core`` reaches that register at
+3.351 ns and ``clk_svo`` at 2.396 ns at the slow corner (1.417 ns and
+0.976 ns at the fast corner).
 
-In clean_1 the ``clk_core`` skew misses its limit by 0.077 ns at the slow
-corner, because of one late register in the register file (see Open items).
-Inside the partition alone, from its own clock pins with an ideal edge,
-``clk_core`` reaches its sinks in 1.946 to 2.249 ns and ``clk_adc`` in 1.342
-to 1.598 ns at the slow corner (0.835 to 1.009 ns and 0.580 to 0.717 ns at
-the fast corner, clean_1). Every SRAM's read clock (``B_CLK``) arrives at
-least 0.011 ns ahead of its read registers in the flat clean_1 measurement,
-as the design requires.
+In clean_4 every clock meets its insertion and skew limits at both corners.
+Inside the partition alone, timed from its own clock pins as its sign-off
+times it, ``clk_core`` reaches its registers in 1.918 to 2.242 ns (mean
+2.094 ns) and ``clk_adc`` in 1.312 to 1.639 ns (mean 1.472 ns) at the slow
+corner. At the fast corner the figures are 0.814 to 1.005 ns (mean
+0.896 ns) and 0.561 to 0.743 ns (mean 0.639 ns). Every SRAM's read clock
+(``B_CLK``) arrives ahead of its read registers in the flat clean_4
+measurement, as the design requires, by at least 0.032 ns at the slow corner
+and 0.012 ns at the fast corner.
 
 In shift mode every clock port carries the tester's clock ``clk_test`` at
 40 ns (25 MHz).
@@ -179,9 +186,9 @@ side leaves its reset state 4 core edges after its status is released. With
 a valid fit, ``detN_valid`` rises again once the writer is D samples ahead,
 about ``D * Ts`` core cycles later plus about 40 cycles of synchronizers and
 pipeline. The specification requires this within 800 core cycles. At 60 MHz
-and D = 256 it is about 552 cycles. The sign-off bench of clean_1 measured
-at most 536 core cycles over its stop and restart runs. The partition needs
-no register write to rejoin.
+and D = 256 it is about 552 cycles. The partition's sign-off bench of
+clean_4 measured at most 536 core cycles over its stop and restart runs.
+The partition needs no register write to rejoin.
 
 Bring-up
 --------
@@ -227,10 +234,17 @@ counted from the clock's mean arrival at the block's registers, not from the
 edge at the clock port, and no outside delay is assumed for hold. At chip
 level this means that the register which launches into or captures from a
 port must see its clock edge when the block's registers do on average. Give
-that register a clock that is balanced to the block's mean insertion in the
-Clocks table, or take the difference off the budget. Inputs are timed with
+that register a clock that is balanced to the reference arrival given under
+Clocks, or take the difference off the budget. Inputs are timed with
 a ``sg13g2_buf_2`` driver and outputs with a 20 fF load, with 5% on-chip
 variation.
+
+The sample inputs are counted differently. ``clk_adcN`` reaches no register
+of the top, so in clean_4's hand-off constraints the budgets of
+``adc0_data`` to ``adc3_data`` and of the odd chains' scan ports name no
+reference register. The timers then count them from the clock at the block's
+port and not from the partitions' registers, which see the edge 1.333 to
+1.668 ns later at the slow corner (clean_4).
 
 .. list-table:: Functional mode (func)
    :header-rows: 1
@@ -328,7 +342,7 @@ each chain stays in one clock domain, so no lockup latch is needed.
    * - Chain
      - Flops
      - Functional clock
-     - Length, clean_1
+     - Length, clean_4
    * - 0, 2, 4, 6
      - partition N/2, chain 0
      - clk_core
@@ -347,10 +361,10 @@ each chain stays in one clock domain, so no lockup latch is needed.
      - 598
 
 Chain N enters on ``scan_in[N]`` (north edge) and leaves on ``scan_out[N]``
-(south edge). The lengths were traced in clean_1's netlists, and a shift
-simulation passed through every chain of both levels
-(``scripts/scan_shift.sh``). The longest chain takes 5,996 shift cycles,
-240 us at 25 MHz.
+(south edge). The lengths were traced in clean_4's final netlists and are
+the same as in clean_1. A shift simulation passed through every chain of
+both levels in clean_4 (``scripts/scan_shift.sh``). The longest chain takes
+5,996 shift cycles, 240 us at 25 MHz.
 
 Power
 -----
@@ -373,37 +387,40 @@ levels add.
 
    * - Level
      - Budget
-     - VDD, clean_1
-     - VSS, clean_1
+     - VDD, clean_4
+     - VSS, clean_4
      - Release
    * - tvr_top
      - 1.0%
-     - 0.27%
+     - 0.26%
      - 0.21%
      -
    * - tvr_part
      - 1.0%
-     - 0.074%
-     - 0.064%
+     - 0.057%
+     - 0.069%
      -
    * - Sum
      - 2.0%
-     - 0.34%
+     - 0.32%
      - 0.28%
      -
 
 The top's figures rest on the partition's Liberty power and are estimates.
-They are the top sign-off log's worst drops (3.24 mV and 2.57 mV at 1.2 V),
-and the partition's are from its sign-off report. ``scripts/ir_split.py``
-was not run on clean_1, because the top's sign-off did not finish.
+They are the worst drops in the IR logs of the top's first sign-off run of
+clean_4 (3.16 mV and 2.51 mV at 1.2 V), which was stopped before its end.
+The partition's figures are from its sign-off report (0.683 mV and
+0.826 mV). The IR-drop split (``scripts/ir_split.py``) failed in clean_4,
+because it reads the top's finished sign-off report.
 
 Pins
 ----
 
-The tables below are generated from each level's abstract LEF. Every signal
-pin of the top is on Metal2 (north and south edges) or Metal3 (west and east
-edges). The east partitions are mirrored about the vertical axis at the top,
-so a partition's west edge faces the die's east edge there.
+The tables below are generated from each level's abstract LEF of clean_4.
+Every signal pin of the top is on Metal2 (north and south edges) or Metal3
+(west and east edges). The east partitions are mirrored about the vertical
+axis at the top, so a partition's west edge faces the die's east edge
+there.
 
 Top level
 ~~~~~~~~~
@@ -459,28 +476,92 @@ Use the views as follows:
 * Use the partition's views (``tvr_part.*``) only to time or check the block
   across its hierarchy. They are no hand-off of their own.
 
+The top's sign-off times the partitions with their timing views, and flat
+timing times both levels' netlists and parasitics together. In clean_4
+they gave these worst slacks.
+
+.. list-table:: Worst slack in ns, clean_4
+   :header-rows: 1
+
+   * - Mode and corner
+     - Setup, sign-off
+     - Hold, sign-off
+     - Setup, flat
+     - Hold, flat
+   * - func, slow
+     - +0.592
+     - +0.113
+     - +0.589
+     - +0.113
+   * - func, fast
+     - +2.946
+     - +0.002
+     - +2.930
+     - +0.002
+   * - shift, slow
+     - +22.560
+     - +0.114
+     - +22.488
+     - +0.114
+   * - shift, fast
+     - +26.257
+     - +0.002
+     - +26.204
+     - +0.002
+
+Sign-off also timed the typical corner, with at least +2.398 ns of setup
+and +0.054 ns of hold. Note that hold at the fast corner is met by only
+2 ps in both modes. The partition's own sign-off of clean_4 gave +0.668 ns
+of setup and +0.146 ns of hold.
+
 The partition's timing views are not accurate enough to replace flat
-timing. At the slow corner of clean_1 they read the slack of paths across
-the partition's pins up to 0.5 ns better than flat timing on the spine's
-inputs and up to 1.7 ns on the sample and scan inputs (run record
-*Partition timing views against flat timing*). The top's sign-off reads
-the same views, so sign the block off with flat timing as well.
+timing. At the slow corner the views handed over with clean_4 read the slack
+of paths across the partition's pins between 1.253 ns worse and 1.188 ns
+better than flat timing for setup, and between 0.234 ns worse and 0.343 ns
+better for hold (run liberty_check_2). Views written from commit 78fca39
+on carry the on-chip variation derate and the top's clock slew in their
+input constraints. On clean_4's results they bring every ``clk_core`` and
+``adc_data`` input within 31 ps of flat timing at the slow corner and
+17 ps at the fast corner (run liberty_derate_1), but they are not the views
+of clean_4's hand-off, and the reset pins and the outputs still differ by
+more (run records *Partition timing views against flat timing* and
+*Partition views with input-slew tables*). The top's sign-off reads the
+views, so sign the block off with flat timing as well.
 
 Open items
 ----------
 
-* The top of clean_1 is not signed off. Its sign-off failed one output
-  (``scan_out[3]`` from ``u_part1``, setup -0.121 ns at the slow corner),
-  and the flat check failed hold by up to 0.086 ns and ``clk_core`` skew by
-  0.077 ns (run record *First clean make signoff*).
-* The release run's clock, IR-drop and pin figures are still to be filled
-  in above, and the pin tables regenerated from its LEFs.
-* The partition's timing views differ from flat timing by more than 20 ps
-  on most boundary paths, so the Liberty check fails. Their constraints do
-  not depend on the input slew, and with the views the top's budgets on
-  ``clk_adcN`` name no reference register, so they count from 1.3 ns
-  earlier than in flat timing.
+* The partition of clean_4 is signed off. Its sign-off gave SIGNOFF PASS
+  on 29 checks, and SIGNOFF PASS on 30 checks with ``--release`` on the
+  same results.
+* The top of clean_4 is not yet signed off. Every other check of its
+  sign-off that finished passed, but its LVS check stopped at the
+  partition, because nothing showed that the partition's GDS was clean. Two faults caused
+  this, and both were fixed after clean_4. The top's sign-off configuration
+  did not name the partition's own sign-off run (commit 539ca3a), and the
+  views stage wrote the partition's GDS again after the partition's
+  sign-off (commit 882c68c). The top's DRC did not finish in clean_4 (run
+  record *Fourth clean make signoff*).
+* The partition's utilization is 52.2% once routed, above the 50 to 52%
+  window of the floorplan check. The fix is made but has not yet run in a
+  clean ``make signoff``.
+* The partition's timing views still fail the Liberty check. Since commit
+  78fca39 every ``clk_core`` and ``adc_data`` input agrees with flat timing
+  within 31 ps at the slow corner and 17 ps at the fast corner, but the
+  reset pins and the outputs do not. At the slow corner ``rst_core_n``
+  reads setup up to 1.621 ns worse and ``rst_adc_n`` 1.227 ns better than
+  flat timing, and the outputs differ by up to 0.171 ns (run
+  liberty_derate_1 on clean_4's results).
+* The routed repair moves paths that it does not change by more than the
+  10 ps aimed for. On clean_3's top the setup slack of such paths moved by
+  24.5 ps at the median and by up to 327.2 ps at the slow corner (run
+  clk_delay_2, run record *Incremental routing in the routed-database
+  repair*). It was not measured on clean_4. Sign-off and flat timing read
+  the final extraction, so the slacks above include it.
+* The release run's clock and IR-drop figures are still to be filled in
+  above, and the pin tables regenerated from its LEFs.
 * The block's own timing views (``tvr_top_*.lib``) were not compared with
   flat timing.
 * The top's IR drop rests on the partition's Liberty power, so it is an
-  estimate.
+  estimate, and the IR-drop split has not yet run on a finished top
+  sign-off.

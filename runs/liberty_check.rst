@@ -146,14 +146,86 @@ slow corner:
      - 4.514
      - 4.014
 
+Runs liberty_check_2 and liberty_check_3 (clean_4)
+--------------------------------------------------
+
+From commit db6f8cd both models read the hand-off constraints
+(``FLAT_SDC_DIR``, which ``make liberty-check`` sets to the views folder).
+Their budgets name the reference registers that the top's sign-off takes,
+so the sample inputs no longer count from the partitions' registers.
+liberty_check_2 ran on the results and views of clean_4 (commit 1a9cfd3).
+liberty_check_3 ran on the same results with views written by commit
+d6de2f4 from clean_4's partition, whose input constraints are tables over
+the slew at the pin (see *Partition views with input-slew tables*)::
+
+    liberty_check_2 slow: setup worst 0.589 flat, 0.689 abstract, largest difference -1.253, hold worst 0.629 flat, 0.660 abstract, largest difference +0.343 ns, 2527 pin checks over 0.020 ns, FAIL
+    liberty_check_2 fast: setup worst 2.930 flat, 2.945 abstract, largest difference +0.583, hold worst 0.276 flat, 0.286 abstract, largest difference +0.126 ns, 1798 pin checks over 0.020 ns, FAIL
+    liberty_check_3 slow: setup worst 0.589 flat, 0.689 abstract, largest difference -1.464, hold worst 0.629 flat, 0.660 abstract, largest difference +0.354 ns, 2627 pin checks over 0.020 ns, FAIL
+    liberty_check_3 fast: setup worst 2.930 flat, 2.945 abstract, largest difference +0.609, hold worst 0.276 flat, 0.286 abstract, largest difference +0.127 ns, 2226 pin checks over 0.020 ns, FAIL
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins (slow corner)
+     - Setup, scalar views
+     - Hold, scalar views
+     - Setup, slew tables
+     - Hold, slew tables
+   * - ``adc_data``
+     - +0.048 to +0.131
+     - +0.264 to +0.343
+     - +0.042 to +0.087
+     - +0.311 to +0.354
+   * - ``fit_*``, ``cfg_*``, ``tbase_gray``
+     - -0.001 to +0.536
+     - -0.234 to +0.255
+     - +0.042 to +0.138
+     - +0.177 to +0.267
+   * - ``det_*``, ``sts_*``
+     - -0.171 to +0.109
+     - -0.011 to +0.061
+     - -0.171 to +0.109
+     - -0.011 to +0.061
+   * - ``rst_core_n``
+     - -1.253 to -1.183
+     - -0.067 to -0.005
+     - -1.464 to -1.441
+     - +0.182 to +0.217
+   * - ``rst_adc_n``
+     - +1.184 to +1.188
+     -
+     - +1.256 to +1.258
+     -
+   * - ``scan_in``, ``scan_out``
+     - -0.100 to +0.298
+     - -0.100 to +0.309
+     - -0.100 to +0.103
+     - -0.100 to +0.331
+
+The hand-off constraints took the sample inputs from +1.40 to +1.48 ns
+(liberty_check_1) to about +0.1 ns. The slew tables take the spread of the
+clk_core inputs from 0.6 ns to 0.1 ns, and what is left is an offset of
+the same sign on every input. It has two causes, found on clean_3's
+results with the derate removed in both models (an uncommitted copy of the
+check): ``write_timing_model`` leaves out ``set_timing_derate``, which
+alone makes the views optimistic by 0.13 to 0.21 ns at the slow corner,
+and the abstract's clock ports are ideal, while at the top ``clk_core``
+reaches the partition with 0.111 ns of slew (45 to 135 ps). The views are
+now optimistic for hold at every clk_core input, by up to 0.27 ns at the
+slow corner and 0.11 ns at the fast one. Flat timing, the own check that
+times both levels together, met hold in clean_4 (+0.002 ns at the fast
+corner). The reset pins differ because the abstract session leaves the
+test ports free (``rst_core_n``) and because ``rst_adc_n``'s bound is a
+max-delay exception that ignores clock latency, which a Liberty arc cannot
+express.
+
 Open
 ----
 
-No fix was made in this run, and the check stays failed. The sample
-inputs need the specification to fix the edge that their budget counts
-from, and both the top's sign-off and flat timing to use it. The spine's
-slow nets into the partitions need either a slew limit at the partition
-pins or views that depend on the input slew. Until then, flat timing is the
-authority for paths across the partition's pins. The typical corner was not
-compared, and neither was shift mode, for which no view is written. The
-top's own views (``tvr_top_*.lib``) were not compared with flat timing.
+The check stays failed. The sample inputs and the spine's slow nets are
+fixed by the hand-off constraints and the slew tables. The offset from the
+missing derate and the ideal clock ports, and the two reset pins, are
+open. Until they are fixed, flat timing is the authority for paths across
+the partition's pins. The typical corner was not compared, and neither was
+shift mode, for which no view is written. The top's own views
+(``tvr_top_*.lib``) were not compared with flat timing.

@@ -47,3 +47,11 @@ flat_hold_1,0c9dfa6,tvr_top,6_final,-0.260,,0.019,,,,flat timing of clean_1 with
 top_clock_skew_1,working tree of 6d6c5fc,tvr_top,5_1_grt,-0.28,,0.02,0,,,clk_core groups balanced after the tree on clean_1's placement: estimated skew 0.468 ns after the tree (0.739 without) and 546 hold buffers (802)
 flat_clean_3,0c9dfa6,tvr_top,6_final,0.042,,0.008,,,,flat timing of clean_3 with the scripts of 0c9dfa6 and clean_3's hand-off constraints: PASS in both modes at both corners
 clk_delay_2,8b86827,tvr_top,5_4_eco,0.01,0.00,0.02,,0,,the committed routed repair end to end on clean_3's routed top: 248 cells changed; 274 nets on a new global route; router 0 violations; antenna clean after 5 rounds; drift of untouched paths median 24.5 ps and largest 327.2 ps (setup slow)
+liberty_tables_1,working tree of 0d3bd32,tvr_part,views,,,,,,,liberty check on clean_3's results with input-slew tables and the hand-off constraints: clk_core inputs' setup difference +0.05 to +0.14 ns at slow (-0.08 to +0.54 with scalar views); the interpolation and bad-input tests pass
+part_util_1,working tree of d6de2f4,tvr_part,6_final,0.66,,0.05,,0,,hold margin 0.05 ns with 0.2 ns of hold uncertainty at the SRAM clock pins: 703 hold buffers after the tree (2561 in clean_4); utilization 50.4%; sign-off slack and LVS pass; electrical fails at u_ram_hi/u_macro/A_DIN[31] 0.691 ns (rerouted net of a delay cell 47 to 75 fF)
+part_util_2,working tree of d6de2f4,tvr_part,6_final,,,,,0,,part_util_1 from the global route with slew and load margins 30% and 40%: 39 nets buffered on the global routes; utilization 50.4%; sign-off slack electrical and LVS pass
+clean_4,1a9cfd3,tvr_part,6_final,0.668,0.000,0.146,0,0,556558,make signoff from a clean clone: SIGNOFF PASS (29 checks) and --release SIGNOFF PASS; utilization 52.2% (own check fails)
+clean_4,1a9cfd3,tvr_top,6_final,0.592,0.000,0.002,0,,,make signoff from a clean clone: every check that finished passes; LVS stopped at the partition (configuration; GDS written again by the views stage); DRC not finished; flat timing and clock tree own checks pass (clk_core skew 0.459 ns)
+liberty_check_2,db6f8cd,tvr_top,6_final,,,,,,,liberty check on clean_4 with its scalar views and the hand-off constraints: slow setup -1.253 to +1.188 and hold -0.234 to +0.343 ns
+liberty_check_3,d6de2f4,tvr_top,6_final,,,,,,,liberty check on clean_4 with slew-table views from clean_4's partition: inputs +0.04 to +0.14 ns setup and +0.18 to +0.35 ns hold at slow (derate left out of the views)
+liberty_derate_1,working tree of 78fca39,tvr_top,6_final,,,,,,,liberty check on clean_4 with views that carry the derate and the top's clock slew in their input constraints: every clk_core and adc_data input within 31 ps (slow) and 17 ps (fast); 659 and 56 pin checks over 20 ps left on rst_core_n rst_adc_n and outputs
