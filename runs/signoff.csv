@@ -5,19 +5,19 @@ tvr_part,bench_restart_cycles_max,193
 tvr_part,bench_track_msps,90.001
 tvr_part,bench_window_end_ns,377866
 tvr_part,bench_window_start_ns,16521.9
-tvr_part,cell_area_um2,556656
+tvr_part,cell_area_um2,556558
 tvr_part,core_area_um2,1.64227e+06
 tvr_part,die_area_um2,1.67907e+06
 tvr_part,excepted_endpoints,198
 tvr_part,exceptions,8
-tvr_part,hold_slack_ns,0.139231
+tvr_part,hold_slack_ns,0.145834
 tvr_part,max_delays_ns,8.333
 tvr_part,period_ns,8.333
-tvr_part,power_mw,60.6371
-tvr_part,setup_slack_ns,0.663357
+tvr_part,power_mw,60.6427
+tvr_part,setup_slack_ns,0.667706
 tvr_part,synth_cells,31817
 tvr_part,timed_endpoints,12688
-tvr_part,wire_length_um,1.18332e+06
+tvr_part,wire_length_um,1.17932e+06
 tvr_top,bench_cycles,46019
 tvr_top,bench_fit_delay_max,85
 tvr_top,bench_restart_cycles_max,193
