@@ -15,8 +15,9 @@ The partition is signed off. In the clean `make signoff` from a fresh
 clone of commit 1a9cfd3 (run clean_4, `runs/clean_4.rst`) the command gave
 SIGNOFF PASS for `tvr_part`, and `signoff run --release` gave the same on
 those results. The top is not yet signed off. Its command passed every
-check that finished, setup +0.592 ns and hold +0.002 ns in both modes at
-all three corners included, and its LVS check stopped at the partition:
+check that finished, with worst setup +0.592 ns and worst hold +0.002 ns
+over both modes and all three corners, and its LVS check stopped at the
+partition:
 
 - The top's configuration did not name the partition's own sign-off run,
   which `make signoff` writes where the command does not look (fixed in
@@ -45,6 +46,11 @@ on a copy of the partition, but has not run in a clean `make signoff` yet.
 A fifth clean run was started at 882c68c and stopped to free memory for
 the top's sign-off. The next clean run starts from the current commit,
 which also carries the partition views described below.
+
+The hand-off views of both levels (`make views`) were built end to end in
+clean_4, with their manifest and pin tables (`doc/pins_tvr_part.rst`,
+`doc/pins_tvr_top.rst`). The stop/restart record (`runs/stop_restart.rst`)
+and the integration notes (`doc/integration.rst`) give clean_4's figures.
 
 The flow has been correlated with sign-off since clean_1. Its routed repair,
 the partition's timing views and the final report read sign-off's own
