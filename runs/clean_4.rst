@@ -184,9 +184,8 @@ results (out folder ``tvr_top_final``, started 15:16):
 
 Macros, RTL comparison, IR and gate-level simulation passed later in the
 same run. When this was written its DRC (two of the kit's extra rule decks
-after 57 min, the main deck and the other extra decks done) and mutant
-checks were still running, so the run had printed no verdict. Every check
-that had finished passed.
+after 57 min) and mutant checks were still running.
+The run had printed no verdict. Every check that had finished passed.
 
 Own checks
 ----------
