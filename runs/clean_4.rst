@@ -182,9 +182,9 @@ results (out folder ``tvr_top_final``, started 15:16):
     PASS  lvs          11 of 11 items passed, 985 s
     PASS  clocks       13 of 13 items passed, 1508 s
 
-Macros, RTL comparison, IR and gate-level simulation passed later in the
-same run. When this was written its DRC (two of the kit's extra rule decks
-after 57 min) and mutant checks were still running.
+Macros, RTL comparison, IR, gate-level simulation and mutants passed later
+in the same run. When this was written its DRC was still running, with one
+of the kit's extra rule decks after 69 min.
 The run had printed no verdict. Every check that had finished passed.
 
 Own checks
@@ -260,8 +260,8 @@ Not run or open
 ---------------
 
 The top has no verdict from this run. Its third command run had passed
-LVS and every check that had finished, with DRC and mutants still
-running at landing. The runs by
+LVS and every check that had finished, with DRC alone still running at
+landing. The runs by
 hand are not one ``make signoff``: the top's command ran at 539ca3a, which
 differs from 1a9cfd3 in ``signoff/tvr_top.toml`` alone, on results that
 1a9cfd3 built, and the partition's command ran twice on the same routed

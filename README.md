@@ -30,7 +30,7 @@ partition:
 The partition's command then ran again on the GDS on disk (SIGNOFF PASS
 again), and a third run of the top's command at 539ca3a passed LVS
 (11 of 11 items) and every other check that had finished when this was
-written. Its DRC (two of the kit's extra rule decks) and mutant checks were
+written. Its DRC, with one of the kit's extra rule decks after 69 min, was
 still running at landing, so the top has no verdict from this run. An earlier run of the top's command after the first fix was killed
 by the kernel for memory during its DRC, beside two partition runs.
 
@@ -77,7 +77,7 @@ after the command).
 | Fit at the partitions after its stamp time | within 100 core cycles | 85 cycles at most | 1a9cfd3, clean_4 bench |
 | Partition sign-off (`signoff run signoff/tvr_part.toml`) | SIGNOFF PASS | SIGNOFF PASS, 29 checks; `--release` also SIGNOFF PASS (30 checks) | 1a9cfd3, clean_4 |
 | Setup and hold, partition, both modes, three corners | met | setup +0.668 ns, hold +0.146 ns | 1a9cfd3, clean_4 |
-| Top sign-off (`signoff run signoff/tvr_top.toml`) | SIGNOFF PASS | not signed off: the first run passed 26 checks and its LVS stopped at the partition (configuration and GDS rewrite, both fixed); the third run, at 539ca3a, passed LVS and every check that had finished, with DRC and mutants still running at landing | 1a9cfd3 and 539ca3a, clean_4 |
+| Top sign-off (`signoff run signoff/tvr_top.toml`) | SIGNOFF PASS | not signed off: the first run passed 26 checks and its LVS stopped at the partition (configuration and GDS rewrite, both fixed); the third run, at 539ca3a, passed LVS and every check that had finished, with DRC alone still running at landing | 1a9cfd3 and 539ca3a, clean_4 |
 | Setup and hold, top, both modes, three corners | met | setup +0.592 ns (func, slow), hold +0.002 ns (fast) | 1a9cfd3, clean_4 |
 | Top shift-mode port skew | at most 1.2 ns | passes (the clk_svo registers on port paths within 0.9 ns of the tester clock's mean in the flow's view) | 1a9cfd3, clean_4 |
 | Flat timing across both levels (own check) | met | setup +0.589 ns, hold +0.002 ns (both modes, both corners) | 1a9cfd3, clean_4 |
