@@ -18,6 +18,13 @@ TOP_RESULTS = $(FLOW_WORK)/results/$(FLOW_PLATFORM)/tvr_top/base
 # parasitics, which the sign-off extraction differs from by a few ps.
 ECO_HOLD_MARGIN = 0.05
 
+# The top's repair routes every wire again after it, and that moved its worst
+# hold path by 50 ps at the fast corner: repaired to 0.050 ns, it read 0.00 ns
+# after the new routes in clean_4, and sign-off's hold was +0.002 ns there and
+# +0.025 ns in clean_3, all on paths inside the top's fit solver. The top
+# keeps 0.1 ns, so that the new routes leave hold met by about 50 ps.
+TOP_ECO_HOLD_MARGIN = 0.1
+
 # Content stamps of the stages
 # Each level is made in three cached parts: the front (synthesis to the
 # filled, routed database), the routed-database repair with the finish, and
@@ -55,7 +62,7 @@ tvr_top-stamp: tvr_part-views
 
 tvr_top-stamp-eco: tvr_top-stamp
 	@$(STAMP) tvr_top-eco $(STAMPS)/tvr_top-eco --inputs $(ECO_INPUTS) \
-		--text "$(call stamp_of,tvr_top-front)" "ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)" \
+		--text "$(call stamp_of,tvr_top-front)" "ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN)" \
 		--clear $(call after_eco,$(TOP_RESULTS)) >/dev/null
 
 .PHONY: tvr_part-synth tvr_part-floorplan tvr_part-place tvr_part-route tvr_part-eco tvr_part-finish tvr_part-ci tvr_part-check \
@@ -155,7 +162,7 @@ tvr_top-route: tvr_part-views tvr_top-stamp
 tvr_top-eco: tvr_top-stamp-eco tvr_top-route
 	if [ ! -f $(TOP_RESULTS)/5_4_eco.odb ] || [ $(TOP_RESULTS)/5_3_fillcell.odb -nt $(TOP_RESULTS)/5_4_eco.odb ]; then \
 		$(ORFS) $(TOP) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco \
-			TVR_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) && \
+			TVR_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) && \
 		cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_route.odb; \
 	fi
 
