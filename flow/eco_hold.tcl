@@ -306,6 +306,67 @@ if {[env_var_exists_and_non_empty TVR_ECO_CLOCK_DELAY]} {
     puts "ECO: [dict size $port_registers] $port registers on port paths, $delayed $cell in front of their clock pins"
 }
 
+# Size up each standard cell over its load limit less a margin at the slow corner
+# The slow corner's parasitics are read once with their capacitance raised
+# by the margin, and once again as they are after the sizing.
+proc tvr_size_up_loaded_drivers {margin} {
+    set prefix $::env(RESULTS_DIR)/5_4_eco_before
+    set scale [expr {[dict get $::tvr_cap_scale slow] * 100.0 / (100.0 - $margin)}]
+    tvr_write_scaled_spef $prefix.spef $prefix.margin.spef $scale
+    read_spef -corner slow $prefix.margin.spef
+    sta::redirect_string_begin
+    report_check_types -max_capacitance -violators
+    set report [sta::redirect_string_end]
+
+    set sized 0
+    set left {}
+    foreach line [split $report \n] {
+        if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} continue
+        set pin [get_pins -quiet [string map {\[ \\[ \] \\]} $name]]
+        if {![llength $pin]} {
+            lappend left $name
+            continue
+        }
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        set master [[$inst getMaster] getName]
+        set larger [tvr_next_size $master]
+        if {$larger eq ""} {
+            lappend left $name
+            continue
+        }
+        $inst swapMaster [[ord::get_db] findMaster $larger]
+        puts "ECO: $name loads [lindex $line 2] pF with the margin against [lindex $line 1] pF, $master to $larger"
+        incr sized
+    }
+    read_spef -corner slow $prefix.slow.spef
+    puts "ECO: $sized drivers sized up for load, [llength $left] left to the repair[expr {[llength $left] ? ": [lrange $left 0 4]" : ""}]"
+}
+
+# Next larger cell of a standard cell's family that the flow may use
+proc tvr_next_size {master} {
+    if {![regexp {^(sg13g2_.*_)([0-9]+)$} $master -> family size]} {
+        return ""
+    }
+    set best ""
+    foreach lib [[ord::get_db] getLibs] {
+        foreach candidate [$lib getMasters] {
+            set name [$candidate getName]
+            set other [string range $name [string length $family] end]
+            if {[string first $family $name] != 0 || ![string is digit -strict $other] || $other <= $size} continue
+            set barred 0
+            foreach pattern $::env(DONT_USE_CELLS) {
+                if {[string match $pattern $name]} {
+                    set barred 1
+                }
+            }
+            if {!$barred && ($best eq "" || $other < [lindex $best 1])} {
+                set best [list $name $other]
+            }
+        }
+    }
+    return [lindex $best 0]
+}
+
 # Report hold before the repair
 proc report_hold {label} {
     puts "ECO: $label the repair"
@@ -363,6 +424,15 @@ if {[env_var_equals TVR_ECO_REPAIR 1]} {
         }
     }
     puts "ECO: [llength $held] nets over the fanout limit by their diodes alone are left as they are"
+
+    # Size up drivers that the routed wires load near their limit
+    # repair_design finds load violations on the extracted wires but plans its
+    # buffers on estimated ones, and left a sg13g2_buf_2 driving 0.60 pF of
+    # wire to two partitions against its 0.60 pF limit; the new routes took it
+    # to 0.61 pF at sign-off's slow corner (place17545, clean_5). Each
+    # standard cell that breaks its load limit less the repair's margin at the
+    # slow corner is sized up within its family before the repair.
+    tvr_size_up_loaded_drivers 20
     repair_design -slew_margin 20 -cap_margin 20 -verbose
     foreach net $held {
         $net setDoNotTouch 0
