@@ -55,3 +55,7 @@ clean_4,1a9cfd3,tvr_top,6_final,0.592,0.000,0.002,0,,,make signoff from a clean 
 liberty_check_2,db6f8cd,tvr_top,6_final,,,,,,,liberty check on clean_4 with its scalar views and the hand-off constraints: slow setup -1.253 to +1.188 and hold -0.234 to +0.343 ns
 liberty_check_3,d6de2f4,tvr_top,6_final,,,,,,,liberty check on clean_4 with slew-table views from clean_4's partition: inputs +0.04 to +0.14 ns setup and +0.18 to +0.35 ns hold at slow (derate left out of the views)
 liberty_derate_1,working tree of 78fca39,tvr_top,6_final,,,,,,,liberty check on clean_4 with views that carry the derate and the top's clock slew in their input constraints: every clk_core and adc_data input within 31 ps (slow) and 17 ps (fast); 659 and 56 pin checks over 20 ps left on rst_core_n rst_adc_n and outputs
+clean_5,b53ebc8,tvr_part,6_final,0.629,0.000,0.043,0,0,526748,make signoff from a clean clone: SIGNOFF PASS (29 checks); utilization 50.4% (own check passes)
+clean_5,b53ebc8,tvr_top,6_final,0.161,0.000,0.072,0,0,945630,make signoff from a clean clone: SIGNOFF FAIL on one load item (place17545/X 611.9 fF against 600); 29 checks pass incl. DRC and LVS
+capfix_1,f9248d1,tvr_top,6_final,0.148,0.000,0.051,,,,routed repair with driver sizing on a copy of clean_5's top: sign-off electrical and slack pass (--only)
+liberty_check_4,b53ebc8,tvr_top,6_final,,,,,,,liberty check on clean_5 with its own views: 1107 (slow) and 182 (fast) pin checks over 20 ps; clk_core inputs -0.078 to +0.054 ns at slow

@@ -9,47 +9,40 @@ two SRAMs with a cubic Farrow interpolator driven by the fit. The block is a
 top level (`tvr_top`, the spine with the solver and its two stamp SRAMs) and
 one hardened partition (`tvr_part`) placed four times.
 
-![Routed top level with its four partitions, run clean_4 (written by flow/image.tcl)](runs/tvr_top_routed.png)
+![Routed top level with its four partitions, run clean_5 (written by flow/image.tcl)](runs/tvr_top_routed.png)
 
-The partition is signed off. In the clean `make signoff` from a fresh
-clone of commit 1a9cfd3 (run clean_4, `runs/clean_4.rst`) the command gave
-SIGNOFF PASS for `tvr_part`, and `signoff run --release` gave the same on
-those results. The top is not yet signed off. Its command passed every
-check that finished, with worst setup +0.592 ns and worst hold +0.002 ns
-over both modes and all three corners, and its LVS check stopped at the
-partition:
+The partition is signed off. In the fifth clean `make signoff`, from a
+fresh clone of commit b53ebc8 (run clean_5, `runs/clean_5.rst`), the
+command gave SIGNOFF PASS for `tvr_part` with worst setup +0.629 ns and
+worst hold +0.043 ns.
 
-- The top's configuration did not name the partition's own sign-off run,
-  which `make signoff` writes where the command does not look (fixed in
-  539ca3a).
-- The views stage ran the flow's finishing step again and wrote the
-  partition's GDS anew after its sign-off, so no partition run had passed
-  DRC and LVS on that file (fixed in 882c68c, which finishes a level once
-  per routed database).
+The top is not yet signed off. Its command passed 29 checks, DRC and LVS among them. It failed one item, the load of
+one buffer on the pitch bus to two partitions, 611.9 fF against its
+600 fF limit at the slow corner. The routed repair's `repair_design` reads
+load violations from the extracted wires but sizes and buffers on
+estimated ones, and left that buffer as it was. From commit f9248d1 the
+repair first sizes up each driver over its limit less 20%. On a copy of
+clean_5's top the buffer then loads 0.49 pF, and the command's electrical
+and slack checks pass (`runs/top_load_fix.rst`). That fix has not run in
+a clean `make signoff`.
 
-The partition's command then ran again on the GDS on disk (SIGNOFF PASS
-again), and a third run of the top's command at 539ca3a passed LVS
-(11 of 11 items) and every other check that had finished when this was
-written. Its DRC, with one of the kit's extra rule decks after 69 min, was
-still running at landing, so the top has no verdict from this run. An earlier run of the top's command after the first fix was killed
-by the kernel for memory during its DRC, beside two partition runs.
+Top setup is +0.161 ns and hold +0.072 ns over both modes and all three
+corners. Hold was +0.002 ns in clean_4, and the routed repair's hold
+margin of 0.1 ns at the top (commit b53ebc8) keeps it clear of the 50 ps
+that the repair's new routes take. LVS of both levels passes, with the
+partition accepted by the top's LVS on its own sign-off of the same GDS.
 
-The own checks of clean_4 passed except the partition's utilization,
-52.2% against the 50 to 52% window, and the IR-drop split, which needs the
-top's finished report. Flat timing across both levels met setup
-(+0.589 ns) and hold (+0.002 ns), and the clk_core skew is now 0.459 ns
-against 0.7. The utilization fix (`runs/part_util.rst`) lowers the
-partition's hold margin to 0.05 ns and keeps 0.2 ns only at its SRAM
-clock pins. It gave 50.4% and passed sign-off's slack, electrical and LVS
-on a copy of the partition, but has not run in a clean `make signoff` yet.
-A fifth clean run was started at 882c68c and stopped to free memory for
-the top's sign-off. The next clean run starts from the current commit,
-which also carries the partition views described below.
+Every own check of clean_5 passed: the partition's utilization (50.4%
+against its 50 to 52% window), flat timing across both levels (setup
++0.161 ns, hold +0.057 ns), the flat clock trees (clk_core skew 0.479 ns
+against 0.7), scan shift, TopMetal2 spacing, the mutant proofs and the
+IR-drop split (0.32% in all on VDD against 2%).
 
 The hand-off views of both levels (`make views`) were built end to end in
-clean_4, with their manifest and pin tables (`doc/pins_tvr_part.rst`,
+clean_5, with their manifest and pin tables (`doc/pins_tvr_part.rst`,
 `doc/pins_tvr_top.rst`). The stop/restart record (`runs/stop_restart.rst`)
 and the integration notes (`doc/integration.rst`) give clean_4's figures.
+The bench figures of clean_5 are the same.
 
 The flow has been correlated with sign-off since clean_1. Its routed repair,
 the partition's timing views and the final report read sign-off's own
@@ -71,34 +64,34 @@ after the command).
 
 | Target | Required | Measured | Commit, run |
 |---|---|---|---|
-| Track rate, all four quads at 90 MHz | 90 MS/s per track | 90.001 MS/s, no sample lost | 1a9cfd3, clean_4 bench |
-| Output words against the reference model | bit-exact | every word equal in every bench run of both levels' sign-off | 1a9cfd3, clean_4 bench and gatesim |
-| Restart after a sample-clock stop | within 800 core cycles | 193 cycles at 90 MHz, 535 at 60 MHz with D = 256 (RTL); at most 193 and 536 on each level's synthesized and final netlists (`runs/stop_restart.rst`) | 1a9cfd3, clean_4 bench and gatesim |
-| Fit at the partitions after its stamp time | within 100 core cycles | 85 cycles at most | 1a9cfd3, clean_4 bench |
-| Partition sign-off (`signoff run signoff/tvr_part.toml`) | SIGNOFF PASS | SIGNOFF PASS, 29 checks; `--release` also SIGNOFF PASS (30 checks) | 1a9cfd3, clean_4 |
-| Setup and hold, partition, both modes, three corners | met | setup +0.668 ns, hold +0.146 ns | 1a9cfd3, clean_4 |
-| Top sign-off (`signoff run signoff/tvr_top.toml`) | SIGNOFF PASS | not signed off: the first run passed 26 checks and its LVS stopped at the partition (configuration and GDS rewrite, both fixed); the third run, at 539ca3a, passed LVS and every check that had finished, with DRC alone still running at landing | 1a9cfd3 and 539ca3a, clean_4 |
-| Setup and hold, top, both modes, three corners | met | setup +0.592 ns (func, slow), hold +0.002 ns (fast) | 1a9cfd3, clean_4 |
-| Top shift-mode port skew | at most 1.2 ns | passes (the clk_svo registers on port paths within 0.9 ns of the tester clock's mean in the flow's view) | 1a9cfd3, clean_4 |
-| Flat timing across both levels (own check) | met | setup +0.589 ns, hold +0.002 ns (both modes, both corners) | 1a9cfd3, clean_4 |
-| clk_core insertion and skew (own check, flat) | 5.1 ns, 0.7 ns | 3.162 to 3.621 ns, skew 0.459 ns (slow) | 1a9cfd3, clean_4 |
-| clk_adc insertion and skew (own check, flat) | 4.6 ns, 0.5 ns | 1.333 to 1.668 ns, skew 0.327 ns (slow) | 1a9cfd3, clean_4 |
-| clk_svo insertion and skew (own check, flat) | 2.7 ns, 0.5 ns | 2.268 to 2.485 ns, skew 0.217 ns (slow) | 1a9cfd3, clean_4 |
-| B_CLK no later than its read registers (own check, flat) | met | at least +0.032 ns (slow) and +0.012 ns (fast) in all eight SRAMs | 1a9cfd3, clean_4 |
-| Gate-level bench runs (sign-off's gatesim, no cell delays) | pass | 24 of 24 items at each level on the synthesized and the final netlist: the partition's netlist in all four places under the top's RTL, the top's netlist with the partitions as RTL; no run has both levels' netlists together | 1a9cfd3, clean_4 |
-| Scan shift through every chain (own check) | intact | all ten top chains and both partition chains on the final netlists | 1a9cfd3, clean_4 |
-| Partition utilization and floorplan (own check) | 52% | 52.2% once routed, over the check's window of 50 to 52%: fails; 50.4% with the fix of d6de2f4 on a copy (part_util_1) | 1a9cfd3, clean_4; d6de2f4, part_util_2 |
-| Top channels and floorplan (own check) | at most 40 um | passes on the routed top (36.96 um and 36.54 um) | 1a9cfd3, clean_4 |
-| Static IR drop | 1.0% a level, 2% in all (own split) | partition 0.057% (VDD) and 0.069% (VSS) from its sign-off; top 0.26% (VDD) and 0.21% (VSS) from the IR logs of the top's first run, 0.32% in all on VDD; the split script needs the top's finished report and did not run | 1a9cfd3, clean_4 |
-| TopMetal2 spacing, TM2.bR (own check) | met | 0 pairs in both final GDS files | 1a9cfd3, clean_4 |
-| Antenna at partition pins (sign-off's check, from the partition LEF's antenna areas) | judged and met | sign-off's antenna check passes on the routed top with the partition LEF's areas | 1a9cfd3, clean_4 |
-| DRC and LVS | clean | partition clean; top LVS passes (third run, after the partition's run again on the GDS on disk); top DRC still running at landing (clean in top_route_6) | 1a9cfd3, clean_4; 098b929, top_route_6 (top_full6) |
+| Track rate, all four quads at 90 MHz | 90 MS/s per track | 90.001 MS/s, no sample lost | b53ebc8, clean_5 bench |
+| Output words against the reference model | bit-exact | every word equal in every bench run of both levels' sign-off | b53ebc8, clean_5 bench and gatesim |
+| Restart after a sample-clock stop | within 800 core cycles | 193 cycles at 90 MHz, 535 at 60 MHz with D = 256 (RTL); at most 193 and 536 on each level's synthesized and final netlists (`runs/stop_restart.rst`) | b53ebc8, clean_5 bench and gatesim (the same as clean_4) |
+| Fit at the partitions after its stamp time | within 100 core cycles | 85 cycles at most | b53ebc8, clean_5 bench |
+| Partition sign-off (`signoff run signoff/tvr_part.toml`) | SIGNOFF PASS | SIGNOFF PASS, 29 checks; `--release` gave SIGNOFF PASS (30 checks) on the results of clean_4 and was not run on clean_5 | b53ebc8, clean_5; 1a9cfd3, clean_4 |
+| Setup and hold, partition, both modes, three corners | met | setup +0.629 ns, hold +0.043 ns | b53ebc8, clean_5 |
+| Top sign-off (`signoff run signoff/tvr_top.toml`) | SIGNOFF PASS | SIGNOFF FAIL: 29 checks passed, DRC and LVS among them; the electrical check failed on one pin's load, `place17545/X` 611.9 fF against 600 at the slow corner in both modes; fixed in f9248d1, with which the command's electrical and slack checks pass on a copy of the same top (`runs/top_load_fix.rst`) | b53ebc8, clean_5; f9248d1, capfix_1 |
+| Setup and hold, top, both modes, three corners | met | setup +0.161 ns (func, slow), hold +0.072 ns (fast) | b53ebc8, clean_5 |
+| Top shift-mode port skew | at most 1.2 ns | passes (sign-off's clocks check, 13 of 13 items) | b53ebc8, clean_5 |
+| Flat timing across both levels (own check) | met | setup +0.161 ns, hold +0.057 ns (both modes, both corners) | b53ebc8, clean_5 |
+| clk_core insertion and skew (own check, flat) | 5.1 ns, 0.7 ns | 3.203 to 3.682 ns, skew 0.479 ns (slow) | b53ebc8, clean_5 |
+| clk_adc insertion and skew (own check, flat) | 4.6 ns, 0.5 ns | 1.427 to 1.621 ns, skew 0.189 ns (slow) | b53ebc8, clean_5 |
+| clk_svo insertion and skew (own check, flat) | 2.7 ns, 0.5 ns | 2.292 to 2.565 ns, skew 0.272 ns (slow) | b53ebc8, clean_5 |
+| B_CLK no later than its read registers (own check, flat) | met | at least +0.007 ns (slow) and +0.003 ns (fast) in all eight SRAMs | b53ebc8, clean_5 |
+| Gate-level bench runs (sign-off's gatesim, no cell delays) | pass | 24 of 24 items at each level on the synthesized and the final netlist: the partition's netlist in all four places under the top's RTL, the top's netlist with the partitions as RTL; no run has both levels' netlists together | b53ebc8, clean_5 |
+| Scan shift through every chain (own check) | intact | all ten top chains and both partition chains on the final netlists | b53ebc8, clean_5 |
+| Partition utilization and floorplan (own check) | 52% | 50.4% once routed, inside the check's window of 50 to 52%: passes | b53ebc8, clean_5 |
+| Top channels and floorplan (own check) | at most 40 um | passes on the routed top (36.96 um and 36.54 um) | b53ebc8, clean_5 |
+| Static IR drop | 1.0% a level, 2% in all (own split) | partition 0.072% (VDD) and 0.071% (VSS), top 0.252% (VDD) and 0.200% (VSS), 0.323% in all on VDD: the split passes | b53ebc8, clean_5 |
+| TopMetal2 spacing, TM2.bR (own check) | met | 0 pairs in both final GDS files | b53ebc8, clean_5 |
+| Antenna at partition pins (sign-off's check, from the partition LEF's antenna areas) | judged and met | sign-off's antenna check passes on the routed top with the partition LEF's areas | b53ebc8, clean_5 |
+| DRC and LVS | clean | both levels clean: partition DRC 3 of 3 and LVS 10 of 10; top DRC 3 of 3 (2 h 13 min) and LVS 11 of 11, with the partition accepted on its own sign-off of the same GDS | b53ebc8, clean_5 |
 | Port budgets (AFE 5.0, servo 10.0, detectors 4.2, write bus 3.8 ns) | in the SDC | early sign-off passes on both levels | CI |
-| Cells without buffers and ties (the specification's estimates: 15,000 a partition, 14,000 at the top) | at most 45,000 and 42,000 (1.5 times the locked 30,000 and 28,000) | 30,286 a partition (31,817 as synthesized); the top's size check passes | 1a9cfd3, clean_4 |
-| Partition outline (locked goal on die_area_um2) | at most 1,680,000 um2 | 1,679,071 um2 (1,295.04 x 1,296.54 um), goal passes at sign-off | 1a9cfd3, clean_4 |
-| Top die (locked goal on die_area_um2) | at most 10,150,000 um2 | 10,149,815 um2 (3,744.96 x 2,710.26 um) | 098b929, top_route_6 (top_full6) |
+| Cells without buffers and ties (the specification's estimates: 15,000 a partition, 14,000 at the top) | at most 45,000 and 42,000 (1.5 times the locked 30,000 and 28,000) | 30,286 a partition (31,817 as synthesized); the top's size check passes | b53ebc8, clean_5 |
+| Partition outline (locked goal on die_area_um2) | at most 1,680,000 um2 | 1,679,071 um2 (1,295.04 x 1,296.54 um), goal passes at sign-off | b53ebc8, clean_5 |
+| Top die (locked goal on die_area_um2) | at most 10,150,000 um2 | 10,149,815 um2 (3,744.96 x 2,710.26 um), goal passes at sign-off | b53ebc8, clean_5 |
 | Four-state control outputs after reset | never unknown | none unknown in 8,030 checked cycles | d854c8f, `scripts/xcheck.sh` |
-| Partition timing views against flat timing (`make liberty-check`) | within about 20 ps, pin by pin | fails: with clean_4's own views, setup -1.253 to +1.188 ns and hold -0.234 to +0.343 ns at the slow corner; with the views of 78fca39 (input-slew tables, the derate and the top's clock slew in the input constraints) every clk_core and adc_data input is within 31 ps (slow) and 17 ps (fast), and the reset pins and outputs stay over (`runs/liberty_check.rst`, `runs/liberty_tables.rst`) | 1a9cfd3, liberty_check_2; 78fca39, liberty_derate_1 |
+| Partition timing views against flat timing (`make liberty-check`) | within about 20 ps, pin by pin | fails: on clean_5 with its own views, 1,107 pin checks over 20 ps at the slow corner and 182 at the fast one; adc_data inputs within 17 ps, clk_core inputs -0.078 to +0.054 ns, status outputs up to 0.18 ns, and the reset pins (rst_adc_n +1.205 ns, rst_core_n -0.997 ns) stay over (`runs/clean_5.rst`, `runs/liberty_check.rst`) | b53ebc8, clean_5 |
 | Paths that the routed repair leaves alone (`make eco-drift`) | move by less than about 10 ps | fails: with first global routes kept, median 8.3 ps and largest 191.7 ps on clean_1's top (eco_guides_1), median 24.5 ps and largest 327.2 ps on clean_3's (clk_delay_2), setup at the slow corner (`runs/top_eco_incremental.rst`) | working tree before 9330cf1, eco_guides_1; 8b86827, clk_delay_2 |
 
 The cell counts are about twice the specification's estimate at a partition
