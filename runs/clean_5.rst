@@ -31,7 +31,7 @@ Stage times
 
 Wall-clock times from ``build/stage_times.csv`` and the flow's logs. Test
 runs of the routed repair on copies, at four and six threads, shared the
-machine until 21:50.
+machine until 22:05, with a check of the timing views after the run.
 
 .. list-table::
    :header-rows: 1
