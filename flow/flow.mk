@@ -234,11 +234,14 @@ views: tvr_part-finish tvr_top-finish
 # Manifest of the views
 # Each view names the result that it was copied or written from. The stages'
 # content stamps tie those results to the inputs of this checkout, so the
-# commit is the checkout's, marked dirty where files differ from it.
+# commit is the checkout's, marked dirty where files differ from it. The
+# records (runs/, doc/, README), which a sign-off run with --record rewrites
+# before the views are written, are left out of that test, as they are out of
+# the sign-off command's stamp in scripts/signoff.sh.
 views-manifest:
 	@cd $(FLOW_ROOT) && { \
 		commit=$$(git rev-parse HEAD) || exit 1; \
-		if [ -n "$$(git status --porcelain --untracked-files=no)" ]; then state=dirty; else state=clean; fi; \
+		if [ -n "$$(git status --porcelain --untracked-files=no -- . ':!runs' ':!doc' ':!README.md')" ]; then state=dirty; else state=clean; fi; \
 		echo "Revati-TVR hand-off views"; \
 		echo "Run: $(VIEWS_RUN), folder $(realpath $(FLOW_WORK))"; \
 		echo "Commit: $$commit (tree $$state)"; \
