@@ -12,11 +12,11 @@ the hardened partition ``tvr_part`` inside it. For chip integration you need
 only the views of ``tvr_top``. The partition's views are handed over as
 well, so that you can time or check the block across its hierarchy.
 
-Figures marked clean_4 come from the fourth clean ``make signoff`` (run
-clean_4, commit 1a9cfd3). Its partition is signed off and its top is not yet
-(see Open items). The few figures that clean_4 did not measure come from the
-first clean run (clean_1, commit 9525ecd) and are marked clean_1. The
-release run fills in the columns that are left open.
+The figures below come from the release run of release 1.0, the sixth clean
+``make signoff`` (run clean_6, commit b1736ed), unless they name another
+run. Both levels were signed off in that run. The few figures that clean_6
+did not measure name the run that did, such as the first clean run (clean_1,
+commit 9525ecd).
 
 Clocks
 ------
@@ -52,72 +52,82 @@ the four quads.
      -
      -
      -
-   * - clk_core, clean_4
+   * - clk_core, clean_6
      - 8.333
-     - 3.162 to 3.621
+     - 3.337 to 3.834
      - 3.362 (clean_1)
-     - 0.459
-     - 1.316 to 1.633
+     - 0.497
+     - 1.391 to 1.734
      - 1.483 (clean_1)
-     - 0.317
-   * - clk_adcN, clean_4
+     - 0.343
+   * - clk_adcN, clean_6
      - 11.111 (16.667 at 60 MHz)
-     - 1.333 to 1.668
+     - 1.425 to 1.618
      - 1.488 to 1.496 (clean_1)
-     - 0.327
-     - 0.568 to 0.753
+     - 0.189
+     - 0.617 to 0.723
      - 0.640 to 0.643 (clean_1)
-     - 0.182
-   * - clk_svo, clean_4
+     - 0.105
+   * - clk_svo, clean_6
      - 25.0
-     - 2.268 to 2.485
+     - 2.348 to 2.581
      - 2.345 (clean_1)
-     - 0.217
-     - 0.918 to 1.017
+     - 0.233
+     - 0.934 to 1.046
      - 1.022 (clean_1)
-     - 0.099
-   * - clk_core, release
-     - 8.333
-     -
-     -
-     -
-     -
-     -
-     -
-   * - clk_adcN, release
-     - 11.111
-     -
-     -
-     -
-     -
-     -
-     -
-   * - clk_svo, release
-     - 25.0
-     -
-     -
-     -
-     -
-     -
-     -
+     - 0.112
 
 The mean is the average arrival at the clock's registers, SRAMs left out,
-as the constraints measure it. The flat check of clean_4 does not report
-it, so the figures are clean_1's flat measurement. The port budgets below are
-counted from the top's register nearest the mean of the top's own registers.
-In the top's sign-off of clean_4 ``clk_core`` reaches that register at
-3.351 ns and ``clk_svo`` at 2.396 ns at the slow corner (1.417 ns and
-0.976 ns at the fast corner).
+as the constraints measure it. The flat check does not report it, so the
+figures are clean_1's flat measurement. The port budgets below are counted
+from the top's register nearest the mean of the top's own registers. The
+hand-off constraints name these reference registers, and the top's sign-off
+gives their arrivals.
 
-In clean_4 every clock meets its insertion and skew limits at both corners.
+.. list-table:: Reference registers of the port budgets, clean_6
+   :header-rows: 1
+   :widths: 14 50 18 18
+
+   * - Clock
+     - Reference register
+     - Arrival, slow (ns)
+     - Arrival, fast (ns)
+   * - clk_core
+     - ``u_fit_solver/u_lane1/u_sums/g_set[0].g_sum[2].sum[15]$_DFF_P_``
+     - 3.543
+     - 1.509
+   * - clk_svo
+     - ``u_detector0/dead[6]$_DFFE_PN0P_``
+     - 2.470
+     - 0.989
+
+Every clock meets its insertion and skew limits at both corners. Every
+SRAM's read clock (``B_CLK``) arrives ahead of its read registers in the
+flat measurement, as the design requires, by at least 0.007 ns at the slow
+corner and 0.003 ns at the fast corner.
+
 Inside the partition alone, timed from its own clock pins as its sign-off
-times it, ``clk_core`` reaches its registers in 1.918 to 2.242 ns (mean
-2.094 ns) and ``clk_adc`` in 1.312 to 1.639 ns (mean 1.472 ns) at the slow
-corner. At the fast corner the figures are 0.814 to 1.005 ns (mean
-0.896 ns) and 0.561 to 0.743 ns (mean 0.639 ns). Every SRAM's read clock
-(``B_CLK``) arrives ahead of its read registers in the flat clean_4
-measurement, as the design requires, by at least 0.032 ns at the slow corner
-and 0.012 ns at the fast corner.
+times it, the clocks reach the partition's registers as follows.
+
+.. list-table:: Partition clocks from its own pins in ns, clean_6
+   :header-rows: 1
+   :widths: 16 24 12 24 12
+
+   * - Clock
+     - Insertion, slow
+     - Mean, slow
+     - Insertion, fast
+     - Mean, fast
+   * - clk_core
+     - 1.906 to 2.239
+     - 2.093
+     - 0.809 to 1.007
+     - 0.895
+   * - clk_adc
+     - 1.406 to 1.596
+     - 1.470
+     - 0.610 to 0.715
+     - 0.640
 
 In shift mode every clock port carries the tester's clock ``clk_test`` at
 40 ns (25 MHz).
@@ -186,8 +196,8 @@ side leaves its reset state 4 core edges after its status is released. With
 a valid fit, ``detN_valid`` rises again once the writer is D samples ahead,
 about ``D * Ts`` core cycles later plus about 40 cycles of synchronizers and
 pipeline. The specification requires this within 800 core cycles. At 60 MHz
-and D = 256 it is about 552 cycles. The partition's sign-off bench of
-clean_4 measured at most 536 core cycles over its stop and restart runs.
+and D = 256 it is about 552 cycles. The partition's sign-off bench
+measured at most 536 core cycles over its stop and restart runs.
 The partition needs no register write to rejoin.
 
 Bring-up
@@ -240,11 +250,11 @@ a ``sg13g2_buf_2`` driver and outputs with a 20 fF load, with 5% on-chip
 variation.
 
 The sample inputs are counted differently. ``clk_adcN`` reaches no register
-of the top, so in clean_4's hand-off constraints the budgets of
-``adc0_data`` to ``adc3_data`` and of the odd chains' scan ports name no
-reference register. The timers then count them from the clock at the block's
-port and not from the partitions' registers, which see the edge 1.333 to
-1.668 ns later at the slow corner (clean_4).
+of the top, so in the hand-off constraints the budgets of ``adc0_data`` to
+``adc3_data`` and of the odd chains' scan ports name no reference register.
+The timers then count them from the clock at the block's port and not from
+the partitions' registers, which see the edge later by the ``clk_adcN``
+insertion given under Clocks (1.425 to 1.618 ns at the slow corner).
 
 .. list-table:: Functional mode (func)
    :header-rows: 1
@@ -342,7 +352,7 @@ each chain stays in one clock domain, so no lockup latch is needed.
    * - Chain
      - Flops
      - Functional clock
-     - Length, clean_4
+     - Length, clean_6
    * - 0, 2, 4, 6
      - partition N/2, chain 0
      - clk_core
@@ -361,9 +371,9 @@ each chain stays in one clock domain, so no lockup latch is needed.
      - 598
 
 Chain N enters on ``scan_in[N]`` (north edge) and leaves on ``scan_out[N]``
-(south edge). The lengths were traced in clean_4's final netlists and are
-the same as in clean_1. A shift simulation passed through every chain of
-both levels in clean_4 (``scripts/scan_shift.sh``). The longest chain takes
+(south edge). The lengths were traced in the final netlists and are the same
+as in clean_1, clean_4 and clean_5. A shift simulation passed through every
+chain of both levels (``scripts/scan_shift.sh``). The longest chain takes
 5,996 shift cycles, 240 us at 25 MHz.
 
 Power
@@ -383,44 +393,38 @@ levels add.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 18 18 18 18
+   :widths: 28 24 24 24
 
    * - Level
      - Budget
-     - VDD, clean_4
-     - VSS, clean_4
-     - Release
+     - VDD, clean_6
+     - VSS, clean_6
    * - tvr_top
      - 1.0%
-     - 0.26%
-     - 0.21%
-     -
+     - 0.251%
+     - 0.199%
    * - tvr_part
      - 1.0%
-     - 0.057%
-     - 0.069%
-     -
+     - 0.072%
+     - 0.071%
    * - Sum
      - 2.0%
-     - 0.32%
-     - 0.28%
-     -
+     - 0.322%
+     - 0.269%
 
-The top's figures rest on the partition's Liberty power and are estimates.
-They are the worst drops in the IR logs of the top's first sign-off run of
-clean_4 (3.16 mV and 2.51 mV at 1.2 V), which was stopped before its end.
-The partition's figures are from its sign-off report (0.683 mV and
-0.826 mV). The IR-drop split (``scripts/ir_split.py``) failed in clean_4,
-because it reads the top's finished sign-off report.
+Each level's figures are the worst static drops in its own sign-off report,
+3.01 mV and 2.38 mV at 1.2 V at the top and 0.858 mV and 0.848 mV in the
+partition. The top's sign-off counts each partition with the 59.95 mW of the
+partition's own sign-off run. The IR-drop split (``scripts/ir_split.py``)
+reads both reports, adds the two levels' drops and passes on both rails.
 
 Pins
 ----
 
-The tables below are generated from each level's abstract LEF of clean_4.
+The tables below are generated from each level's abstract LEF of clean_6.
 Every signal pin of the top is on Metal2 (north and south edges) or Metal3
 (west and east edges). The east partitions are mirrored about the vertical
-axis at the top, so a partition's west edge faces the die's east edge
-there.
+axis at the top, so a partition's west edge faces the die's east edge there.
 
 Top level
 ~~~~~~~~~
@@ -477,10 +481,10 @@ Use the views as follows:
   across its hierarchy. They are no hand-off of their own.
 
 The top's sign-off times the partitions with their timing views, and flat
-timing times both levels' netlists and parasitics together. In clean_4
-they gave these worst slacks.
+timing times both levels' netlists and parasitics together. They gave these
+worst slacks.
 
-.. list-table:: Worst slack in ns, clean_4
+.. list-table:: Worst slack in ns, clean_6
    :header-rows: 1
 
    * - Mode and corner
@@ -489,79 +493,150 @@ they gave these worst slacks.
      - Setup, flat
      - Hold, flat
    * - func, slow
-     - +0.592
-     - +0.113
-     - +0.589
-     - +0.113
+     - +0.104
+     - +0.244
+     - +0.104
+     - +0.237
    * - func, fast
-     - +2.946
-     - +0.002
-     - +2.930
-     - +0.002
+     - +2.861
+     - +0.080
+     - +2.865
+     - +0.059
    * - shift, slow
-     - +22.560
-     - +0.114
-     - +22.488
-     - +0.114
+     - +22.165
+     - +0.244
+     - +22.956
+     - +0.237
    * - shift, fast
-     - +26.257
-     - +0.002
-     - +26.204
-     - +0.002
+     - +26.374
+     - +0.080
+     - +26.379
+     - +0.059
 
-Sign-off also timed the typical corner, with at least +2.398 ns of setup
-and +0.054 ns of hold. Note that hold at the fast corner is met by only
-2 ps in both modes. The partition's own sign-off of clean_4 gave +0.668 ns
-of setup and +0.146 ns of hold.
+Sign-off also timed the typical corner, with at least +2.245 ns of setup and
++0.163 ns of hold. Note that flat timing reads 21 ps less hold at the fast
+corner than sign-off does. The partition's own sign-off gave +0.629 ns of
+setup and +0.043 ns of hold.
 
-The partition's timing views are not accurate enough to replace flat
-timing. At the slow corner the views handed over with clean_4 read the slack
-of paths across the partition's pins between 1.253 ns worse and 1.188 ns
-better than flat timing for setup, and between 0.234 ns worse and 0.343 ns
-better for hold (run liberty_check_2). Views written from commit 78fca39
-on carry the on-chip variation derate and the top's clock slew in their
-input constraints. On clean_4's results they bring every ``clk_core`` and
-``adc_data`` input within 31 ps of flat timing at the slow corner and
-17 ps at the fast corner (run liberty_derate_1), but they are not the views
-of clean_4's hand-off, and the reset pins and the outputs still differ by
-more (run records *Partition timing views against flat timing* and
-*Partition views with input-slew tables*). The top's sign-off reads the
-views, so sign the block off with flat timing as well.
+The partition's timing views are not accurate enough to replace flat timing.
+The views handed over are tables over the input slew, and they carry the
+on-chip variation derate and the top's clock slew in their input
+constraints, as written from commit 78fca39 on. The clock slews are
+constants taken from clean_4's top. ``make liberty-check``, which is not
+part of ``make signoff``, compared the views pin by pin with flat timing on
+clean_6's results. It found 721 pin checks over 20 ps at the slow corner and
+113 at the fast one. The table gives the view's slack less the flat slack,
+so a positive figure means that the view is optimistic.
+
+.. list-table:: Partition views against flat timing in ns, clean_6
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Partition pins
+     - Setup, slow
+     - Hold, slow
+     - Setup, fast
+     - Hold, fast
+   * - ``adc_data``
+     - +0.012 to +0.016
+     - -0.018 to -0.013
+     - +0.010 to +0.011
+     - -0.012 to -0.011
+   * - ``cfg_*``, ``fit_*``, ``tbase_gray``
+     - -0.027 to +0.019
+     - -0.019 to +0.029
+     - -0.014 to +0.008
+     - -0.008 to +0.016
+   * - ``det_data``, ``det_valid``
+     - -0.074 to -0.010
+     - -0.003 to +0.051
+     - -0.028 to -0.001
+     - -0.004 to +0.019
+   * - ``sts_*``
+     - -0.197 to +0.038
+     - +0.002 to +0.055
+     - -0.085 to +0.056
+     - -0.017 to +0.023
+   * - ``rst_core_n``
+     - -0.982 to -0.954
+     - -0.274 to -0.242
+     - -0.364 to -0.348
+     - -0.134 to -0.116
+   * - ``rst_adc_n``
+     - +1.204 to +1.206
+     - no check
+     - +0.582 to +0.584
+     - no check
+   * - ``scan_in``
+     - -0.016 to +0.018
+     - -0.019 to +0.018
+     - -0.011 to +0.013
+     - -0.014 to +0.014
+   * - ``scan_out``
+     - +0.007 to +0.105
+     - -0.101 to -0.011
+     - +0.003 to +0.022
+     - -0.024 to -0.006
+
+The ``adc_data`` inputs agree within 18 ps at both corners. The ``clk_core``
+inputs differ by -0.027 to +0.029 ns at the slow corner, a little over
+20 ps, most likely because of those constant clock slews. The views put the
+``det_data`` and ``det_valid`` outputs up to 74 ps later than flat timing
+and the status outputs up to 0.197 ns later, because a Liberty view has one
+clock-to-output arc for both the early and the late paths. The reset pins
+differ most, because the abstract session leaves the test ports free
+(``rst_core_n``) and because the bound on ``rst_adc_n`` is a max-delay
+exception that ignores clock latency, which a Liberty arc cannot express
+(run record *Partition timing views against flat timing*). The top's
+sign-off reads the views, so sign the block off with flat timing as well.
 
 Open items
 ----------
 
-* The partition of clean_4 is signed off. Its sign-off gave SIGNOFF PASS
-  on 29 checks, and SIGNOFF PASS on 30 checks with ``--release`` on the
-  same results.
-* The top of clean_4 is not yet signed off. Every other check of its
-  sign-off that finished passed, but its LVS check stopped at the
-  partition, because nothing showed that the partition's GDS was clean. Two faults caused
-  this, and both were fixed after clean_4. The top's sign-off configuration
-  did not name the partition's own sign-off run (commit 539ca3a), and the
-  views stage wrote the partition's GDS again after the partition's
-  sign-off (commit 882c68c). The top's DRC did not finish in clean_4 (run
-  record *Fourth clean make signoff*).
-* The partition's utilization is 52.2% once routed, above the 50 to 52%
-  window of the floorplan check. The fix is made but has not yet run in a
-  clean ``make signoff``.
-* The partition's timing views still fail the Liberty check. Since commit
-  78fca39 every ``clk_core`` and ``adc_data`` input agrees with flat timing
-  within 31 ps at the slow corner and 17 ps at the fast corner, but the
-  reset pins and the outputs do not. At the slow corner ``rst_core_n``
-  reads setup up to 1.621 ns worse and ``rst_adc_n`` 1.227 ns better than
-  flat timing, and the outputs differ by up to 0.171 ns (run
-  liberty_derate_1 on clean_4's results).
+* Both levels are signed off in one clean ``make signoff``, clean_6. The
+  partition's sign-off gave SIGNOFF PASS on 29 checks and the top's SIGNOFF
+  PASS on 30 checks, DRC and LVS among them. Every own check that ``make
+  signoff`` runs passed as well. ``signoff run --release`` gave SIGNOFF PASS
+  on 30 checks on the partition's results.
+* ``signoff run --release`` gave SIGNOFF PASS on 31 checks on the top's
+  results, once the top's own run had recorded its figures. A first
+  release run of the top, started before that, compared the figures with
+  clean_5's and failed its record check, as the top had changed with its
+  pin order (see below).
+* The partition's timing views still fail the Liberty check, with 721 pin
+  checks over 20 ps at the slow corner and 113 at the fast one (see Hand-off
+  views). The ``det_data``, ``det_valid`` and status outputs, the reset pins
+  and ``scan_out`` stay over. The ``clk_core`` inputs are a little over,
+  most likely because the views' clock slews are constants from clean_4's
+  top. The record *Fifth clean make signoff*, section *Partition views
+  against flat timing*, gives -0.078 to +0.054 ns as the range of clean_5's
+  ``clk_core`` inputs, but that is the range of the ``det_data`` outputs.
+  The ``clk_core`` inputs of clean_5 read -0.041 to +0.044 ns at the slow
+  corner.
 * The routed repair moves paths that it does not change by more than the
-  10 ps aimed for. On clean_3's top the setup slack of such paths moved by
-  24.5 ps at the median and by up to 327.2 ps at the slow corner (run
-  clk_delay_2, run record *Incremental routing in the routed-database
-  repair*). It was not measured on clean_4. Sign-off and flat timing read
-  the final extraction, so the slacks above include it.
-* The release run's clock and IR-drop figures are still to be filled in
-  above, and the pin tables regenerated from its LEFs.
+  10 ps aimed for. With the full reroute that ``make`` runs, the setup slack
+  of such paths on clean_3's top moved by 24.5 ps at the median and by up to
+  327.2 ps at the slow corner (run clk_delay_2, run record *Incremental
+  routing in the routed-database repair*). An incremental repair that routes
+  only the changed nets, which ``make`` does not run, moved them by 5.8 ps
+  at the median and by up to 139.3 ps on clean_4's top (run eco_inc_7, run
+  record *Incremental routing in the routed-database repair, second
+  attempt*). On clean_6 the full reroute moved such paths by 14.1 ps at
+  the median and by up to 170.3 ps at the top, and by 11.8 ps and 91.0 ps
+  at the partition, setup at the slow corner (``make eco-drift``). Sign-off
+  and flat timing read the final extraction, so the slacks above include
+  it.
+* The top's bus pins on the spine's north and south edges (``det0_data``
+  to ``det3_data``, ``reg_addr``, ``reg_wdata``, ``reg_rdata``,
+  ``scan_out``, ``svo_band0`` and ``svo_band1``) are not in bit order. The
+  pin script sorts port handles and not names, so the order can also
+  change from run to run. Take each bit's position from the LEF of this
+  release, not from its neighbours. The fix moves pins and waits for the
+  next clean run.
+* The flat clock check does not report the mean arrival, so the Mean columns
+  under Clocks are still clean_1's.
+* The DRC of both levels left out the kit's density rules. Both release runs
+  also left out the kit's extra DRC rules, as the command does at a release
+  of over 10,000 cells, while the normal sign-off of each level ran them.
 * The block's own timing views (``tvr_top_*.lib``) were not compared with
   flat timing.
-* The top's IR drop rests on the partition's Liberty power, so it is an
-  estimate, and the IR-drop split has not yet run on a finished top
-  sign-off.

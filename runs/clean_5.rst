@@ -223,9 +223,10 @@ run's results and hand-off constraints afterwards::
     liberty_check fast: setup worst 2.932 flat, 2.919 abstract, largest difference +0.584, hold worst 0.153 flat, 0.142 abstract, largest difference -0.138 ns, 182 pin checks over 0.020 ns, FAIL
 
 The adc_data inputs agree within 17 ps. The clk_core inputs differ by
--0.078 to +0.054 ns at the slow corner, more than the 31 ps of clean_4's
+-0.041 to +0.044 ns at the slow corner, more than the 31 ps of clean_4's
 test with the same adjusts (liberty_derate_1): the views' clock slews are
-constants from clean_4's top, and the status outputs (sts_period,
+constants from clean_4's top. This record first gave -0.078 to +0.054 ns
+here, which is the range of the det_data outputs. The status outputs (sts_period,
 sts_state, sts_resume_block) read up to 0.18 ns later in the views.
 rst_adc_n (+1.205 ns), rst_core_n (-0.997 ns setup) and scan_out stay
 over as before.

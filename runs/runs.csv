@@ -29,12 +29,12 @@ top_route_3_grt,c074312,tvr_top,5_1_grt,,,,12,,,SRAMs against the spine's sides 
 top_route_3,d125ec6,tvr_top,6_final,-0.113,-0.118,-0.139,12,0,1023700,SRAMs against the spine's sides; own global routing stage; routed without the repair after global routing and the routed-database repair; sign-off without DRC: size antenna slack clocks electrical open
 top_deskew_1,before dcc5c16,tvr_top,4_1_cts,,,,,,,buffer chains in front of each partition's clk_adc pin (13 to 15 cells); every sample input then needed 1.9 ns more hold: 6223 hold buffers and DPL-0036; chains taken out
 top_route_4,dcc5c16,tvr_top,6_final,-0.006,,-0.101,0,,,ties beside the stamp SRAMs and Han-Carlson adders: no global-route overflow; one routed-database repair round; sign-off: slack clocks electrical antenna open
-top_route_5,230bcff,tvr_top,6_final,0.146,0.00,0.053,0,,,routed-database stage of top_route_4 again with margins, far clock sinks buffered and clk_svo delayed; sign-off: electrical antenna record open
+top_route_5,230bcff,tvr_top,6_final,0.146,0.00,0.053,0,,,routed-database stage of top_route_4 again with margins; far clock sinks buffered and clk_svo delayed; sign-off: electrical antenna record open
 top_route_6,098b929,tvr_top,6_final,0.243,0.00,0.052,0,0,1022900,port buffers on edge rows and reset delay cells; 40%/30% load and slew margins; jumpers before the reroute; two more routed-database rounds on sign-off parasitics (setup margins 0.1 and 0.3 ns); sign-off: SIGNOFF PASS (top_full6); strict antenna deck: 2 gates inside u_stamp_ram0 over 220
 clean_1,9525ecd,tvr_part,6_final,0.629,0.00,0.022,0,0,552238,first clean make signoff: SIGNOFF PASS; routed repair at sign-off's corner scales rerouted all nets
 clean_1,9525ecd,tvr_top,6_final,-0.121,-0.121,,0,,,first clean make signoff: slack fails one output (scan_out[3]); DRC and LVS not finished at landing; own checks: flat hold -0.065 ns and clk_core skew 0.777 ns
 eco_inc_5,a85bb05 working tree,tvr_top,5_4_eco,0.13,0.00,0.07,,11,,incremental routing of the routed repair on a copy of top_route_6 (flow's own view): 2884 nets routed again and 11 router violations left before the net-name fix
-clean_2,b0d95dc,tvr_part,6_final,0.16,0.00,0.17,0,0,,second clean make signoff (flow's own view after the routed repair): incremental reroute of 1042 nets with no router violation left; sign-off LVS: 14 opens on rerouted nets, so incremental routing was taken out
+clean_2,b0d95dc,tvr_part,6_final,0.16,0.00,0.17,0,0,,second clean make signoff (flow's own view after the routed repair): incremental reroute of 1042 nets with no router violation left; sign-off LVS: 14 opens on rerouted nets; so incremental routing was taken out
 eco_guides_1,working tree before 9330cf1,tvr_top,5_4_eco,0.03,0.00,0.04,,0,,routed repair on clean_1's routed top with nets of unchanged pins on their first global route: 59606 of 59756 nets kept it; clean_1's failing output moved 10 ps (160 ps with a new global route); median drift of untouched paths 8.3 ps setup slow (13.6 before)
 clean_3,3415ea7,tvr_part,6_final,0.663,0.00,0.139,0,0,556656,third clean make signoff: SIGNOFF FAIL on slew at three u_ram_hi A_DIN pins (0.696 ns against 0.595); slack LVS DRC pass
 clean_3,3415ea7,tvr_top,6_final,0.042,0.00,0.025,0,TOP_DRC_COUNT,TOP_AREA,third clean make signoff: every timing item met; clocks fails shift port skew 1.317 ns against 1.2 at u_svo_reset_sync/stage1; slack fails only on clean_1's stale pending row; own check clk_core skew 0.764 ns
@@ -58,4 +58,9 @@ liberty_derate_1,working tree of 78fca39,tvr_top,6_final,,,,,,,liberty check on 
 clean_5,b53ebc8,tvr_part,6_final,0.629,0.000,0.043,0,0,526748,make signoff from a clean clone: SIGNOFF PASS (29 checks); utilization 50.4% (own check passes)
 clean_5,b53ebc8,tvr_top,6_final,0.161,0.000,0.072,0,0,945630,make signoff from a clean clone: SIGNOFF FAIL on one load item (place17545/X 611.9 fF against 600); 29 checks pass incl. DRC and LVS
 capfix_1,f9248d1,tvr_top,6_final,0.148,0.000,0.051,,,,routed repair with driver sizing on a copy of clean_5's top: sign-off electrical and slack pass (--only)
-liberty_check_4,b53ebc8,tvr_top,6_final,,,,,,,liberty check on clean_5 with its own views: 1107 (slow) and 182 (fast) pin checks over 20 ps; clk_core inputs -0.078 to +0.054 ns at slow
+liberty_check_4,b53ebc8,tvr_top,6_final,,,,,,,liberty check on clean_5 with its own views: 1107 (slow) and 182 (fast) pin checks over 20 ps; clk_core inputs -0.041 to +0.044 ns at slow (det_data outputs -0.078 to +0.054)
+clean_6,b1736ed,tvr_part,6_final,0.629,0.000,0.043,0,0,526748,release run of release 1.0; make signoff from a clean clone: SIGNOFF PASS (29 checks); results equal clean_5's; --release SIGNOFF PASS (30 checks)
+clean_6,b1736ed,tvr_top,6_final,0.104,0.000,0.080,0,0,958711,release run of release 1.0; make signoff from a clean clone: SIGNOFF PASS (30 checks) incl. DRC and LVS; every own check passes (12 of 12)
+liberty_check_5,b1736ed,tvr_top,6_final,,,,,,,liberty check on clean_6 with its own views: 721 (slow) and 113 (fast) pin checks over 20 ps; clk_core inputs -0.027 to +0.029 ns at slow
+eco_drift_6,b1736ed,tvr_part,6_final,,,,,,,make eco-drift on clean_6: untouched setup paths at slow moved 11.8 ps median and 91.0 ps at most
+eco_drift_6,b1736ed,tvr_top,6_final,,,,,,,make eco-drift on clean_6: untouched setup paths at slow moved 14.1 ps median and 170.3 ps at most

@@ -9,40 +9,54 @@ two SRAMs with a cubic Farrow interpolator driven by the fit. The block is a
 top level (`tvr_top`, the spine with the solver and its two stamp SRAMs) and
 one hardened partition (`tvr_part`) placed four times.
 
-![Routed top level with its four partitions, run clean_5 (written by flow/image.tcl)](runs/tvr_top_routed.png)
+![Routed top level with its four partitions, release run clean_6 (written by flow/image.tcl)](runs/tvr_top_routed.png)
 
-The partition is signed off. In the fifth clean `make signoff`, from a
-fresh clone of commit b53ebc8 (run clean_5, `runs/clean_5.rst`), the
-command gave SIGNOFF PASS for `tvr_part` with worst setup +0.629 ns and
-worst hold +0.043 ns.
+## Release 1.0
 
-The top is not yet signed off. Its command passed 29 checks, DRC and LVS among them. It failed one item, the load of
-one buffer on the pitch bus to two partitions, 611.9 fF against its
-600 fF limit at the slow corner. The routed repair's `repair_design` reads
-load violations from the extracted wires but sizes and buffers on
-estimated ones, and left that buffer as it was. From commit f9248d1 the
-repair first sizes up each driver over its limit less 20%. On a copy of
-clean_5's top the buffer then loads 0.49 pF, and the command's electrical
-and slack checks pass (`runs/top_load_fix.rst`). That fix has not run in
-a clean `make signoff`.
+Release 1.0 is commit b1736ed. Its release run, the sixth clean
+`make signoff` (run clean_6, `runs/release_1.0.rst` and `runs/clean_6.rst`),
+took both levels from RTL to GDS in one run from a fresh clone of that
+commit, built the hand-off views, and gave SIGNOFF PASS at both levels:
 
-Top setup is +0.161 ns and hold +0.072 ns over both modes and all three
-corners. Hold was +0.002 ns in clean_4, and the routed repair's hold
-margin of 0.1 ns at the top (commit b53ebc8) keeps it clear of the 50 ps
-that the repair's new routes take. LVS of both levels passes, with the
-partition accepted by the top's LVS on its own sign-off of the same GDS.
+| Level | `signoff run` | `signoff run --release` |
+|---|---|---|
+| `tvr_part` | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks |
+| `tvr_top` | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks |
 
-Every own check of clean_5 passed: the partition's utilization (50.4%
-against its 50 to 52% window), flat timing across both levels (setup
-+0.161 ns, hold +0.057 ns), the flat clock trees (clk_core skew 0.479 ns
-against 0.7), scan shift, TopMetal2 spacing, the mutant proofs and the
-IR-drop split (0.32% in all on VDD against 2%).
+Every own check of the run passed. Worst setup is +0.629 ns at the
+partition and +0.104 ns at the top, worst hold +0.043 ns and +0.080 ns, over
+both modes and all three corners.
 
-The hand-off views of both levels (`make views`) were built end to end in
-clean_5, with their manifest and pin tables (`doc/pins_tvr_part.rst`,
-`doc/pins_tvr_top.rst`). The stop/restart record (`runs/stop_restart.rst`)
-and the integration notes (`doc/integration.rst`) give clean_4's figures.
-The bench figures of clean_5 are the same.
+The hand-off is in `build/flow/views` after `make views` or `make signoff`:
+GDS, LEF, Liberty and SPEF for each corner, the final netlist and the
+constraints of both modes for each level, with a manifest naming the run
+and commit (clean_6, b1736ed, tree clean). The integration notes
+(`doc/integration.rst`) and the stop/restart record (`runs/stop_restart.rst`)
+give this run's figures. Later changes of the released design are made as
+ECOs on its database, and the released scripts stay as they are.
+
+Open at release, each listed in `signoff/pending` with its figures:
+
+- The partition's timing views against flat timing of both levels
+  (`make liberty-check`): 721 pin checks over 20 ps at the slow corner and
+  113 at the fast one. The adc_data inputs agree within 18 ps and the
+  clk_core inputs within 29 ps. The outputs read up to 0.197 ns later in
+  the views, which have one clock-to-output arc for the early and the late
+  path, and the reset pins and `scan_out` stay over.
+- Paths that the routed repair leaves alone move by more than the 10 ps
+  aimed for (`make eco-drift`): by 14.1 ps at the median and 170.3 ps at
+  most at the top of clean_6. An incremental repair, not run by `make`,
+  gave 5.8 ps and 139.3 ps on clean_4's top
+  (`runs/top_eco_incremental_2.rst`).
+- The top's bus pins on the spine's north and south edges are not in bit
+  order, because `flow/tvr_top/pins.tcl` sorts port handles and not names,
+  and their order can change from run to run. clean_5 and clean_6 placed
+  the servo band pins in different orders from the same inputs. The fix
+  moves pins and waits for the next clean run.
+- No gate-level run has both levels' netlists together, and no gate-level
+  run has cell or wire delays.
+
+The RTL is frozen at commit d854c8f (`runs/rtl_freeze.rst`).
 
 The flow has been correlated with sign-off since clean_1. Its routed repair,
 the partition's timing views and the final report read sign-off's own
@@ -54,45 +68,44 @@ partition's abstract carries each pin's antenna areas
 surviving mutants of the top are proved to change no output
 (`runs/mutants.rst`).
 
-The RTL is frozen at commit d854c8f (`runs/rtl_freeze.rst`).
-
 ## Targets
 
-Figures name the commit and the run behind them (`runs/runs.csv`, records
-in `runs/`). Own checks are the project's scripts (`make signoff` runs them
-after the command).
+Every figure is from the release run clean_6 (commit b1736ed) unless the
+row names another run (`runs/runs.csv`, records in `runs/`). Own checks
+are the project's scripts (`make signoff` runs them after the command).
 
 | Target | Required | Measured | Commit, run |
 |---|---|---|---|
-| Track rate, all four quads at 90 MHz | 90 MS/s per track | 90.001 MS/s, no sample lost | b53ebc8, clean_5 bench |
-| Output words against the reference model | bit-exact | every word equal in every bench run of both levels' sign-off | b53ebc8, clean_5 bench and gatesim |
-| Restart after a sample-clock stop | within 800 core cycles | 193 cycles at 90 MHz, 535 at 60 MHz with D = 256 (RTL); at most 193 and 536 on each level's synthesized and final netlists (`runs/stop_restart.rst`) | b53ebc8, clean_5 bench and gatesim (the same as clean_4) |
-| Fit at the partitions after its stamp time | within 100 core cycles | 85 cycles at most | b53ebc8, clean_5 bench |
-| Partition sign-off (`signoff run signoff/tvr_part.toml`) | SIGNOFF PASS | SIGNOFF PASS, 29 checks; `--release` gave SIGNOFF PASS (30 checks) on the results of clean_4 and was not run on clean_5 | b53ebc8, clean_5; 1a9cfd3, clean_4 |
-| Setup and hold, partition, both modes, three corners | met | setup +0.629 ns, hold +0.043 ns | b53ebc8, clean_5 |
-| Top sign-off (`signoff run signoff/tvr_top.toml`) | SIGNOFF PASS | SIGNOFF FAIL: 29 checks passed, DRC and LVS among them; the electrical check failed on one pin's load, `place17545/X` 611.9 fF against 600 at the slow corner in both modes; fixed in f9248d1, with which the command's electrical and slack checks pass on a copy of the same top (`runs/top_load_fix.rst`) | b53ebc8, clean_5; f9248d1, capfix_1 |
-| Setup and hold, top, both modes, three corners | met | setup +0.161 ns (func, slow), hold +0.072 ns (fast) | b53ebc8, clean_5 |
-| Top shift-mode port skew | at most 1.2 ns | passes (sign-off's clocks check, 13 of 13 items) | b53ebc8, clean_5 |
-| Flat timing across both levels (own check) | met | setup +0.161 ns, hold +0.057 ns (both modes, both corners) | b53ebc8, clean_5 |
-| clk_core insertion and skew (own check, flat) | 5.1 ns, 0.7 ns | 3.203 to 3.682 ns, skew 0.479 ns (slow) | b53ebc8, clean_5 |
-| clk_adc insertion and skew (own check, flat) | 4.6 ns, 0.5 ns | 1.427 to 1.621 ns, skew 0.189 ns (slow) | b53ebc8, clean_5 |
-| clk_svo insertion and skew (own check, flat) | 2.7 ns, 0.5 ns | 2.292 to 2.565 ns, skew 0.272 ns (slow) | b53ebc8, clean_5 |
-| B_CLK no later than its read registers (own check, flat) | met | at least +0.007 ns (slow) and +0.003 ns (fast) in all eight SRAMs | b53ebc8, clean_5 |
-| Gate-level bench runs (sign-off's gatesim, no cell delays) | pass | 24 of 24 items at each level on the synthesized and the final netlist: the partition's netlist in all four places under the top's RTL, the top's netlist with the partitions as RTL; no run has both levels' netlists together | b53ebc8, clean_5 |
-| Scan shift through every chain (own check) | intact | all ten top chains and both partition chains on the final netlists | b53ebc8, clean_5 |
-| Partition utilization and floorplan (own check) | 52% | 50.4% once routed, inside the check's window of 50 to 52%: passes | b53ebc8, clean_5 |
-| Top channels and floorplan (own check) | at most 40 um | passes on the routed top (36.96 um and 36.54 um) | b53ebc8, clean_5 |
-| Static IR drop | 1.0% a level, 2% in all (own split) | partition 0.072% (VDD) and 0.071% (VSS), top 0.252% (VDD) and 0.200% (VSS), 0.323% in all on VDD: the split passes | b53ebc8, clean_5 |
-| TopMetal2 spacing, TM2.bR (own check) | met | 0 pairs in both final GDS files | b53ebc8, clean_5 |
-| Antenna at partition pins (sign-off's check, from the partition LEF's antenna areas) | judged and met | sign-off's antenna check passes on the routed top with the partition LEF's areas | b53ebc8, clean_5 |
-| DRC and LVS | clean | both levels clean: partition DRC 3 of 3 and LVS 10 of 10; top DRC 3 of 3 (2 h 13 min) and LVS 11 of 11, with the partition accepted on its own sign-off of the same GDS | b53ebc8, clean_5 |
+| Track rate, all four quads at 90 MHz | 90 MS/s per track | 90.001 MS/s, no sample lost | b1736ed, clean_6 bench |
+| Output words against the reference model | bit-exact | every word equal in every bench run of both levels' sign-off | b1736ed, clean_6 bench and gatesim |
+| Restart after a sample-clock stop | within 800 core cycles | 193 cycles at 90 MHz, 535 at 60 MHz with D = 256 (RTL); at most 193 and 536 on each level's synthesized and final netlists (`runs/stop_restart.rst`) | b1736ed, clean_6 bench and gatesim |
+| Fit at the partitions after its stamp time | within 100 core cycles | 85 cycles at most | b1736ed, clean_6 bench |
+| Partition sign-off (`signoff run signoff/tvr_part.toml`) | SIGNOFF PASS | SIGNOFF PASS, 29 checks; `--release` SIGNOFF PASS, 30 checks | b1736ed, clean_6 |
+| Setup and hold, partition, both modes, three corners | met | setup +0.629 ns, hold +0.043 ns | b1736ed, clean_6 |
+| Top sign-off (`signoff run signoff/tvr_top.toml`) | SIGNOFF PASS | SIGNOFF PASS, 30 checks; `--release` SIGNOFF PASS, 31 checks | b1736ed, clean_6 |
+| Setup and hold, top, both modes, three corners | met | setup +0.104 ns (func, slow), hold +0.080 ns (fast) | b1736ed, clean_6 |
+| Top shift-mode port skew | at most 1.2 ns | passes (sign-off's clocks check, 13 of 13 items) | b1736ed, clean_6 |
+| Flat timing across both levels (own check) | met | setup +0.104 ns, hold +0.059 ns (both modes, both corners) | b1736ed, clean_6 |
+| clk_core insertion and skew (own check, flat) | 5.1 ns, 0.7 ns | 3.337 to 3.834 ns, skew 0.497 ns (slow) | b1736ed, clean_6 |
+| clk_adc insertion and skew (own check, flat) | 4.6 ns, 0.5 ns | 1.425 to 1.618 ns, skew 0.189 ns (slow) | b1736ed, clean_6 |
+| clk_svo insertion and skew (own check, flat) | 2.7 ns, 0.5 ns | 2.348 to 2.581 ns, skew 0.233 ns (slow) | b1736ed, clean_6 |
+| B_CLK no later than its read registers (own check, flat) | met | at least +0.007 ns (slow) and +0.003 ns (fast) in all eight SRAMs | b1736ed, clean_6 |
+| Gate-level bench runs (sign-off's gatesim, no cell delays) | pass | 24 of 24 items at each level on the synthesized and the final netlist: the partition's netlist in all four places under the top's RTL, the top's netlist with the partitions as RTL; no run has both levels' netlists together | b1736ed, clean_6 |
+| Scan shift through every chain (own check) | intact | all ten top chains and both partition chains on the final netlists | b1736ed, clean_6 |
+| Partition utilization and floorplan (own check) | 52% | 50.4% once routed, inside the check's window of 50 to 52%: passes | b1736ed, clean_6 |
+| Top channels and floorplan (own check) | at most 40 um | passes on the routed top (36.96 um and 36.54 um) | b1736ed, clean_6 |
+| Static IR drop | 1.0% a level, 2% in all (own split) | partition 0.072% (VDD) and 0.071% (VSS), top 0.251% (VDD) and 0.199% (VSS), 0.322% in all on VDD: the split passes | b1736ed, clean_6 |
+| TopMetal2 spacing, TM2.bR (own check) | met | 0 pairs in both final GDS files | b1736ed, clean_6 |
+| Antenna at partition pins (sign-off's check, from the partition LEF's antenna areas) | judged and met | sign-off's antenna check passes on the routed top with the partition LEF's areas | b1736ed, clean_6 |
+| DRC and LVS | clean | both levels clean: partition DRC 3 of 3 and LVS 10 of 10; top DRC 3 of 3 (1 h 55 min) and LVS 11 of 11, with the partition accepted on its own sign-off of the same GDS | b1736ed, clean_6 |
 | Port budgets (AFE 5.0, servo 10.0, detectors 4.2, write bus 3.8 ns) | in the SDC | early sign-off passes on both levels | CI |
-| Cells without buffers and ties (the specification's estimates: 15,000 a partition, 14,000 at the top) | at most 45,000 and 42,000 (1.5 times the locked 30,000 and 28,000) | 30,286 a partition (31,817 as synthesized); the top's size check passes | b53ebc8, clean_5 |
-| Partition outline (locked goal on die_area_um2) | at most 1,680,000 um2 | 1,679,071 um2 (1,295.04 x 1,296.54 um), goal passes at sign-off | b53ebc8, clean_5 |
-| Top die (locked goal on die_area_um2) | at most 10,150,000 um2 | 10,149,815 um2 (3,744.96 x 2,710.26 um), goal passes at sign-off | b53ebc8, clean_5 |
+| Cells without buffers and ties (the specification's estimates: 15,000 a partition, 14,000 at the top) | at most 45,000 and 42,000 (1.5 times the locked 30,000 and 28,000) | 30,286 a partition (31,817 as synthesized), 40,680 at the top (43,174 as synthesized); both size checks pass | b1736ed, clean_6 |
+| Partition outline (locked goal on die_area_um2) | at most 1,680,000 um2 | 1,679,071 um2 (1,295.04 x 1,296.54 um), goal passes at sign-off | b1736ed, clean_6 |
+| Top die (locked goal on die_area_um2) | at most 10,150,000 um2 | 10,149,815 um2 (3,744.96 x 2,710.26 um), goal passes at sign-off | b1736ed, clean_6 |
 | Four-state control outputs after reset | never unknown | none unknown in 8,030 checked cycles | d854c8f, `scripts/xcheck.sh` |
-| Partition timing views against flat timing (`make liberty-check`) | within about 20 ps, pin by pin | fails: on clean_5 with its own views, 1,107 pin checks over 20 ps at the slow corner and 182 at the fast one; adc_data inputs within 17 ps, clk_core inputs -0.078 to +0.054 ns, status outputs up to 0.18 ns, and the reset pins (rst_adc_n +1.205 ns, rst_core_n -0.997 ns) stay over (`runs/clean_5.rst`, `runs/liberty_check.rst`) | b53ebc8, clean_5 |
-| Paths that the routed repair leaves alone (`make eco-drift`) | move by less than about 10 ps | fails: with first global routes kept, median 8.3 ps and largest 191.7 ps on clean_1's top (eco_guides_1), median 24.5 ps and largest 327.2 ps on clean_3's (clk_delay_2), setup at the slow corner (`runs/top_eco_incremental.rst`) | working tree before 9330cf1, eco_guides_1; 8b86827, clk_delay_2 |
+| Partition timing views against flat timing (`make liberty-check`) | within about 20 ps, pin by pin | fails: 721 pin checks over 20 ps at the slow corner and 113 at the fast one; adc_data inputs within 18 ps, clk_core inputs within 29 ps, detector outputs up to 74 ps and status outputs up to 0.197 ns later in the views, and the reset pins (rst_adc_n +1.206 ns, rst_core_n -0.982 ns) and scan_out stay over (`runs/clean_6.rst`, `runs/liberty_check.rst`) | b1736ed, clean_6 |
+| Paths that the routed repair leaves alone (`make eco-drift`) | move by less than about 10 ps | fails: setup at the slow corner moved by 11.8 ps at the median and 91.0 ps at most at the partition, and 14.1 ps and 170.3 ps at the top; an incremental repair, not run by `make`, gave 5.8 ps and 139.3 ps on clean_4's top (`runs/top_eco_incremental_2.rst`) | b1736ed, clean_6; eco_inc_7 |
+| Top bus pins in bit order along their edges | expected by integrators | not met: `flow/tvr_top/pins.tcl` sorts port handles, not names, and the order can change from run to run (pending `pin_order`) | b1736ed, clean_6 |
 
 The cell counts are about twice the specification's estimate at a partition
 and three times at the top: the kit has no full-adder cell, so each Farrow
