@@ -22,13 +22,17 @@ set spine [expr {$die_width - 2 * ($margin + $part_width + $column_channel)}]
 set south_row $margin
 set north_row [expr {$margin + $part_height + $row_channel}]
 
-# Expand port patterns into bit names, in the order given
+# Expand port patterns into bit names, patterns in the order given
+# Each pattern's names are sorted, never its port handles, whose order
+# follows memory addresses and changes from run to run.
 proc pin_names {args} {
     set names {}
     foreach pattern $args {
-        foreach port [lsort -dictionary [get_ports $pattern]] {
-            lappend names [get_name $port]
+        set matched {}
+        foreach port [get_ports $pattern] {
+            lappend matched [get_name $port]
         }
+        lappend names {*}[lsort -dictionary $matched]
     }
     return $names
 }
