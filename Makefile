@@ -43,7 +43,7 @@ signoff:
 	bash scripts/timed.sh views $(MAKE) -f flow/flow.mk views
 	bash scripts/timed.sh checks bash scripts/signoff.sh
 
-.PHONY: signoff-partition signoff-top-flow eco-drift liberty-check
+.PHONY: signoff-partition signoff-top-flow eco-drift liberty-check repeat-check
 # The partition's verdict is read again by scripts/signoff.sh at the end, so
 # a failing partition lets the top's flow, the views and the checks go on.
 signoff-partition:
@@ -62,6 +62,21 @@ eco-drift:
 liberty-check:
 	FLAT_SDC_DIR=$(FLOW_WORK)/views bash scripts/liberty_check.sh $(FLOW_WORK)/results/ihp-sg13g2
 
+# The top's floorplan and placement made a second time in their own folder
+# from the same partition and compared with the first, pin by pin and cell
+# by cell, at the same thread count
+REPEAT_WORK = $(ROOT)/build/repeat/flow
+repeat-check:
+	rm -rf $(REPEAT_WORK)
+	mkdir -p $(REPEAT_WORK)/stamps
+	for kind in results logs reports objects; do \
+		mkdir -p $(REPEAT_WORK)/$$kind/$(FLOW_PLATFORM); \
+		cp -a $(FLOW_WORK)/$$kind/$(FLOW_PLATFORM)/tvr_part $(REPEAT_WORK)/$$kind/$(FLOW_PLATFORM)/; \
+	done
+	cp -a $(FLOW_WORK)/stamps/tvr_part-* $(REPEAT_WORK)/stamps/
+	$(MAKE) -f flow/flow.mk tvr_top-place FLOW_WORK=$(REPEAT_WORK) FLOW_CORES=$(FLOW_CORES)
+	bash scripts/repeat_check.sh $(TOP_RESULTS) $(REPEAT_WORK)/results/$(FLOW_PLATFORM)/tvr_top/base 2_floorplan 3_place
+
 # Proofs that the surviving mutants change no output
 mutant-proofs:
 	bash tests/mutants/run.sh
@@ -70,6 +85,7 @@ mutant-proofs:
 check-faults:
 	bash tests/xcheck/bad_input.sh
 	bash tests/floorplan/bad_input.sh
+	bash tests/repeat/bad_input.sh
 	bash tests/scan/bad_input.sh $(FLOW_WORK)/results/ihp-sg13g2/tvr_part/base/6_final.v
 	FLAT_RUN=$(FLOW_WORK)/results/ihp-sg13g2/tvr_part/base bash tests/flat/bad_input.sh
 	bash tests/tm2/bad_input.sh

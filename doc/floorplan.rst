@@ -94,6 +94,69 @@ Both lanes, the fit broadcast register, the time base and the register file
 share the middle of the spine, and no cell lies behind an SRAM. The
 partition pins behind the SRAMs reach the spine over them on Metal5.
 
+Top pins
+--------
+
+The north and south pins are Metal2 stubs on the 0.48 um track grid and the
+west and east pins Metal3 stubs on the 0.42 um grid. Every bus is placed in
+bit order, lowest bit to the west on the north and south edges, at a fixed
+pitch that is a whole number of tracks. ``flow/tvr_top/pins.tcl`` places
+them, and the top's floorplan check fails on a bus out of order, on a pitch
+that varies inside a bus, and on a write-bus bit whose two pins are not at
+the same x.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 38 10 42
+
+   * - Edge
+     - Pins, west to east
+     - Pitch (um)
+     - Reason
+   * - north, middle
+     - ``wbus_in[0]`` to ``wbus_in[143]``
+     - 1.92
+     - Centred on the spine. Each bit enters at the x where it leaves, so a
+       chip-level route passes straight through the block and the bus's
+       two pipeline registers lie on that line, clear of the stamp SRAMs.
+   * - south, middle
+     - ``wbus_out[0]`` to ``wbus_out[143]``
+     - 1.92
+     - At the same x as ``wbus_in``.
+   * - north, west of the bus
+     - ``scan_en``, ``test_mode``, ``scan_in``, ``svo_band0``,
+       ``svo_band1``, ``rst_svo_n``, ``clk_svo``
+     - 3.84
+     - The servo clock next to the bus puts the root of its tree near the
+       spine's centre line, from which it reaches both detectors and both
+       stamp SRAMs at the same length.
+   * - north, east of the bus
+     - ``clk_core``, ``rst_core_n``, ``reg_req``, ``reg_write``,
+       ``reg_addr``, ``reg_wdata``, ``reg_ack``, ``reg_rdata``, ``irq``
+     - 2.88
+     - The core clock next to the bus starts its tree near the centre line,
+       which balances the west and east partitions. The register port keeps
+       its four groups together for one chip-level route.
+   * - south, west
+     - ``det2_valid``, ``det2_data``, ``det0_valid``, ``det0_data``
+     - 1.92
+     - Beside the west partition pair, whose words the detector output
+       registers take. The south partition's bus lies outermost, so the
+       north partition's wires run down inside it without crossing. The row
+       starts 80.64 um inside the spine, clear of the stamp SRAM's column,
+       which blocks the lower layers.
+   * - south, east
+     - ``scan_out``, ``det1_valid``, ``det1_data``, ``det3_valid``,
+       ``det3_data``
+     - 1.92
+     - As on the west side, mirrored, with the scan outputs between the
+       write bus and the detector buses.
+   * - west and east
+     - each quad's ``adcN_data``, ``clk_adcN`` and ``rst_adcN_n``
+     - as the partition
+     - Level with the partition's own pin, so each wire runs straight
+       across the margin.
+
 Clocking
 --------
 

@@ -65,6 +65,56 @@ proc pin_height {name} {
     return [expr {([$box yMin] + [$box yMax]) / 2.0 / [$die dy]}]
 }
 
+# Return a port's pin centre along its edge in um, x on north and south, y on west and east
+proc pin_position {name} {
+    set box [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBBox]
+    if {[pin_edge $name] in {north south}} {
+        return [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    }
+    return [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Return a bus's bit positions along its edge, lowest bit first
+proc bus_positions {bus} {
+    set bits {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[regexp "^${bus}\\\[(\\d+)\\\]\$" [$bterm getName] -> bit]} {
+            lappend bits $bit
+        }
+    }
+    set positions {}
+    foreach bit [lsort -integer $bits] {
+        lappend positions $bit [pin_position "$bus\[$bit\]"]
+    }
+    return $positions
+}
+
+# Check that a bus's bits lie along its edge in bit order, at a fixed pitch if asked
+proc check_bus_order {bus {fixed_pitch 0}} {
+    set positions [bus_positions $bus]
+    set wrong {}
+    set steps {}
+    set direction 0
+    foreach {bit position} $positions {
+        if {[info exists last]} {
+            set step [expr {$position - $last}]
+            lappend steps [format %.2f $step]
+            if {$direction == 0} {
+                set direction [expr {$step > 0 ? 1 : -1}]
+            }
+            if {$step * $direction <= 0} {
+                lappend wrong "$bus\[$last_bit\] at $last and $bus\[$bit\] at $position"
+            }
+        }
+        set last $position
+        set last_bit $bit
+    }
+    set pitches [lsort -real -unique $steps]
+    set count [expr {[llength $positions] / 2}]
+    set passed [expr {$count > 1 && ![llength $wrong] && (!$fixed_pitch || [llength $pitches] == 1)}]
+    verdict $passed "$count bits of $bus in bit order[expr {$fixed_pitch ? " at a fixed pitch (found [lrange $pitches 0 3] um)" : ""}][expr {[llength $wrong] ? ": out of order [lrange $wrong 0 2]" : ""}]"
+}
+
 # Check that every bit of each port group lies on its edge, in a band of height
 proc check_pins {patterns edge {low 0.0} {high 1.0}} {
     set wrong {}
@@ -393,6 +443,26 @@ if {$level eq "tvr_part"} {
     check_pins {clk_adc2 rst_adc2_n adc2_data*} west 0.0 0.5
     check_pins {clk_adc1 rst_adc1_n adc1_data*} east 0.5 1.0
     check_pins {clk_adc3 rst_adc3_n adc3_data*} east 0.0 0.5
+
+    # Buses in bit order, north and south ones at a fixed pitch
+    foreach bus {wbus_in wbus_out det0_data det1_data det2_data det3_data reg_addr reg_wdata reg_rdata
+        scan_in scan_out svo_band0 svo_band1} {
+        check_bus_order $bus 1
+    }
+    foreach bus {adc0_data adc1_data adc2_data adc3_data} {
+        check_bus_order $bus
+    }
+
+    # Write bus straight through, bit n in and out at the same x
+    set skewed {}
+    foreach {bit position} [bus_positions wbus_in] {
+        set out [pin_position "wbus_out\[$bit\]"]
+        if {abs($out - $position) > 0.001} {
+            lappend skewed "wbus_in\[$bit\] at $position, wbus_out\[$bit\] at $out"
+        }
+    }
+    verdict [expr {![llength $skewed]}] \
+        "every wbus_in bit enters at the x where its wbus_out bit leaves[expr {[llength $skewed] ? ": [lrange $skewed 0 2]" : ""}]"
 
     # Chains 0 to 7 through the partitions, chain N in partition N/2
     for {set chain 0} {$chain < 8} {incr chain} {

@@ -59,6 +59,18 @@ floorplan() {
   make --no-print-directory -f flow/flow.mk "$level-check" TVR_STAGE=6_final
 }
 
+# Make the top's floorplan and placement again beside the command
+# Its verdict is taken with the own checks below.
+mkdir -p "$out"
+make --no-print-directory repeat-check > "$out/repeat_check.log" 2>&1 &
+repeat_job=$!
+repeated() {
+  wait "$repeat_job"
+  local status=$?
+  grep "^repeat_check" "$out/repeat_check.log"
+  [ $status -eq 0 ]
+}
+
 # The command on each level, the partition first
 step "tvr_part: signoff" signed_off tvr_part
 step "tvr_top: signoff" signed_off tvr_top
@@ -66,10 +78,13 @@ step "tvr_top: signoff" signed_off tvr_top
 # Own checks of the targets that the command does not measure
 step "tvr_part: utilization and floorplan" floorplan tvr_part
 step "tvr_top: channels and floorplan" floorplan tvr_top
+step "tvr_top: floorplan and placement repeat" repeated
 step "tvr_part: scan shift" bash scripts/scan_shift.sh tvr_part "$part/6_final.v"
 step "tvr_top: scan shift" bash scripts/scan_shift.sh tvr_top "$top/6_final.v" "$part/6_final.v"
 step "flat timing" env FLAT_SDC_DIR="$work/views" bash scripts/flat_timing.sh "$top/6_final.v" "$top/6_final.spef" "$part/6_final.v" "$part/6_final.spef"
 step "flat clock insertion and skew" env FLAT_SDC_DIR="$work/views" bash scripts/clock_tree.sh "$top/6_final.v" "$top/6_final.spef" "$part/6_final.v" "$part/6_final.spef"
+step "tvr_part: timing views against flat timing" env FLAT_SDC_DIR="$work/views" bash scripts/liberty_check.sh tvr_part "$work/results/ihp-sg13g2"
+step "tvr_top: timing views against flat timing" env FLAT_SDC_DIR="$work/views" bash scripts/liberty_check.sh tvr_top "$work/results/ihp-sg13g2"
 step "tvr_top: TopMetal2 spacing" "${PYTHON_EXE:-python3}" scripts/tm2_spacing.py "$top/6_final.gds" tvr_top
 step "tvr_part: TopMetal2 spacing" "${PYTHON_EXE:-python3}" scripts/tm2_spacing.py "$part/6_final.gds" tvr_part --no-topmetal2
 step "proofs of the surviving mutants" bash tests/mutants/run.sh

@@ -36,14 +36,6 @@ proc pin_names {args} {
     }
     return $names
 }
-proc bits {name from to} {
-    set names {}
-    set step [expr {$from <= $to ? 1 : -1}]
-    for {set bit $from} {$bit != $to + $step} {incr bit $step} {
-        lappend names "$name\[$bit\]"
-    }
-    return $names
-}
 
 # Place one pin on an edge, centred on a track of its layer
 # North and south pins are Metal2 stubs on the 0.48 um grid, west and east
@@ -61,32 +53,50 @@ proc put_pin {name edge position} {
     }
 }
 
-# Spread pins evenly over a stretch of the spine's north or south edge
-proc spread {names edge from to} {
-    upvar spine_left left spine spine die_width die_width die_height die_height
-    set start [expr {$left + $from * $spine}]
-    set step [expr {($to - $from) * $spine / [llength $names]}]
+# Place a row of pins west to east at a fixed pitch from a first position
+# The first position is taken to the track grid, and the pitch is a whole
+# number of tracks, so that every pin lies on a track.
+proc pin_row {names edge first pitch} {
+    upvar die_width die_width die_height die_height
+    set first [expr {round($first / 0.48) * 0.48}]
     set index 0
     foreach name $names {
-        put_pin $name $edge [expr {$start + ($index + 0.5) * $step}]
+        put_pin $name $edge [expr {$first + $index * $pitch}]
         incr index
     }
+    return [expr {$first + ($index - 1) * $pitch}]
 }
 
-# North edge: the write bus in two halves above the stamp SRAMs' corridors,
-# the other north ports between them
-spread [bits wbus_in 0 71] north 0.02 0.30
-spread [pin_names clk_core rst_core_n clk_svo rst_svo_n svo_band0* svo_band1* reg_req reg_write \
-    reg_addr* reg_wdata* reg_ack reg_rdata* irq scan_en test_mode scan_in*] north 0.32 0.68
-spread [bits wbus_in 72 143] north 0.70 0.98
+# Write bus straight through the middle of the spine
+# Bit n enters north and leaves south at the same x, so that a chip-level
+# route passes straight through the block, and its two pipeline stages
+# lie on that line, clear of the stamp SRAMs at the spine's sides.
+set pitch 1.92
+set centre [expr {$spine_left + $spine / 2.0}]
+set bus_first [expr {$centre - 143 * $pitch / 2.0}]
+set bus_last [pin_row [pin_names wbus_in*] north $bus_first $pitch]
+pin_row [pin_names wbus_out*] south $bus_first $pitch
 
-# South edge: the write bus at the ends, the west quads' outputs, the scan
-# outputs and the east quads' outputs between them
-spread [bits wbus_out 0 71] south 0.02 0.25
-spread [pin_names det0_valid det0_data* det2_valid det2_data*] south 0.26 0.48
-spread [pin_names scan_out*] south 0.48 0.52
-spread [pin_names det1_valid det1_data* det3_valid det3_data*] south 0.52 0.74
-spread [bits wbus_out 72 143] south 0.75 0.98
+# North edge, west of the bus: test ports outermost, then the servo bands
+# and the servo clock next to the bus
+set gap 20.16
+set north_west [pin_names scan_en test_mode scan_in* svo_band0* svo_band1* rst_svo_n clk_svo]
+pin_row $north_west north [expr {$bus_first - $gap - ([llength $north_west] - 1) * 2 * $pitch}] [expr {2 * $pitch}]
+
+# North edge, east of the bus: the core clock and reset next to the bus,
+# then the register port
+set north_east [pin_names clk_core rst_core_n reg_req reg_write reg_addr* reg_wdata* reg_ack reg_rdata* irq]
+pin_row $north_east north [expr {$bus_last + $gap}] [expr {1.5 * $pitch}]
+
+# South edge: each detector bus beside the partition pair that drives it
+# The south partitions' buses lie outermost, so that the north partitions'
+# wires run down inside them without crossing. The rows start clear of the
+# stamp SRAMs' columns at the spine's sides, which block the lower layers.
+set clearance 80.64
+set south_west [pin_names det2_valid det2_data* det0_valid det0_data*]
+pin_row $south_west south [expr {$spine_left + $clearance}] $pitch
+set south_east [pin_names scan_out* det1_valid det1_data* det3_valid det3_data*]
+pin_row $south_east south [expr {$spine_left + $spine - $clearance - ([llength $south_east] - 1) * $pitch}] $pitch
 
 # West and east edges: each sample port level with its partition's own pin
 # Mirroring about the vertical axis keeps every pin's height, so each wire
