@@ -85,6 +85,7 @@ mutant-proofs:
 check-faults:
 	bash tests/xcheck/bad_input.sh
 	bash tests/floorplan/bad_input.sh
+	bash tests/floorplan/bad_pin_order.sh
 	bash tests/repeat/bad_input.sh
 	bash tests/scan/bad_input.sh $(FLOW_WORK)/results/ihp-sg13g2/tvr_part/base/6_final.v
 	FLAT_RUN=$(FLOW_WORK)/results/ihp-sg13g2/tvr_part/base bash tests/flat/bad_input.sh
