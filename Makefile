@@ -43,7 +43,7 @@ signoff:
 	bash scripts/timed.sh views $(MAKE) -f flow/flow.mk views
 	bash scripts/timed.sh checks bash scripts/signoff.sh
 
-.PHONY: signoff-partition signoff-top-flow eco-drift liberty-check repeat-check
+.PHONY: signoff-partition signoff-top-flow eco-drift liberty-check repeat-check gatesim-both
 # The partition's verdict is read again by scripts/signoff.sh at the end, so
 # a failing partition lets the top's flow, the views and the checks go on.
 signoff-partition:
@@ -77,6 +77,10 @@ repeat-check:
 	$(MAKE) -f flow/flow.mk tvr_top-place FLOW_WORK=$(REPEAT_WORK) FLOW_CORES=$(FLOW_CORES)
 	bash scripts/repeat_check.sh $(TOP_RESULTS) $(REPEAT_WORK)/results/$(FLOW_PLATFORM)/tvr_top/base 2_floorplan 3_place
 
+# Bench runs on both levels' final netlists together
+gatesim-both:
+	bash scripts/gatesim_both.sh $(TOP_RESULTS)/6_final.v $(PART_RESULTS)/6_final.v
+
 # Proofs that the surviving mutants change no output
 mutant-proofs:
 	bash tests/mutants/run.sh
@@ -87,6 +91,7 @@ check-faults:
 	bash tests/floorplan/bad_input.sh
 	bash tests/floorplan/bad_pin_order.sh
 	bash tests/repeat/bad_input.sh
+	bash tests/gatesim/bad_input.sh $(TOP_RESULTS)/6_final.v $(PART_RESULTS)/6_final.v
 	bash tests/scan/bad_input.sh $(FLOW_WORK)/results/ihp-sg13g2/tvr_part/base/6_final.v
 	FLAT_RUN=$(FLOW_WORK)/results/ihp-sg13g2/tvr_part/base bash tests/flat/bad_input.sh
 	bash tests/tm2/bad_input.sh

@@ -71,6 +71,18 @@ repeated() {
   [ $status -eq 0 ]
 }
 
+# Run the bench on both levels' final netlists beside the command
+gatesim_work=$(dirname "$out")/gatesim_both
+GATESIM_JOBS=3 GATESIM_WORK=$gatesim_work bash scripts/gatesim_both.sh "$top/6_final.v" "$part/6_final.v" \
+  > "$out/gatesim_both.log" 2>&1 &
+gatesim_job=$!
+simulated() {
+  wait "$gatesim_job"
+  local status=$?
+  tail -n 12 "$out/gatesim_both.log"
+  [ $status -eq 0 ]
+}
+
 # The command on each level, the partition first
 step "tvr_part: signoff" signed_off tvr_part
 step "tvr_top: signoff" signed_off tvr_top
@@ -81,6 +93,7 @@ step "tvr_top: channels and floorplan" floorplan tvr_top
 step "tvr_top: floorplan and placement repeat" repeated
 step "tvr_part: scan shift" bash scripts/scan_shift.sh tvr_part "$part/6_final.v"
 step "tvr_top: scan shift" bash scripts/scan_shift.sh tvr_top "$top/6_final.v" "$part/6_final.v"
+step "both levels: gate-level bench runs" simulated
 step "flat timing" env FLAT_SDC_DIR="$work/views" bash scripts/flat_timing.sh "$top/6_final.v" "$top/6_final.spef" "$part/6_final.v" "$part/6_final.spef"
 step "flat clock insertion and skew" env FLAT_SDC_DIR="$work/views" bash scripts/clock_tree.sh "$top/6_final.v" "$top/6_final.spef" "$part/6_final.v" "$part/6_final.spef"
 step "tvr_part: timing views against flat timing" env FLAT_SDC_DIR="$work/views" bash scripts/liberty_check.sh tvr_part "$work/results/ihp-sg13g2"
