@@ -43,7 +43,7 @@ signoff:
 	bash scripts/timed.sh views $(MAKE) -f flow/flow.mk views
 	bash scripts/timed.sh checks bash scripts/signoff.sh
 
-.PHONY: signoff-partition signoff-top-flow eco-drift liberty-check repeat-check gatesim-both
+.PHONY: signoff-partition signoff-top-flow eco-drift liberty-check repeat-check gatesim-both integration-figures
 # The partition's verdict is read again by scripts/signoff.sh at the end, so
 # a failing partition lets the top's flow, the views and the checks go on.
 signoff-partition:
@@ -81,6 +81,10 @@ repeat-check:
 gatesim-both:
 	bash scripts/gatesim_both.sh $(TOP_RESULTS)/6_final.v $(PART_RESULTS)/6_final.v
 
+# Figures of the integration notes from a finished make signoff
+integration-figures:
+	$(PYTHON_EXE) scripts/integration_figures.py --run $(RUN) --flow $(FLOW_WORK) --signoff $(SIGNOFF_OUT)
+
 # Proofs that the surviving mutants change no output
 mutant-proofs:
 	bash tests/mutants/run.sh
@@ -91,6 +95,7 @@ check-faults:
 	bash tests/floorplan/bad_input.sh
 	bash tests/floorplan/bad_pin_order.sh
 	bash tests/repeat/bad_input.sh
+	bash tests/figures/bad_input.sh
 	bash tests/gatesim/bad_input.sh $(TOP_RESULTS)/6_final.v $(PART_RESULTS)/6_final.v
 	bash tests/scan/bad_input.sh $(FLOW_WORK)/results/ihp-sg13g2/tvr_part/base/6_final.v
 	FLAT_RUN=$(FLOW_WORK)/results/ihp-sg13g2/tvr_part/base bash tests/flat/bad_input.sh

@@ -12,11 +12,10 @@ the hardened partition ``tvr_part`` inside it. For chip integration you need
 only the views of ``tvr_top``. The partition's views are handed over as
 well, so that you can time or check the block across its hierarchy.
 
-The figures below come from the release run of release 1.0, the sixth clean
-``make signoff`` (run clean_6, commit b1736ed), unless they name another
-run. Both levels were signed off in that run. The few figures that clean_6
-did not measure name the run that did, such as the first clean run (clean_1,
-commit 9525ecd).
+The figures below come from one ``make signoff``, run |run| (commit
+|commit|), in which both levels were signed off. Its tables and figures are
+written into these notes from that run's reports and logs by
+``scripts/integration_figures.py``.
 
 Clocks
 ------
@@ -29,8 +28,12 @@ other. A sample clock may run at 90 or 60 MHz and must never be faster than
 
 Insertion is measured flat across both levels, from the block's clock port
 to every register and SRAM clock pin, at the slow and fast corners with the
-routed parasitics (``scripts/clock_tree.sh``). The ``clk_adcN`` figures span
-the four quads.
+routed parasitics (``scripts/clock_tree.sh``). Insertion and skew are
+measured without the on-chip variation derate, because their limits apply to
+the tree itself. The ``clk_adcN`` figures span the four quads, and their skew
+is the largest of the four.
+
+.. generated clocks begin
 
 .. list-table::
    :header-rows: 1
@@ -77,12 +80,17 @@ the four quads.
      - 1.022 (clean_1)
      - 0.112
 
-The mean is the average arrival at the clock's registers, SRAMs left out,
-as the constraints measure it. The flat check does not report it, so the
-figures are clean_1's flat measurement. The port budgets below are counted
-from the top's register nearest the mean of the top's own registers. The
-hand-off constraints name these reference registers, and the top's sign-off
-gives their arrivals.
+.. generated clocks end
+
+The mean is taken as the constraints take it for the port budgets. Each
+register's arrival is the midpoint of its early and late clock latency, with
+the 5% derate in force, and the mean is the average of these arrivals over
+the clock's registers of both levels, SRAMs left out. The port budgets below
+are counted from the top's register nearest the mean of the top's own
+registers. The hand-off constraints name these reference registers, and the
+top's sign-off gives their arrivals.
+
+.. generated reference-registers begin
 
 .. list-table:: Reference registers of the port budgets, clean_6
    :header-rows: 1
@@ -101,13 +109,18 @@ gives their arrivals.
      - 2.470
      - 0.989
 
+.. generated reference-registers end
+
 Every clock meets its insertion and skew limits at both corners. Every
 SRAM's read clock (``B_CLK``) arrives ahead of its read registers in the
-flat measurement, as the design requires, by at least 0.007 ns at the slow
-corner and 0.003 ns at the fast corner.
+flat measurement, as the design requires, by at least
+|read clock margin slow| at the slow corner and |read clock margin fast| at
+the fast corner.
 
 Inside the partition alone, timed from its own clock pins as its sign-off
 times it, the clocks reach the partition's registers as follows.
+
+.. generated partition-clocks begin
 
 .. list-table:: Partition clocks from its own pins in ns, clean_6
    :header-rows: 1
@@ -128,6 +141,8 @@ times it, the clocks reach the partition's registers as follows.
      - 1.470
      - 0.610 to 0.715
      - 0.640
+
+.. generated partition-clocks end
 
 In shift mode every clock port carries the tester's clock ``clk_test`` at
 40 ns (25 MHz).
@@ -254,7 +269,7 @@ of the top, so in the hand-off constraints the budgets of ``adc0_data`` to
 ``adc3_data`` and of the odd chains' scan ports name no reference register.
 The timers then count them from the clock at the block's port and not from
 the partitions' registers, which see the edge later by the ``clk_adcN``
-insertion given under Clocks (1.425 to 1.618 ns at the slow corner).
+insertion given under Clocks (|adc insertion slow| at the slow corner).
 
 .. list-table:: Functional mode (func)
    :header-rows: 1
@@ -345,6 +360,8 @@ every reset port high while you shift, so that the other reset synchronizers
 stay released. Reset synchronizer and retiming flops are in no chain, and
 each chain stays in one clock domain, so no lockup latch is needed.
 
+.. generated scan-chains begin
+
 .. list-table::
    :header-rows: 1
    :widths: 10 40 25 25
@@ -370,11 +387,13 @@ each chain stays in one clock domain, so no lockup latch is needed.
      - clk_svo
      - 598
 
+.. generated scan-chains end
+
 Chain N enters on ``scan_in[N]`` (north edge) and leaves on ``scan_out[N]``
-(south edge). The lengths were traced in the final netlists and are the same
-as in clean_1, clean_4 and clean_5. A shift simulation passed through every
-chain of both levels (``scripts/scan_shift.sh``). The longest chain takes
-5,996 shift cycles, 240 us at 25 MHz.
+(south edge). The lengths were traced in the final netlists. A shift
+simulation passed through every chain of both levels
+(``scripts/scan_shift.sh``). The longest chain takes |longest chain| shift
+cycles, |longest chain time| at 25 MHz.
 
 Power
 -----
@@ -390,6 +409,8 @@ where they run beside it for more than 50 um (the kit's TM2.bR).
 The specification allows 2% static IR drop per rail. The block shares it
 out as 1.0% at the top and 1.0% in the partition, since the drops of the two
 levels add.
+
+.. generated ir-drop begin
 
 .. list-table::
    :header-rows: 1
@@ -412,16 +433,19 @@ levels add.
      - 0.322%
      - 0.269%
 
+.. generated ir-drop end
+
 Each level's figures are the worst static drops in its own sign-off report,
-3.01 mV and 2.38 mV at 1.2 V at the top and 0.858 mV and 0.848 mV in the
-partition. The top's sign-off counts each partition with the 59.95 mW of the
-partition's own sign-off run. The IR-drop split (``scripts/ir_split.py``)
-reads both reports, adds the two levels' drops and passes on both rails.
+|top VDD drop| and |top VSS drop| at 1.2 V at the top and |part VDD drop| and
+|part VSS drop| in the partition. The top's sign-off counts each partition
+with the |part power| of the partition's own sign-off run. The IR-drop split
+(``scripts/ir_split.py``) reads both reports, adds the two levels' drops and
+passes on both rails.
 
 Pins
 ----
 
-The tables below are generated from each level's abstract LEF of clean_6.
+The tables below are generated from each level's abstract LEF of run |run|.
 Every signal pin of the top is on Metal2 (north and south edges) or Metal3
 (west and east edges). The east partitions are mirrored about the vertical
 axis at the top, so a partition's west edge faces the die's east edge there.
@@ -441,9 +465,10 @@ Hand-off views
 
 ``make views`` writes the hand-off views of both routed levels to
 ``build/flow/views``. Each Liberty file is written in a session that loads
-only its own corner, from the functional constraints with no driver on the
-clock ports. Each SPEF is the final extraction, which is the one that
-sign-off makes, with that corner's capacitance scale in its header.
+only its own corner, from the level's routed database with its extracted
+parasitics and its functional constraints (see Timing views below). Each
+SPEF is the final extraction, which is the one that sign-off makes, with
+that corner's capacitance scale in its header.
 
 .. list-table::
    :header-rows: 1
@@ -456,7 +481,7 @@ sign-off makes, with that corner's capacitance scale in its header.
    * - ``LEVEL.lef``
      - abstract with pins, blockages and each pin's antenna areas
    * - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
-     - timing views at 1.08 V 125 C, 1.20 V 25 C and 1.32 V -40 C, functional mode
+     - timing views at 1.08 V 125 C, 1.20 V 25 C and 1.32 V -40 C, functional mode, with early and late output arcs
    * - ``LEVEL.v``
      - final netlist, without fill and other physical cells
    * - ``LEVEL_slow.spef``, ``LEVEL_typ.spef``, ``LEVEL_fast.spef``
@@ -483,6 +508,8 @@ Use the views as follows:
 The top's sign-off times the partitions with their timing views, and flat
 timing times both levels' netlists and parasitics together. They gave these
 worst slacks.
+
+.. generated worst-slack begin
 
 .. list-table:: Worst slack in ns, clean_6
    :header-rows: 1
@@ -517,6 +544,8 @@ Sign-off also timed the typical corner, with at least +2.245 ns of setup and
 +0.163 ns of hold. Note that flat timing reads 21 ps less hold at the fast
 corner than sign-off does. The partition's own sign-off gave +0.629 ns of
 setup and +0.043 ns of hold.
+
+.. generated worst-slack end
 
 The partition's timing views are not accurate enough to replace flat timing.
 The views handed over are tables over the input slew, and they carry the
@@ -633,10 +662,25 @@ Open items
   change from run to run. Take each bit's position from the LEF of this
   release, not from its neighbours. The fix moves pins and waits for the
   next clean run.
-* The flat clock check does not report the mean arrival, so the Mean columns
-  under Clocks are still clean_1's.
 * The DRC of both levels left out the kit's density rules. Both release runs
   also left out the kit's extra DRC rules, as the command does at a release
   of over 10,000 cells, while the normal sign-off of each level ran them.
 * The block's own timing views (``tvr_top_*.lib``) were not compared with
   flat timing.
+
+.. generated values begin
+
+.. |run| replace:: clean_6
+.. |commit| replace:: b1736ed
+.. |adc insertion slow| replace:: 1.425 to 1.618 ns
+.. |read clock margin slow| replace:: 0.007 ns
+.. |read clock margin fast| replace:: 0.003 ns
+.. |longest chain| replace:: 5,996
+.. |longest chain time| replace:: 240 us
+.. |top VDD drop| replace:: 3.01 mV
+.. |top VSS drop| replace:: 2.38 mV
+.. |part VDD drop| replace:: 0.858 mV
+.. |part VSS drop| replace:: 0.848 mV
+.. |part power| replace:: 59.95 mW
+
+.. generated values end

@@ -19,6 +19,72 @@ foreach {pattern limits} {clk_core {5.1 0.7} clk_adc* {4.6 0.5} clk_svo {2.7 0.5
     if {![dict exists $targets $pattern]} { dict set targets $pattern $limits }
 }
 
+# Find the edge that the constraints take as a register's clock edge
+# A clock gate's enable pin leads to a clock and is no sink of the tree.
+proc mean_edge {vertex} {
+    set active ""
+    set edges [$vertex out_edge_iterator]
+    while {[$edges has_next]} {
+        set edge [$edges next]
+        if {[$edge role] ni {"Reg Clk to Q" "Latch En to Q" combinational}} continue
+        if {[sta::is_clock [$edge to_pin]]} {
+            set active ""
+            break
+        }
+        set active [[lindex [$edge timing_arcs] 0] from_edge_name]
+    }
+    $edges finish
+    return $active
+}
+
+# Find a clock's early and late latency at a register
+# Every source edge of the clock counts, as in the constraints.
+proc early_and_late {vertex edge clock} {
+    set early ""
+    set late ""
+    foreach side {min max} {
+        set paths [$vertex path_iterator $edge $side]
+        while {[$paths has_next]} {
+            set path [$paths next]
+            if {![regexp {(\S+) ([v^]) \(clock (prop|ideal)\)} [$path tag] -> name mark kind]} continue
+            if {$name ne $clock} continue
+            set source_edge [expr {$mark eq "^" ? "rise" : "fall"}]
+            set time [expr {([$path arrival] - [[sta::find_clock $clock] time $source_edge]) * 1e9}]
+            if {$early eq "" || $time < $early} { set early $time }
+            if {$late eq "" || $time > $late} { set late $time }
+        }
+        $paths finish
+    }
+    return [list $early $late]
+}
+
+# Take each clock's mean arrival as the port budgets take it
+# The constraints count port budgets from the mean over the clock's
+# registers of each one's latency midway between its early and late arrival,
+# with the derates in force and the SRAMs left out. It is measured here over
+# every register of the netlists read, before the derate is taken away.
+sta::worst_slack_cmd max
+set means {}
+foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
+    set sum 0.0
+    set count 0
+    foreach pin [all_registers -clock_pins -clock $clock] {
+        if {[string match RM_IHPSG13_* [get_property [$pin instance] ref_name]]} continue
+        set vertex [lindex [$pin vertices] 0]
+        set edge [mean_edge $vertex]
+        if {$edge eq ""} continue
+        lassign [early_and_late $vertex $edge $clock] early late
+        if {$early eq ""} continue
+        set sum [expr {$sum + ($early + $late) / 2.0}]
+        incr count
+    }
+    if {$count} {
+        dict set means $clock [format "mean %.3f ns over %d registers" [expr {$sum / $count}] $count]
+    } else {
+        dict set means $clock "no mean (no register but SRAMs)"
+    }
+}
+
 # Measure the tree without the derate
 # The targets apply to the tree itself, and the constraints' 5% derate,
 # which stays in the timing checks, would stretch every figure.
@@ -119,8 +185,10 @@ foreach clock [lsort $clocks] {
             set verdict FAIL
         }
     }
-    puts [format "clock_tree %s %s %s: %d sinks, insertion %.3f to %.3f ns, skew %.3f ns, limits %s ns, %s; earliest %s, latest %s" \
-        $level $corner $clock [dict size $sinks] $minimum $maximum $skew [join $limits " and "] $verdict $earliest $latest]
+    set period [get_property [get_clocks $clock] period]
+    puts [format "clock_tree %s %s %s: %d sinks, insertion %.3f to %.3f ns, skew %.3f ns, %s, period %.3f ns, limits %s ns, %s; earliest %s, latest %s" \
+        $level $corner $clock [dict size $sinks] $minimum $maximum $skew [dict get $means $clock] $period \
+        [join $limits " and "] $verdict $earliest $latest]
 }
 
 # Hold each read port's clock ahead of its read registers
