@@ -64,3 +64,7 @@ clean_6,b1736ed,tvr_top,6_final,0.104,0.000,0.080,0,0,958711,release run of rele
 liberty_check_5,b1736ed,tvr_top,6_final,,,,,,,liberty check on clean_6 with its own views: 721 (slow) and 113 (fast) pin checks over 20 ps; clk_core inputs -0.027 to +0.029 ns at slow
 eco_drift_6,b1736ed,tvr_part,6_final,,,,,,,make eco-drift on clean_6: untouched setup paths at slow moved 11.8 ps median and 91.0 ps at most
 eco_drift_6,b1736ed,tvr_top,6_final,,,,,,,make eco-drift on clean_6: untouched setup paths at slow moved 14.1 ps median and 170.3 ps at most
+pins_1,3766d6e,tvr_part,6_final,0.629,0.000,0.043,0,0,1679071,make signoff of the top's new pins: partition identical to clean_6 stage for stage; SIGNOFF PASS (29 checks)
+pins_1,3766d6e,tvr_top,5_1_grt,-0.15,,-0.08,0,,,global route of the new pins: no overflow; 603 hold buffers after the tree
+pins_1,3766d6e,tvr_top,5_4_eco,-0.35,,0.02,0,0,,routed repair: +0.24 ns setup before routing again and -0.35 ns after (u_lane0 step to select; scan_en to u_lane1); not signed off (run stopped at landing)
+repeat_1,3766d6e,tvr_top,3_place,,,,,,,make repeat-check beside pins_1: 1008 pin shapes and 50872 cells identical at 2_floorplan and 3_place

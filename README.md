@@ -51,10 +51,34 @@ Open at release, each listed in `signoff/pending` with its figures:
 - The top's bus pins on the spine's north and south edges are not in bit
   order, because `flow/tvr_top/pins.tcl` sorts port handles and not names,
   and their order can change from run to run. clean_5 and clean_6 placed
-  the servo band pins in different orders from the same inputs. The fix
-  moves pins and waits for the next clean run.
+  the servo band pins in different orders from the same inputs.
 - No gate-level run has both levels' netlists together, and no gate-level
   run has cell or wire delays.
+
+## Since release 1.0
+
+The commits after release 1.0 prepare release 1.1, which is not released
+yet. The RTL stays frozen, and release 1.0 stays buildable at b1736ed.
+
+- Every top bus lies in bit order at a fixed pitch, the write bus passes
+  straight through the middle of the spine (bit n enters and leaves at the
+  same x), and each detector bus sits beside the partition pair that drives
+  it (commit 3766d6e, *Floorplan, clocking and power*). The top's floorplan
+  check fails on a bus out of order. Two builds of the top's floorplan and
+  placement from the same inputs at eight threads gave identical pins and
+  cells (`make repeat-check`, `runs/top_pins_repeat.rst`).
+- `make gatesim-both` runs five bench cases on the top's netlist with the
+  partition's netlist in all four places (`runs/stop_restart.rst`).
+- `make integration-figures` writes the integration notes' tables from one
+  finished build.
+
+Run pins_1 (`make signoff` of commit 3766d6e, `runs/pins_1.rst`) repeated
+the partition of clean_6 stage for stage (SIGNOFF PASS, setup +0.629 ns,
+hold +0.043 ns) and routed the top with the new pins. The top's routed
+repair reached +0.24 ns of setup, and routing every wire again took it to
+-0.35 ns in the flow's view, on a decoder path in the solver's lane 0 and
+on `scan_en`, whose pin now lies farther from lane 1. The run was stopped
+before the top's sign-off, so these commits are not signed off.
 
 The RTL is frozen at commit d854c8f (`runs/rtl_freeze.rst`).
 
@@ -105,7 +129,7 @@ are the project's scripts (`make signoff` runs them after the command).
 | Four-state control outputs after reset | never unknown | none unknown in 8,030 checked cycles | d854c8f, `scripts/xcheck.sh` |
 | Partition timing views against flat timing (`make liberty-check`) | within about 20 ps, pin by pin | fails: 721 pin checks over 20 ps at the slow corner and 113 at the fast one; adc_data inputs within 18 ps, clk_core inputs within 29 ps, detector outputs up to 74 ps and status outputs up to 0.197 ns later in the views, and the reset pins (rst_adc_n +1.206 ns, rst_core_n -0.982 ns) and scan_out stay over (`runs/clean_6.rst`, `runs/liberty_check.rst`) | b1736ed, clean_6 |
 | Paths that the routed repair leaves alone (`make eco-drift`) | move by less than about 10 ps | fails: setup at the slow corner moved by 11.8 ps at the median and 91.0 ps at most at the partition, and 14.1 ps and 170.3 ps at the top; an incremental repair, not run by `make`, gave 5.8 ps and 139.3 ps on clean_4's top (`runs/top_eco_incremental_2.rst`) | b1736ed, clean_6; eco_inc_7 |
-| Top bus pins in bit order along their edges | expected by integrators | not met: `flow/tvr_top/pins.tcl` sorts port handles, not names, and the order can change from run to run (pending `pin_order`) | b1736ed, clean_6 |
+| Top bus pins in bit order along their edges | expected by integrators | met at 3766d6e, not yet in a release run: every bus in bit order at a fixed pitch and the write bus straight through, checked on pins_1's floorplan; identical pins and placement in two builds (`runs/top_pins_repeat.rst`) | 3766d6e, pins_1 and repeat_1 |
 
 The cell counts are about twice the specification's estimate at a partition
 and three times at the top: the kit has no full-adder cell, so each Farrow
@@ -133,12 +157,15 @@ Yosys with its built-in slang front end, Verilator 5 and Icarus Verilog.
 | `make lint` | Verilator lint of the whole RTL |
 | `make tvr_part-check`, `make tvr_top-check` | the placed design against the floorplan and scan targets |
 | `make early` | `signoff run --early` on both levels |
-| `make signoff` | both levels to GDS (the partition first), the sign-off command on the partition beside the top's flow, the hand-off views, then `scripts/signoff.sh`: the sign-off command on the top and the own checks (flat timing, flat clock tree, scan shift, utilization and channels, TopMetal2 spacing, proofs of the surviving mutants, IR-drop split); each level's stages are kept by the content of their inputs, so a stopped run resumes, and each stage's wall-clock time goes to `build/stage_times.csv`; hours, outside CI |
+| `make signoff` | both levels to GDS (the partition first), the sign-off command on the partition beside the top's flow, the hand-off views, then `scripts/signoff.sh`: the sign-off command on the top and the own checks (flat timing, flat clock tree, scan shift, utilization and channels, the repeat of the top's floorplan and placement, the bench on both levels' netlists, TopMetal2 spacing, proofs of the surviving mutants, IR-drop split); each level's stages are kept by the content of their inputs, so a stopped run resumes, and each stage's wall-clock time goes to `build/stage_times.csv`; hours, outside CI |
 | `make views` | the hand-off views of both routed levels in `build/flow/views`: GDS, LEF (the partition's with its pins' antenna areas), Liberty and SPEF for each corner, netlist, each mode's constraints, the pin tables (`scripts/pin_table.py`) and a manifest naming the run and commit of each view |
 | `make mutant-proofs` | the SymbiYosys proofs that three surviving mutants change no output, and the adder-level proof of the fourth (`runs/mutants.rst`) |
 | `make check-faults` | each own check run once on a planted fault, which it must fail |
 | `make eco-drift` | the drift of the paths that each level's routed repair left alone (`scripts/eco_drift.sh`), a measurement of the flow outside the sign-off verdict |
 | `make liberty-check` | the top timed with the partition's Liberty views against flat timing of both levels, pin by pin (`scripts/liberty_check.sh`) |
+| `make repeat-check` | the top's synthesis, floorplan and placement made again in `build/repeat/flow` from the same partition, and every pin and cell compared with the first build (`scripts/repeat_check.sh`) |
+| `make gatesim-both` | the bench's stop, slow-clock and reset cases on the top's final netlist with the partition's final netlist in all four places, zero-delay (`scripts/gatesim_both.sh`) |
+| `make integration-figures RUN=name` | the integration notes' tables and figures written from one finished `make signoff` build (`scripts/integration_figures.py`) |
 
 Build products go to `build/`. The documents are in `doc/`: the
 specification, the interface (ports and registers), the floorplan and
