@@ -124,12 +124,13 @@ the same x.
      - 1.92
      - At the same x as ``wbus_in``.
    * - north, west of the bus
-     - ``scan_en``, ``test_mode``, ``scan_in``, ``svo_band0``,
-       ``svo_band1``, ``rst_svo_n``, ``clk_svo``
+     - ``scan_in``, ``svo_band0``, ``svo_band1``, ``rst_svo_n``,
+       ``clk_svo``, ``test_mode``, ``scan_en``
      - 3.84
-     - The servo clock next to the bus puts the root of its tree near the
-       spine's centre line, from which it reaches both detectors and both
-       stamp SRAMs at the same length.
+     - The servo clock near the bus puts the root of its tree near the
+       spine's centre line, between the two detectors and stamp SRAMs.
+       ``scan_en`` reaches every scan flop of the spine and the four
+       partitions, so it enters nearest the middle.
    * - north, east of the bus
      - ``clk_core``, ``rst_core_n``, ``reg_req``, ``reg_write``,
        ``reg_addr``, ``reg_wdata``, ``reg_ack``, ``reg_rdata``, ``irq``

@@ -77,10 +77,13 @@ set bus_first [expr {$centre - 143 * $pitch / 2.0}]
 set bus_last [pin_row [pin_names wbus_in*] north $bus_first $pitch]
 pin_row [pin_names wbus_out*] south $bus_first $pitch
 
-# North edge, west of the bus: test ports outermost, then the servo bands
-# and the servo clock next to the bus
+# North edge, west of the bus: scan inputs outermost, then the servo bands,
+# the servo clock and the test controls next to the bus
+# scan_en reaches every scan flop of both lanes and the four partitions, so
+# it enters nearest the spine's middle. At the edge's west end its tree
+# took 8.07 ns to lane 1 against its 8.333 ns limit (run pins_1).
 set gap 20.16
-set north_west [pin_names scan_en test_mode scan_in* svo_band0* svo_band1* rst_svo_n clk_svo]
+set north_west [pin_names scan_in* svo_band0* svo_band1* rst_svo_n clk_svo test_mode scan_en]
 pin_row $north_west north [expr {$bus_first - $gap - ([llength $north_west] - 1) * 2 * $pitch}] [expr {2 * $pitch}]
 
 # North edge, east of the bus: the core clock and reset next to the bus,
