@@ -114,7 +114,8 @@ are the project's scripts (`make signoff` runs them after the command).
 | clk_adc insertion and skew (own check, flat) | 4.6 ns, 0.5 ns | 1.425 to 1.618 ns, skew 0.189 ns (slow) | b1736ed, clean_6 |
 | clk_svo insertion and skew (own check, flat) | 2.7 ns, 0.5 ns | 2.348 to 2.581 ns, skew 0.233 ns (slow) | b1736ed, clean_6 |
 | B_CLK no later than its read registers (own check, flat) | met | at least +0.007 ns (slow) and +0.003 ns (fast) in all eight SRAMs | b1736ed, clean_6 |
-| Gate-level bench runs (sign-off's gatesim, no cell delays) | pass | 24 of 24 items at each level on the synthesized and the final netlist: the partition's netlist in all four places under the top's RTL, the top's netlist with the partitions as RTL; no run has both levels' netlists together | b1736ed, clean_6 |
+| Gate-level bench runs (sign-off's gatesim, no cell delays) | pass | 24 of 24 items at each level on the synthesized and the final netlist: the partition's netlist in all four places under the top's RTL, the top's netlist with the partitions as RTL | b1736ed, clean_6 |
+| Bench on both levels' final netlists together (`make gatesim-both`, no cell delays) | pass | 28 of 28 runs (stop_adc, stop_svo, slow, resets, reset_min from four start states) | 3766d6e, pins_1 |
 | Scan shift through every chain (own check) | intact | all ten top chains and both partition chains on the final netlists | b1736ed, clean_6 |
 | Partition utilization and floorplan (own check) | 52% | 50.4% once routed, inside the check's window of 50 to 52%: passes | b1736ed, clean_6 |
 | Top channels and floorplan (own check) | at most 40 um | passes on the routed top (36.96 um and 36.54 um) | b1736ed, clean_6 |
