@@ -4,8 +4,8 @@ Run pins_1: the top with its buses in bit order
 Run pins_1 is ``make signoff`` of commit 3766d6e in a fresh clone, eight
 flow threads, on a build folder that held the partition's stages of an
 earlier start at fb5caaf. The clone's files were newer than those stages,
-so the flow made every stage again. The run was stopped during the views,
-before the top's sign-off, when the work was landed.
+so the flow made every stage again. The run was stopped in the top's sign-off,
+which had started at 18:16 UTC, when the work was landed.
 
 Partition
 ---------
@@ -60,7 +60,7 @@ gave two groups of misses at the slow corner in functional mode:
        (8.07 ns against the 8.333 ns maximum delay). In release 1.0 it sat
        in the middle of the north edge.
 
-Sign-off did not run on this top, so these are the flow's figures. The
+Sign-off had not judged this top when the run was stopped, so these are the flow's figures. The
 route-again drift is the one that ``make eco-drift`` measures (pending
 ``eco_drift``), and here it moved the worst path by 0.59 ns. The next run
 needs the scan-enable port nearer the spine's middle and a setup repair

@@ -78,7 +78,7 @@ hold +0.043 ns) and routed the top with the new pins. The top's routed
 repair reached +0.24 ns of setup, and routing every wire again took it to
 -0.35 ns in the flow's view, on a decoder path in the solver's lane 0 and
 on `scan_en`, whose pin now lies farther from lane 1. The run was stopped
-before the top's sign-off, so these commits are not signed off.
+during the top's sign-off, so these commits are not signed off.
 
 The RTL is frozen at commit d854c8f (`runs/rtl_freeze.rst`).
 
