@@ -66,5 +66,6 @@ route-again drift is the one that ``make eco-drift`` measures (pending
 needs the scan-enable port nearer the spine's middle and a setup repair
 that holds after the new routes.
 
-Not run: the top's sign-off, the views of this run, the own checks other
-than the repeat check and the floorplan check on the floorplan.
+Not finished: the top's sign-off. Not run: the own checks other than the
+repeat check, the floorplan check on the floorplan and the bench on both
+levels' final netlists (28 of 28 passed, ``runs/stop_restart.rst``).
