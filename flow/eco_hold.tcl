@@ -437,8 +437,27 @@ if {[env_var_equals TVR_ECO_REPAIR 1]} {
     foreach net $held {
         $net setDoNotTouch 0
     }
+    # Repair setup against longer wires (TVR_ECO_SETUP_CAP_MARGIN, percent)
+    # Every wire is routed again below. In run pins_1 three nets of the first
+    # lane's step decoder, each driven by a single-strength gate, came back
+    # with up to 35% more capacitance, and the paths through them lost up to
+    # 0.74 ns, while the median endpoint did not move. Read with the margin's
+    # extra capacitance at the slow corner, such paths show up here, and the
+    # repair sizes up their drivers.
+    set setup_spef ""
+    if {[env_var_exists_and_non_empty TVR_ECO_SETUP_CAP_MARGIN]} {
+        set setup_spef $::env(RESULTS_DIR)/5_4_eco_before
+        set scale [expr {[dict get $::tvr_cap_scale slow] * (100.0 + $::env(TVR_ECO_SETUP_CAP_MARGIN)) / 100.0}]
+        tvr_write_scaled_spef $setup_spef.spef $setup_spef.setup.spef $scale
+        read_spef -corner slow $setup_spef.setup.spef
+        puts "ECO: setup repaired with the slow corner's capacitance times [format %.3f $scale]"
+        report_worst_slack -max
+    }
     set setup_margin [expr {[env_var_exists_and_non_empty TVR_ECO_SETUP_MARGIN] ? $::env(TVR_ECO_SETUP_MARGIN) : 0.1}]
     repair_timing -setup -setup_margin $setup_margin -verbose
+    if {$setup_spef ne ""} {
+        read_spef -corner slow $setup_spef.slow.spef
+    }
     detailed_placement
     report_worst_slack -max
 }
