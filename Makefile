@@ -58,9 +58,14 @@ eco-drift:
 	bash scripts/eco_drift.sh tvr_part
 	bash scripts/eco_drift.sh tvr_top
 
-# The partition's timing views against flat timing of the routed top
+# Both levels' timing views against flat timing of the routed top
+# Both checks run, and either one's failure fails the target.
 liberty-check:
-	FLAT_SDC_DIR=$(FLOW_WORK)/views bash scripts/liberty_check.sh $(FLOW_WORK)/results/ihp-sg13g2
+	status=0; \
+	for level in tvr_part tvr_top; do \
+		FLAT_SDC_DIR=$(FLOW_WORK)/views bash scripts/liberty_check.sh $$level $(FLOW_WORK)/results/ihp-sg13g2 || status=1; \
+	done; \
+	exit $$status
 
 # The top's floorplan and placement made a second time in their own folder
 # from the same partition and compared with the first, pin by pin and cell
@@ -105,6 +110,7 @@ check-faults:
 	bash tests/drift/bad_input.sh
 	bash tests/liberty_tables/bad_input.sh
 	bash tests/liberty_tables/interpolation.sh
+	FLAT_SDC_DIR=$(FLOW_WORK)/views bash tests/liberty_check/bad_input.sh $(FLOW_WORK)/results/ihp-sg13g2
 
 # What CI runs
 ci test:

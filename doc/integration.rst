@@ -547,17 +547,55 @@ setup and +0.043 ns of hold.
 
 .. generated worst-slack end
 
-The partition's timing views are not accurate enough to replace flat timing.
-The views handed over are tables over the input slew, and they carry the
-on-chip variation derate and the top's clock slew in their input
-constraints, as written from commit 78fca39 on. The clock slews are
-constants taken from clean_4's top. ``make liberty-check``, which is not
-part of ``make signoff``, compared the views pin by pin with flat timing on
-clean_6's results. It found 721 pin checks over 20 ps at the slow corner and
-113 at the fast one. The table gives the view's slack less the flat slack,
-so a positive figure means that the view is optimistic.
+Timing views
+~~~~~~~~~~~~
 
-.. list-table:: Partition views against flat timing in ns, clean_6
+Each timing view is one cell with the level's pins, and its tables are
+timed on the routed layout. Read them as follows:
+
+* Every setup and hold constraint is a table over the slew at its clock pin
+  and at its data pin, so that your timer reads each instance at its own
+  slews. The constraints already hold the 5% on-chip variation derate of the
+  paths behind the pin, so derate no check of the view.
+* Every clock-to-output arc is written twice, as the latest path
+  (``mode(delay_path, "late")``) and the earliest (``mode(delay_path,
+  "early")``), each over the clock pin's slew and the load. A timer that has
+  both arcs takes the later for setup and the earlier for hold, so leave
+  both modes active. The arcs are not derated: apply your early and late
+  cell derate to them as to any cell.
+* The tables span the slews that ``sg13g2_buf_16`` to ``sg13g2_buf_1``
+  give at each clock pin (0.07 to 0.80 ns on the partition's ``clk_core``
+  at the slow corner), data slews of 0.02 to 2.5 ns and loads of 1 fF to
+  0.8 pF. Outside them the timer extrapolates.
+* Output pins have no capacitance, because each arc already holds the wire
+  behind the pin.
+* Every hold constraint and every late clock-to-output arc holds 30 ps more
+  than was measured. A Liberty pin is one lumped capacitance, so your
+  drivers see it faster or slower than the wire behind it, and without this
+  margin the partition's views read up to 24 ps more hold slack at its
+  inputs and 45 ps more setup slack at its outputs than flat timing.
+* The constraints of the asynchronous inputs (``reg_*`` and ``rst_*`` of
+  the top, ``rst_adc_n`` of the partition) count no clock latency. Time them
+  under the hand-off constraints' ``set_max_delay -ignore_clock_latency``,
+  as the block's own sign-off does.
+* The views are written with ``scan_en`` and ``test_mode`` free, so
+  ``rst_core_n`` keeps its test-mode paths to every register's reset. In
+  functional mode these read up to 0.27 ns less hold slack than the layout
+  has.
+
+Every ``make signoff`` holds both levels' views to the layout
+(``scripts/liberty_check.sh``). Each pin's setup and hold slack through the
+view is compared with flat timing of both levels' netlists and SPEFs in
+functional mode at the slow and fast corners: the partition's views in the
+routed top, and the top's views in a context of their own with the hand-off
+constraints' port budgets. A view may read less slack than flat timing,
+never more than 20 ps above it.
+
+The table gives the partition's views in the routed top of run pins_1,
+as the view's slack less the flat slack, so a negative figure is
+pessimistic. Both corners pass with no pin above the tolerance.
+
+.. list-table:: Partition views against flat timing in ns, run pins_1
    :header-rows: 1
    :widths: 28 18 18 18 18
 
@@ -567,57 +605,62 @@ so a positive figure means that the view is optimistic.
      - Setup, fast
      - Hold, fast
    * - ``adc_data``
-     - +0.012 to +0.016
-     - -0.018 to -0.013
-     - +0.010 to +0.011
-     - -0.012 to -0.011
+     - -0.016 to -0.012
+     - -0.016 to -0.012
+     - -0.014 to -0.012
+     - -0.016 to -0.015
    * - ``cfg_*``, ``fit_*``, ``tbase_gray``
-     - -0.027 to +0.019
-     - -0.019 to +0.029
-     - -0.014 to +0.008
-     - -0.008 to +0.016
+     - -0.023 to +0.005
+     - -0.034 to -0.006
+     - -0.016 to -0.003
+     - -0.026 to -0.014
    * - ``det_data``, ``det_valid``
-     - -0.074 to -0.010
-     - -0.003 to +0.051
-     - -0.028 to -0.001
-     - -0.004 to +0.019
+     - -0.055 to -0.012
+     - -0.017 to +0.017
+     - -0.032 to -0.019
+     - -0.012 to -0.001
    * - ``sts_*``
-     - -0.197 to +0.038
-     - +0.002 to +0.055
-     - -0.085 to +0.056
-     - -0.017 to +0.023
+     - -0.061 to +0.014
+     - -0.016 to +0.004
+     - -0.039 to -0.018
+     - -0.013 to -0.004
    * - ``rst_core_n``
-     - -0.982 to -0.954
-     - -0.274 to -0.242
-     - -0.364 to -0.348
-     - -0.134 to -0.116
+     - -0.977 to -0.969
+     - -0.288 to -0.279
+     - -0.361 to -0.358
+     - -0.152 to -0.149
    * - ``rst_adc_n``
-     - +1.204 to +1.206
+     - -0.003 to -0.002
      - no check
-     - +0.582 to +0.584
+     - -0.001 to +0.000
      - no check
    * - ``scan_in``
-     - -0.016 to +0.018
-     - -0.019 to +0.018
-     - -0.011 to +0.013
-     - -0.014 to +0.014
+     - -0.014 to -0.002
+     - -0.026 to -0.014
+     - -0.013 to -0.005
+     - -0.024 to -0.016
    * - ``scan_out``
-     - +0.007 to +0.105
-     - -0.101 to -0.011
-     - +0.003 to +0.022
-     - -0.024 to -0.006
+     - -0.023 to -0.008
+     - -0.021 to -0.005
+     - -0.026 to -0.016
+     - -0.018 to -0.007
+   * - ``clk_core`` pins
+     - -0.012 to -0.002
+     - -0.024 to -0.015
+     - -0.009 to -0.005
+     - -0.030 to -0.021
+   * - ``clk_adc`` pins
+     - -0.014 to -0.011
+     - -0.015 to -0.013
+     - -0.013 to -0.010
+     - -0.016 to -0.015
 
-The ``adc_data`` inputs agree within 18 ps at both corners. The ``clk_core``
-inputs differ by -0.027 to +0.029 ns at the slow corner, a little over
-20 ps, most likely because of those constant clock slews. The views put the
-``det_data`` and ``det_valid`` outputs up to 74 ps later than flat timing
-and the status outputs up to 0.197 ns later, because a Liberty view has one
-clock-to-output arc for both the early and the late paths. The reset pins
-differ most, because the abstract session leaves the test ports free
-(``rst_core_n``) and because the bound on ``rst_adc_n`` is a max-delay
-exception that ignores clock latency, which a Liberty arc cannot express
-(run record *Partition timing views against flat timing*). The top's
-sign-off reads the views, so sign the block off with flat timing as well.
+The top's own views do not pass this check yet. In run pins_1 they read up
+to 84 ps more hold slack than flat timing at ``wbus_in``, 122 ps at
+``scan_in`` and 46 ps at every output at the slow corner (run record
+*Timing views against flat timing*). Until they pass, time the block's
+``wbus_in``, ``svo_band*``, ``scan_in`` and output ports with at least that
+much extra hold margin, or time the block flat from its netlist and SPEF.
 
 Open items
 ----------

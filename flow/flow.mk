@@ -114,11 +114,29 @@ tvr_part-finish: tvr_part-eco
 		$(ORFS) $(PART) finish; \
 	fi
 
-# Partition abstract for the top, one timing view per session
+# Abstracts and timing views, each corner's view and the LEF in a session of
+# their own, side by side. A session times with one thread, and all of them
+# together with ABSTRACT_JOBS.
+ABSTRACT_JOBS ?= 4
+ABSTRACT_PARTS = lef slow fast typ
+abstract_run = $(ORFS) $(2) run RUN_SCRIPT=$(FLOW_ROOT)/flow/abstract.tcl RUN_LOG_NAME_STEM=abstract_$(3) NUM_CORES=1 \
+	$(if $(filter lef,$(3)),CORNERS=slow TVR_ABSTRACT_LEF=1,CORNERS=$(3)) > $(FLOW_WORK)/abstract_$(1)_$(3).out 2>&1 \
+	|| { tail -n 20 $(FLOW_WORK)/abstract_$(1)_$(3).out; exit 1; }
+
+.PHONY: $(foreach part,$(ABSTRACT_PARTS),tvr_part-abstract-$(part) tvr_top-abstract-$(part))
+$(foreach part,$(ABSTRACT_PARTS),tvr_part-abstract-$(part)):
+	@echo "Abstract: tvr_part $(@:tvr_part-abstract-%=%) started (log $(FLOW_WORK)/abstract_tvr_part_$(@:tvr_part-abstract-%=%).out)"
+	@$(call abstract_run,tvr_part,$(PART),$(@:tvr_part-abstract-%=%))
+	@echo "Abstract: tvr_part $(@:tvr_part-abstract-%=%) done"
+
+$(foreach part,$(ABSTRACT_PARTS),tvr_top-abstract-$(part)):
+	@echo "Abstract: tvr_top $(@:tvr_top-abstract-%=%) started (log $(FLOW_WORK)/abstract_tvr_top_$(@:tvr_top-abstract-%=%).out)"
+	@$(call abstract_run,tvr_top,$(TOP),$(@:tvr_top-abstract-%=%))
+	@echo "Abstract: tvr_top $(@:tvr_top-abstract-%=%) done"
+
+# Partition abstract for the top
 tvr_part-abstract:
-	$(ORFS) $(PART) run RUN_SCRIPT=$(FLOW_ROOT)/flow/abstract.tcl RUN_LOG_NAME_STEM=abstract_slow CORNERS=slow
-	$(ORFS) $(PART) run RUN_SCRIPT=$(FLOW_ROOT)/flow/abstract.tcl RUN_LOG_NAME_STEM=abstract_fast CORNERS=fast
-	$(ORFS) $(PART) run RUN_SCRIPT=$(FLOW_ROOT)/flow/abstract.tcl RUN_LOG_NAME_STEM=abstract_typ CORNERS=typ
+	$(MAKE) -j$(ABSTRACT_JOBS) -f $(FLOW_MAKEFILE) $(foreach part,$(ABSTRACT_PARTS),tvr_part-abstract-$(part))
 
 # Placement picture
 tvr_part-image:
@@ -187,11 +205,9 @@ tvr_top-image-routed:
 tvr_top-clean:
 	$(ORFS) $(TOP) clean_all
 
-# Top abstract, one timing view per session
+# Top abstract for the hand-off
 tvr_top-abstract:
-	$(ORFS) $(TOP) run RUN_SCRIPT=$(FLOW_ROOT)/flow/abstract.tcl RUN_LOG_NAME_STEM=abstract_slow CORNERS=slow
-	$(ORFS) $(TOP) run RUN_SCRIPT=$(FLOW_ROOT)/flow/abstract.tcl RUN_LOG_NAME_STEM=abstract_fast CORNERS=fast
-	$(ORFS) $(TOP) run RUN_SCRIPT=$(FLOW_ROOT)/flow/abstract.tcl RUN_LOG_NAME_STEM=abstract_typ CORNERS=typ
+	$(MAKE) -j$(ABSTRACT_JOBS) -f $(FLOW_MAKEFILE) $(foreach part,$(ABSTRACT_PARTS),tvr_top-abstract-$(part))
 
 # Hand-off views of both routed levels: GDS, LEF, Liberty and SPEF of each
 # corner, netlist, the constraints of each mode, the pin tables and a manifest

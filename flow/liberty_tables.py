@@ -1,18 +1,25 @@
 #!/usr/bin/env python3
-"""Merge timing views written at several input slews into one view with slew tables."""
+"""Timing view with clock- and data-slew tables and early and late output arcs."""
 import math
 import os
 import re
 import subprocess
 import sys
 
-TEMPLATE = "constraint_by_slew"
+CONSTRAINT_TEMPLATE = "constraint_by_slews"
+DELAY_TEMPLATE = "delay_by_clock_slew"
+MODE = "delay_path"
 CONSTRAINTS = ("rise_constraint", "fall_constraint")
+DELAYS = {"cell_rise": ("delay", "rise"), "cell_fall": ("delay", "fall"),
+          "rise_transition": ("transition", "rise"), "fall_transition": ("transition", "fall")}
+CHECKS = {"setup_rising": "setup", "recovery_rising": "setup", "hold_rising": "hold", "removal_rising": "hold"}
+TREE_PATHS = ("min_clock_tree_path", "max_clock_tree_path")
 
 GROUP = re.compile(r"^\s*(\w+)\s*\((.*)\)\s*\{\s*$")
 CLOSE = re.compile(r"^\s*\}\s*$")
 COMPLEX = re.compile(r"^\s*(\w+)\s*\((.*)\)\s*;\s*$")
 SIMPLE = re.compile(r"^\s*(\w+)\s*:\s*(.*?)\s*;?\s*$")
+NAME = re.compile(r"[\w\[\]./]+")
 
 
 class LibertyError(Exception):
@@ -40,7 +47,7 @@ class Attribute:
         self.line = line
 
 
-# Read one view into groups and attributes
+# Read a view into groups and attributes
 def parse(path):
     try:
         with open(path) as handle:
@@ -72,212 +79,314 @@ def parse(path):
     named = [child for child in root.children if child.name]
     if len(groups) != 1 or len(named) != 1 or groups[0].name != "library":
         raise LibertyError(f"{path}: expected exactly one library group at the top")
-    return root
+    return groups[0]
 
 
-def library_of(root):
-    return next(child for child in root.children if isinstance(child, Group))
+def attributes_of(group):
+    return {child.name: child.value.strip().strip('"') for child in group.children
+            if isinstance(child, Attribute) and child.name}
 
 
-def is_constraint(node):
-    return isinstance(node, Group) and node.name in CONSTRAINTS
-
-
-# Take the single value of a scalar constraint
-def scalar_value(group, path):
-    if group.args != "scalar":
-        raise LibertyError(f"{path}:{group.line}: {group.label()} is not a scalar constraint")
-    content = [child for child in group.children if child.name]
-    if len(content) != 1 or not isinstance(content[0], Attribute) or content[0].name != "values":
-        raise LibertyError(f"{path}:{group.line}: {group.label()} does not hold exactly one values() line")
-    text = content[0].value.strip().strip('"')
+def number(text, path, line):
     try:
         value = float(text)
     except ValueError:
-        raise LibertyError(f"{path}:{content[0].line}: value {text!r} is not a number")
+        raise LibertyError(f"{path}:{line}: {text!r} is not a number")
     if not math.isfinite(value):
-        raise LibertyError(f"{path}:{content[0].line}: value {text!r} is not finite")
+        raise LibertyError(f"{path}:{line}: {text!r} is not finite")
     return value
 
 
-# Walk the base view and each other view together
-def merge(base, others, paths, trail=()):
+# Read the measured tables
+# Each line is an index or a table:
+#   clock_slews CLOCK V... (the slews at that clock pin), data_slews V..., loads V...
+#   constraint PIN CLOCK setup|hold rise|fall V... (clock slews by data slews) or untimed
+#   delay|transition PIN CLOCK rise|fall early|late V... (clock slews by loads)
+def read_values(path):
+    try:
+        with open(path) as handle:
+            lines = handle.read().splitlines()
+    except OSError as error:
+        raise LibertyError(f"cannot read {path}: {error}")
+    indexes = {"clock_slews": {}}
     tables = {}
-    for node_index, node in enumerate(base.children):
-        where = trail + ((node.label() if isinstance(node, Group) else node.name),)
-        counterparts = []
-        for other, path in zip(others, paths[1:]):
-            if node_index >= len(other.children):
-                raise LibertyError(f"{path}: {'/'.join(where)} is missing")
-            counterpart = other.children[node_index]
-            if type(counterpart) is not type(node) or counterpart.name != node.name:
-                raise LibertyError(f"{path}:{counterpart.line}: {'/'.join(where)} expected, "
-                                   f"found {counterpart.name}")
-            counterparts.append(counterpart)
-        if is_constraint(node):
-            values = [scalar_value(node, paths[0])]
-            for counterpart, path in zip(counterparts, paths[1:]):
-                if counterpart.args != node.args:
-                    raise LibertyError(f"{path}:{counterpart.line}: {'/'.join(where)} has template "
-                                       f"{counterpart.args}, the base view {node.args}")
-                values.append(scalar_value(counterpart, path))
-            tables[id(node)] = values
+    for line, text in enumerate(lines, 1):
+        fields = text.split()
+        if not fields or fields[0].startswith("#"):
             continue
-        for counterpart, path in zip(counterparts, paths[1:]):
-            if isinstance(node, Group) and counterpart.args != node.args:
-                raise LibertyError(f"{path}:{counterpart.line}: {counterpart.label()} stands where the base "
-                                   f"view has {'/'.join(where)}")
-            if counterpart.text.strip() != node.text.strip():
-                raise LibertyError(f"{path}:{counterpart.line}: {'/'.join(where)} differs from the base "
-                                   f"view ({counterpart.text.strip()!r} against {node.text.strip()!r})")
-        if isinstance(node, Group):
-            tables.update(merge(node, counterparts, paths, where))
-    for other, path in zip(others, paths[1:]):
-        if len(other.children) > len(base.children):
-            extra = other.children[len(base.children)]
-            raise LibertyError(f"{path}:{extra.line}: {extra.name} in {'/'.join(trail) or 'file'} "
-                               f"is not in the base view")
-    return tables
+        kind = fields[0]
+        if kind in ("clock_slews", "data_slews", "loads"):
+            name = kind
+            if kind == "clock_slews":
+                if len(fields) < 2 or not NAME.fullmatch(fields[1]):
+                    raise LibertyError(f"{path}:{line}: unparsed line: {text.strip()}")
+                name = f"{kind} {fields[1]}"
+                fields = fields[1:]
+                known = fields[0] in indexes["clock_slews"]
+            else:
+                known = kind in indexes
+            if known:
+                raise LibertyError(f"{path}:{line}: {name} is given twice")
+            values = [number(field, path, line) for field in fields[1:]]
+            if len(values) < 2 or any(later <= earlier for earlier, later in zip(values, values[1:])) \
+                    or values[0] < 0:
+                raise LibertyError(f"{path}:{line}: {name} must be at least two increasing values, none negative")
+            if kind == "clock_slews":
+                indexes["clock_slews"][fields[0]] = values
+            else:
+                indexes[kind] = values
+            continue
+        if len(fields) < 6 or not NAME.fullmatch(fields[1]) or not NAME.fullmatch(fields[2]):
+            raise LibertyError(f"{path}:{line}: unparsed line: {text.strip()}")
+        if kind == "constraint":
+            if fields[3] not in ("setup", "hold") or fields[4] not in ("rise", "fall"):
+                raise LibertyError(f"{path}:{line}: unparsed line: {text.strip()}")
+            shape = ("clock_slews", "data_slews")
+        elif kind in ("delay", "transition"):
+            if fields[3] not in ("rise", "fall") or fields[4] not in ("early", "late"):
+                raise LibertyError(f"{path}:{line}: unparsed line: {text.strip()}")
+            shape = ("clock_slews", "loads")
+        else:
+            raise LibertyError(f"{path}:{line}: unparsed line: {text.strip()}")
+        missing = [name for name in shape[1:] if name not in indexes]
+        if fields[2] not in indexes["clock_slews"]:
+            missing.insert(0, f"clock_slews {fields[2]}")
+        if missing:
+            raise LibertyError(f"{path}:{line}: {kind} comes before its index {missing[0]}")
+        key = tuple(fields[:5])
+        if key in tables:
+            raise LibertyError(f"{path}:{line}: {' '.join(key)} is given twice")
+        if fields[5:] == ["untimed"] and kind == "constraint":
+            tables[key] = None
+            continue
+        values = [number(field, path, line) for field in fields[5:]]
+        rows, columns = len(indexes["clock_slews"][fields[2]]), len(indexes[shape[1]])
+        if len(values) != rows * columns:
+            raise LibertyError(f"{path}:{line}: {len(values)} values, {rows} x {columns} expected")
+        tables[key] = [values[row * columns:(row + 1) * columns] for row in range(rows)]
+    for name in ("data_slews", "loads"):
+        if name not in indexes:
+            raise LibertyError(f"{path}: no {name} line")
+    if not indexes["clock_slews"]:
+        raise LibertyError(f"{path}: no clock_slews line")
+    if not any(value is not None for value in tables.values()):
+        raise LibertyError(f"{path}: no table found")
+
+    # Refuse an early arc later than its late one
+    for key, late in tables.items():
+        if key[0] != "delay" or key[4] != "late":
+            continue
+        early = tables.get(key[:4] + ("early",))
+        if early is None:
+            raise LibertyError(f"{path}: {' '.join(key[:4])} has a late table and no early one")
+        for row_early, row_late in zip(early, late):
+            for value_early, value_late in zip(row_early, row_late):
+                if value_early > value_late + 1e-6:
+                    raise LibertyError(f"{path}: {' '.join(key[:4])} is {value_early:.5f} ns early and "
+                                       f"{value_late:.5f} ns late")
+    return indexes, tables
+
+
+def index_text(values):
+    return ", ".join(f"{value:.5f}" for value in values)
+
+
+def table_lines(pad, name, template, first, second, rows):
+    lines = [f"{pad}{name}({template}) {{", f'{pad}  index_1("{index_text(first)}");',
+             f'{pad}  index_2("{index_text(second)}");']
+    rows_text = ", ".join(f'"{index_text(row)}"' for row in rows)
+    lines.append(f"{pad}  values({rows_text});")
+    lines.append(f"{pad}}}")
+    return lines
 
 
 def indent_of(text):
     return text[:len(text) - len(text.lstrip())]
 
 
-# Write a group with its constraints as tables
-def render(group, tables, index, out, template_after):
-    if group.name != "file":
+class Writer:
+    def __init__(self, model_path, indexes, tables):
+        self.path = model_path
+        self.indexes = indexes
+        self.tables = tables
+        self.used = set()
+        self.untimed = []
+        self.counts = {"constraint": 0, "delay": 0}
+
+    def table(self, key, line):
+        if key not in self.tables:
+            raise LibertyError(f"{self.path}:{line}: no measured table for {' '.join(key)}")
+        self.used.add(key)
+        return self.tables[key]
+
+    # Write a timing group of an input pin with its constraints as tables
+    def constraint_group(self, group, pin, out):
+        attributes = attributes_of(group)
+        check = CHECKS[attributes["timing_type"]]
+        related = attributes.get("related_pin")
+        if not related:
+            raise LibertyError(f"{self.path}:{group.line}: a constraint of pin {pin} has no related pin")
         out.append(group.text)
-    for node in group.children:
-        if isinstance(node, Attribute):
-            out.append(node.text)
-        elif id(node) in tables:
-            pad = indent_of(node.text)
-            values = ", ".join(f"{value:.5f}" for value in tables[id(node)])
-            out.append(f"{pad}{node.name}({TEMPLATE}) {{")
-            out.append(f'{pad}  index_1("{index}");')
-            out.append(f'{pad}  values("{values}");')
-            out.append(f"{pad}}}")
-        else:
-            render(node, tables, index, out, template_after)
-        if node is template_after:
-            pad = indent_of(node.text)
-            out.append(f"{pad}lu_table_template({TEMPLATE}) {{")
-            out.append(f"{pad}  variable_1 : constrained_pin_transition;")
-            out.append(f'{pad}  index_1("{index}");')
-            out.append(f"{pad}}}")
-    if group.name != "file":
+        for node in group.children:
+            if isinstance(node, Group) and node.name in CONSTRAINTS:
+                edge = "rise" if node.name == "rise_constraint" else "fall"
+                rows = self.table(("constraint", pin, related, check, edge), node.line)
+                if rows is None:
+                    self.untimed.append(f"{pin} {related} {check} {edge}")
+                    self.emit(node, out)
+                    continue
+                out.extend(table_lines(indent_of(node.text), node.name, CONSTRAINT_TEMPLATE,
+                                       self.indexes["clock_slews"][related], self.indexes["data_slews"], rows))
+                self.counts["constraint"] += 1
+            elif isinstance(node, Group):
+                raise LibertyError(f"{self.path}:{node.line}: {node.label()} in a constraint of pin {pin}")
+            else:
+                out.append(node.text)
         out.append(group.closing)
 
+    # Write a clock-to-output group twice, as the late and the early arc
+    def delay_group(self, group, pin, out):
+        related = attributes_of(group).get("related_pin")
+        if not related:
+            raise LibertyError(f"{self.path}:{group.line}: an arc of pin {pin} has no related pin")
+        found = {node.name for node in group.children if isinstance(node, Group)}
+        if found != set(DELAYS):
+            raise LibertyError(f"{self.path}:{group.line}: the arc of pin {pin} from {related} holds "
+                               f"{sorted(found)}, not {sorted(DELAYS)}")
+        named = [node for node in group.children if node.name]
+        pad = indent_of(named[0].text)
+        for path in ("late", "early"):
+            out.append(group.text)
+            out.append(f'{pad}mode({MODE}, "{path}");')
+            for node in group.children:
+                if isinstance(node, Group):
+                    kind, edge = DELAYS[node.name]
+                    rows = self.table((kind, pin, related, edge, path), node.line)
+                    out.extend(table_lines(indent_of(node.text), node.name, DELAY_TEMPLATE,
+                                           self.indexes["clock_slews"][related], self.indexes["loads"], rows))
+                else:
+                    out.append(node.text)
+            out.append(group.closing)
+        self.counts["delay"] += 1
 
-# Read the adjusts of the input constraints, one per slew, pin, clock, check and edge
-# An untimed entry names a constraint that no checked path supports, which
-# keeps its value and may be missing from the view.
-def read_adjusts(path, slews):
-    try:
-        with open(path) as handle:
-            lines = handle.read().splitlines()
-    except OSError as error:
-        raise LibertyError(f"cannot read {path}: {error}")
-    adjusts = {}
-    for number, text in enumerate(lines, 1):
-        if not text.strip() or text.lstrip().startswith("#"):
-            continue
-        fields = text.split()
-        if len(fields) != 6 or fields[3] not in ("setup", "hold") or fields[4] not in ("rise", "fall") \
-                or not re.fullmatch(r"[\w\[\]./]+", fields[1]) or not re.fullmatch(r"[\w\[\]./]+", fields[2]):
-            raise LibertyError(f"{path}:{number}: unparsed line: {text.strip()}")
-        try:
-            slew = float(fields[0])
-            value = None if fields[5] == "untimed" else float(fields[5])
-        except ValueError:
-            raise LibertyError(f"{path}:{number}: unparsed line: {text.strip()}")
-        if value is not None and not math.isfinite(value):
-            raise LibertyError(f"{path}:{number}: adjust {fields[5]!r} is not finite")
-        # Refuse an adjust that would time the pin better than the model does
-        if value is not None and value < -1e-4:
-            raise LibertyError(f"{path}:{number}: adjust {value:+.5f} ns would make the view more optimistic "
-                               f"than the model")
-        matches = [index for index, known in enumerate(slews) if abs(known - slew) < 1e-9]
-        if not matches:
-            raise LibertyError(f"{path}:{number}: slew {fields[0]} is not one of the runs' slews")
-        key = (matches[0], fields[1], fields[2], fields[3], fields[4])
-        if key in adjusts:
-            raise LibertyError(f"{path}:{number}: {' '.join(fields[:5])} is given twice")
-        adjusts[key] = value
-    if not any(value is not None for value in adjusts.values()):
-        raise LibertyError(f"{path}: no adjust found")
-    return adjusts
+    def emit(self, group, out):
+        out.append(group.text)
+        for node in group.children:
+            if isinstance(node, Group):
+                self.emit(node, out)
+            else:
+                out.append(node.text)
+        out.append(group.closing)
 
-
-# Find each constraint's pin, related clock pin, check and edge
-def constraint_keys(group, path, pin=None, found=None):
-    found = {} if found is None else found
-    for node in group.children:
-        if not isinstance(node, Group):
-            continue
-        if node.name == "pin":
-            constraint_keys(node, path, node.args.strip('"'), found)
-        elif node.name == "timing" and any(is_constraint(child) for child in node.children):
-            attributes = {child.name: child.value.strip().strip('"') for child in node.children
-                          if isinstance(child, Attribute) and child.name}
-            kind = attributes.get("timing_type", "")
-            check = "setup" if kind.startswith("setup_") else "hold" if kind.startswith("hold_") else None
-            if pin is None or check is None or "related_pin" not in attributes:
-                raise LibertyError(f"{path}:{node.line}: no adjust applies to a {kind or 'untyped'} "
-                                   f"constraint of pin {pin}")
-            for child in node.children:
-                if is_constraint(child):
-                    edge = "rise" if child.name == "rise_constraint" else "fall"
-                    found[id(child)] = (pin, attributes["related_pin"], check, edge)
-        else:
-            constraint_keys(node, path, pin, found)
-    return found
-
-
-# Add each adjust to its constraint at every slew
-def apply_adjusts(tables, keys, adjusts, slews, path):
-    used = set()
-    untimed = set()
-    for node_id, values in tables.items():
-        if node_id not in keys:
-            raise LibertyError(f"{path}: a constraint of the view stands outside a pin's timing group")
-        for index, slew in enumerate(slews):
-            key = (index,) + keys[node_id]
-            if key not in adjusts:
-                raise LibertyError(f"{path}: no adjust for {' '.join(keys[node_id])} at {slew:g} ns")
-            used.add(key)
-            if adjusts[key] is None:
-                untimed.add(keys[node_id])
-                continue
-            values[index] += adjusts[key]
-    unused = sorted(key for key, value in adjusts.items() if key not in used and value is not None)
-    if unused:
-        index, *rest = unused[0]
-        raise LibertyError(f"{path}: {' '.join(rest)} at {slews[index]:g} ns is not a constraint of the view "
-                           f"({len(unused)} such adjusts)")
-    timed = [adjusts[key] for key in used if adjusts[key] is not None]
-    return min(timed), max(timed), sorted(untimed)
-
-
-# Check the written view with the parser and the timer
-def check_written(path, slews, count, reader):
-    found = 0
-    stack = [parse(path)]
-    while stack:
-        group = stack.pop()
+    # Write a pin with its arcs as tables
+    # An output's measured arcs already hold the wire inside the level, with
+    # the load at the pin, while the model counts that wire as the pin's
+    # capacitance. The output's capacitance is therefore written as zero, or
+    # the timer above would count the wire twice.
+    def pin(self, group, out):
+        name = group.args.strip('"')
+        output = attributes_of(group).get("direction") == "output"
+        out.append(group.text)
         for node in group.children:
             if not isinstance(node, Group):
+                if output and node.name == "capacitance":
+                    out.append(f"{indent_of(node.text)}capacitance : 0.0000;")
+                else:
+                    out.append(node.text)
                 continue
-            if is_constraint(node):
-                values = [child.value for child in node.children if child.name == "values"]
-                if node.args != TEMPLATE or len(values) != 1 \
-                        or len(values[0].strip('"').split(",")) != len(slews):
-                    raise LibertyError(f"{path}:{node.line}: {node.label()} is not a table of {len(slews)} values")
-                found += 1
-            stack.append(node)
-    if found != count:
-        raise LibertyError(f"{path}: {found} constraint tables written, {count} expected")
+            if node.name != "timing":
+                raise LibertyError(f"{self.path}:{node.line}: {node.label()} in pin {name}")
+            kind = attributes_of(node).get("timing_type", "")
+            if kind in CHECKS:
+                self.constraint_group(node, name, out)
+            elif kind == "rising_edge":
+                self.delay_group(node, name, out)
+            elif kind in TREE_PATHS:
+                self.emit(node, out)
+            else:
+                raise LibertyError(f"{self.path}:{node.line}: pin {name} has a {kind or 'untyped'} arc, "
+                                   f"which the view can't carry")
+        out.append(group.closing)
+
+    # Write a bus with each of its bits
+    def bus(self, group, out):
+        out.append(group.text)
+        for node in group.children:
+            if isinstance(node, Group) and node.name == "pin":
+                self.pin(node, out)
+            elif isinstance(node, Group):
+                raise LibertyError(f"{self.path}:{node.line}: {node.label()} in bus {group.args}")
+            else:
+                out.append(node.text)
+        out.append(group.closing)
+
+    def cell(self, group, out):
+        out.append(group.text)
+        pins = [node for node in group.children if isinstance(node, Group) and node.name in ("pin", "bus")]
+        if not pins:
+            raise LibertyError(f"{self.path}:{group.line}: cell {group.args} has no pin")
+        pad = indent_of(pins[0].text)
+        for node in group.children:
+            if node is pins[0]:
+                out.append(f"{pad}mode_definition({MODE}) {{")
+                out.append(f"{pad}  mode_value(early) {{")
+                out.append(f"{pad}  }}")
+                out.append(f"{pad}  mode_value(late) {{")
+                out.append(f"{pad}  }}")
+                out.append(f"{pad}}}")
+            if isinstance(node, Group) and node.name == "pin":
+                self.pin(node, out)
+            elif isinstance(node, Group) and node.name == "bus":
+                self.bus(node, out)
+            elif isinstance(node, Group):
+                raise LibertyError(f"{self.path}:{node.line}: {node.label()} in cell {group.args}")
+            else:
+                out.append(node.text)
+        out.append(group.closing)
+
+    def library(self, library):
+        names = [node.args for node in library.children if isinstance(node, Group)
+                 and node.name == "lu_table_template"]
+        for name in (CONSTRAINT_TEMPLATE, DELAY_TEMPLATE):
+            if name in names:
+                raise LibertyError(f"{self.path}: a template named {name} exists already")
+        cells = [node for node in library.children if isinstance(node, Group) and node.name == "cell"]
+        if len(cells) != 1:
+            raise LibertyError(f"{self.path}: {len(cells)} cells, expected one")
+        clock_slews = next(iter(self.indexes["clock_slews"].values()))
+        out = [library.text]
+        for node in library.children:
+            if node is cells[0]:
+                pad = indent_of(node.text)
+                out.append(f"{pad}lu_table_template({CONSTRAINT_TEMPLATE}) {{")
+                out.append(f"{pad}  variable_1 : related_pin_transition;")
+                out.append(f"{pad}  variable_2 : constrained_pin_transition;")
+                out.append(f'{pad}  index_1("{index_text(clock_slews)}");')
+                out.append(f'{pad}  index_2("{index_text(self.indexes["data_slews"])}");')
+                out.append(f"{pad}}}")
+                out.append(f"{pad}lu_table_template({DELAY_TEMPLATE}) {{")
+                out.append(f"{pad}  variable_1 : input_net_transition;")
+                out.append(f"{pad}  variable_2 : total_output_net_capacitance;")
+                out.append(f'{pad}  index_1("{index_text(clock_slews)}");')
+                out.append(f'{pad}  index_2("{index_text(self.indexes["loads"])}");')
+                out.append(f"{pad}}}")
+                out.append("")
+                self.cell(node, out)
+            elif isinstance(node, Group):
+                self.emit(node, out)
+            else:
+                out.append(node.text)
+        out.append(library.closing)
+
+        # Every measured table must have found its arc
+        unused = sorted(key for key, value in self.tables.items() if key not in self.used and value is not None)
+        if unused:
+            raise LibertyError(f"{' '.join(unused[0])} is not an arc of the model ({len(unused)} such tables)")
+        return out
+
+
+# Check the written view with the timer
+def read_back(path, reader):
     script = path + ".read.tcl"
     with open(script, "w") as handle:
         handle.write(f"""read_liberty {{{path}}}
@@ -304,76 +413,40 @@ exit 0
 
 
 def main(argv):
-    adjust_path = None
-    if argv[:1] == ["--adjust"]:
-        if len(argv) < 2:
-            argv = []
-        else:
-            adjust_path, argv = argv[1], argv[2:]
-    if len(argv) < 3:
-        print("usage: liberty_tables.py [--adjust FILE] OUTPUT SLEW=VIEW SLEW=VIEW [...]", file=sys.stderr)
-        print("Merges views written at each input slew (ns) into OUTPUT; the first view is the base.",
+    if len(argv) != 3:
+        print("usage: liberty_tables.py OUTPUT MODEL TABLES", file=sys.stderr)
+        print("Writes OUTPUT from write_timing_model's MODEL with the measured TABLES: constraints over the",
               file=sys.stderr)
-        print("FILE lists SLEW PIN CLOCK setup|hold rise|fall ADJUST (ns), added to every constraint.",
-              file=sys.stderr)
+        print("clock and data slews, and each clock-to-output arc as an early and a late arc.", file=sys.stderr)
         return 2
-    output = argv[0]
+    output, model_path, values_path = argv
     reader = os.environ.get("OPENROAD_EXE", "openroad")
 
-    # Remove the old view, so that a failed merge leaves none behind
+    # Remove the old view, so that a failed run leaves none behind
     if os.path.exists(output):
         os.remove(output)
     try:
-        slews, paths = [], []
-        for run in argv[1:]:
-            slew, separator, path = run.partition("=")
-            try:
-                slews.append(float(slew))
-            except ValueError:
-                raise LibertyError(f"slew {slew!r} of {run!r} is not a number")
-            if not separator or not path:
-                raise LibertyError(f"{run!r} is not SLEW=VIEW")
-            paths.append(path)
-        if any(later <= earlier for earlier, later in zip(slews, slews[1:])) or slews[0] <= 0:
-            raise LibertyError(f"slews {slews} must be positive and increasing")
-
-        # Read every run
-        libraries = []
-        for slew, path in zip(slews, paths):
-            libraries.append(parse(path))
-            print(f"liberty_tables: read {path} at {slew:g} ns")
-
-        # Build the constraint tables
-        tables = merge(libraries[0], libraries[1:], paths)
-        if not tables:
-            raise LibertyError(f"{paths[0]}: no rise_constraint or fall_constraint found")
-        base = library_of(libraries[0])
-        names = [node.args for node in base.children if isinstance(node, Group) and node.name == "lu_table_template"]
-        if TEMPLATE in names:
-            raise LibertyError(f"{paths[0]}: a template named {TEMPLATE} exists already")
-        templates = [node for node in base.children if isinstance(node, Group) and node.name == "lu_table_template"]
-        if not templates:
-            raise LibertyError(f"{paths[0]}: no lu_table_template to place the new template after")
-        print(f"liberty_tables: {len(tables)} constraints made tables over {len(slews)} input slews")
-
-        # Add the adjusts of the input constraints
-        if adjust_path is not None:
-            adjusts = read_adjusts(adjust_path, slews)
-            low, high, untimed = apply_adjusts(tables, constraint_keys(libraries[0], paths[0]), adjusts, slews,
-                                               adjust_path)
-            print(f"liberty_tables: adjusts of {low:.3f} to {high:.3f} ns from {adjust_path}")
-            for key in untimed:
-                print(f"liberty_tables: {' '.join(key)} has no checked path, kept as written")
+        library = parse(model_path)
+        print(f"liberty_tables: read {model_path}")
+        indexes, tables = read_values(values_path)
+        print(f"liberty_tables: read {len(tables)} tables from {values_path}, "
+              f"clock slews at {len(indexes['clock_slews'])} clock pins, {len(indexes['data_slews'])} data slews, "
+              f"{len(indexes['loads'])} loads")
+        writer = Writer(model_path, indexes, tables)
+        lines = writer.library(library)
+        for entry in writer.untimed:
+            print(f"liberty_tables: {entry} has no checked path, kept as written")
+        if not writer.counts["constraint"] and not writer.counts["delay"]:
+            raise LibertyError(f"{model_path}: no constraint or clock-to-output arc found")
+        print(f"liberty_tables: {writer.counts['constraint']} constraint tables, "
+              f"{writer.counts['delay']} clock-to-output arcs written early and late")
 
         # Write the view and read it back
-        index = ", ".join(f"{slew:.5f}" for slew in slews)
-        lines = []
-        render(libraries[0], tables, index, lines, templates[-1])
         scratch = output + ".new"
         with open(scratch, "w") as handle:
             handle.write("".join(line + "\n" for line in lines))
         try:
-            check_written(scratch, slews, len(tables), reader)
+            read_back(scratch, reader)
         except LibertyError:
             os.remove(scratch)
             raise

@@ -1,231 +1,722 @@
-Partition timing views against flat timing
-==========================================
+Timing views against flat timing
+================================
 
-The top is built, repaired and signed off on the partition's timing views
-(``tvr_part_slow.lib``, ``tvr_part_fast.lib``), so those views must time
-the paths across the partition's pins as flat timing does.
-``scripts/liberty_check.sh`` times the routed top in functional mode twice
-at each corner: once with the four partitions as the view's cell, with the
-top's netlist and SPEF, and once flat with both levels' netlists and SPEFs,
-as ``scripts/flat_timing.sh`` loads them. Both read the SPEF with sign-off's
-capacitance scale and the constraints with the clocks propagated. For every
-pin of every partition, clocks aside, it takes the worst setup and hold
-slack of the paths through that pin in each model and compares them. A pin
-check passes when the two agree within 20 ps, and the check passes when
-every pin check does.
+The top is built and signed off on the partition's timing views
+(``tvr_part_slow.lib``, ``tvr_part_typ.lib``, ``tvr_part_fast.lib``), and
+the chip's integrator times the block with the top's own views
+(``tvr_top_*.lib``). A view may read less slack than the layout has, never
+more. ``scripts/liberty_check.sh LEVEL`` holds each level's views to that
+rule against flat timing of both levels' routed netlists and SPEFs, in
+functional mode at the slow and fast corners, and ``make signoff`` runs it
+for both levels among its own checks (``make liberty-check`` runs it alone).
 
-Run liberty_check_1
--------------------
+The check
+---------
 
-The check ran on the results of run clean_1 (commit 9525ecd), two ``sta``
-sessions at a time, in 135 s at the slow corner and 196 s at the fast one.
-Of 1,472 partition pins, 1,464 carry a setup path and 1,460 a hold path
-(``scan_en`` and ``test_mode`` are held at 0, and ``rst_adc_n`` has no hold
-check). It fails at both corners::
+Every model reads the hand-off constraints, the kit's cell views that
+sign-off reads, each SPEF with sign-off's capacitance scale for the corner,
+and propagated clocks, as ``scripts/flat_timing.sh`` does. The SPEF is read
+a second time after the constraints, because the timer keeps the loads of
+the annotation that it last made: a ``set_load`` made after the SPEF moved
+the arrival at the partition's ``det_valid`` from 2.183 to 3.461 ns for
+0.3 pF instead of to 3.495 ns, and a second change back to 1 fF was not seen
+at all until the SPEF was read again.
 
-    liberty_check slow: setup worst 0.330 flat, 0.156 abstract, largest difference +1.666, hold worst 0.203 flat, 0.159 abstract, largest difference +1.043 ns, 2761 pin checks over 0.020 ns, FAIL
-    liberty_check fast: setup worst 2.748 flat, 2.792 abstract, largest difference +0.761, hold worst 0.049 flat, 0.035 abstract, largest difference +0.483 ns, 2322 pin checks over 0.020 ns, FAIL
+**Partition views.** The routed top is timed twice: with the four
+partitions as the view's cell, and flat. Each partition pin gets a row with
+the worst setup and hold slack of the paths through it. Flat timing keeps no
+slack at a hierarchical pin, so there the worst is taken at the loads behind
+an input or at the driver behind an output. Each partition's ``clk_core``
+and ``clk_adc`` pin gets a row as well: the worst path through that
+partition's data pins that the clock captures or launches there, which also
+shows an arc to one clock that another clock's worse path hides in the pin's
+own row.
 
-The difference is the view's slack less the flat slack, so a positive
-difference means that the view is optimistic.
+**The top's views.** A wrapper holds the view's cell with one port for each
+of its pins, under the hand-off constraints, as an integrator would time the
+block. The hand-off constraints count most port budgets from a reference
+register inside the block, which the view does not have. The context takes
+each such budget as a number: the delay plus the reference pin's latest
+clock arrival for a maximum and its earliest for a minimum, read at the same
+corner in the flat run. That is exactly what the timer adds for a budget
+with a reference pin, since it gives no pessimism removal between the
+reference pin and the path's own clock (shown on a small netlist before the
+check was written), so both models time the ports against the same budgets.
+Each port of the top gets a row, and each clock port the worst path from an
+input that it captures or to an output that it launches.
 
-.. list-table::
+**The rule.** For every row, setup and hold, the view's slack may be at most
+20 ps above the flat slack. A check that flat timing makes and the view
+leaves out counts as optimistic. Pessimism over 20 ps is listed by port,
+with the lowest figure, and the check passes with it. A model that does not
+finish, a missing file, table or row, or an unreadable line fails the check.
+
+Causes and fixes
+----------------
+
+Before the fixes, the partition views of the release run clean_6 were
+optimistic at ``rst_adc_n`` by 1.206 ns for setup at the slow corner, at
+the ``clk_core`` inputs by up to 29 ps, at ``scan_out`` by up to 0.105 ns,
+and for hold at the outputs by up to 55 ps, and the top's views were not
+compared at all (run record *Sixth clean make signoff*).
+``flow/abstract.tcl`` and ``flow/liberty_tables.py`` now write the views as
+follows.
+
+**Constraints are timed, not taken from the model.** ``write_timing_model``
+leaves ``set_timing_derate`` out and takes every constraint as if the level
+above counted the capture clock's latency. ``rst_adc_n`` is bounded by a
+maximum delay that ignores clock latency at both levels, so the model took
+the partition's ``clk_adc`` latency off a bound that never adds it: 1.2 ns
+at the slow corner. Each constraint is now worked out from the derated
+paths behind the pin. A setup constraint is the data delay plus the
+register's setup time less the capture clock's latency from the pin, and a
+hold constraint the latency plus the hold time less the data delay. Under a
+maximum delay the latency counts nothing. The model still gives the pins,
+their capacitances and the arcs that exist.
+
+**Clock slews are tables, not constants.** The old views took the clock
+slew at the partition's pins as constants measured on clean_4's top
+(0.100 ns on ``clk_core`` and 0.380 ns on ``clk_adc`` at the slow corner).
+Every constraint is now a table over the slew at its clock pin and the slew
+at the data pin, and the timer above reads each instance at its own slews.
+The clock pin is driven by ``sg13g2_buf_16``, ``_8``, ``_4``, ``_2`` and
+``_1`` in turn, whose slews at the pin form that pin's index (0.066 to
+0.803 ns on ``clk_core`` at the slow corner), and each driver's delay is
+taken off. A ramp at the port instead of a driver made the first clock
+buffer 11 ps slower at 0.41 ns than the driven net in flat timing, because
+the partition's ``clk_core`` wire carries 0.127 pF before its first buffer.
+
+**Each output has an early and a late arc.** The late arc is the latest
+path from the clock pin and the early arc the earliest, each over the clock
+slew and the load, both without the derate, which the timer above applies to
+the arcs as to any cell. The two arcs are two timing groups of one pin,
+``mode(delay_path, "late")`` and ``mode(delay_path, "early")``, so every
+corner stays one file, which is what the top's sign-off configuration takes
+for a macro's Liberty view. A timer takes the later arc for setup and the
+earlier for hold. The loads are swept inside each clock driver, with the
+SPEF read again at each load: a driving cell set after ``set_load`` left
+the timer on the loads that it had before, even with the SPEF read again,
+which wrote every output's arcs flat over the load until the loops were
+turned round. The measured arcs already hold the partition's wire behind
+the pin, which the model counts as the pin's capacitance (42 fF at
+``det_data[63]``), so outputs are written with no capacitance. Counted
+twice, that wire put ``det_data`` up to 0.209 ns later in the view.
+
+**The launch clock's driver is read in each search.** The arcs count
+from the edge at the clock pin, so the delay of the buffer that drives the
+port in the abstract session is taken off every path. It used to be read
+once per driver from two path reports, before the output loads were set and
+the SPEF read again, and at the top's ``clk_core`` it came out 0.106 to
+0.125 ns apart between the earliest and the latest path, which put all 886
+early arcs of that clock after their late ones: ``liberty_tables.py``
+refused ``det1_data[18]`` at 4.597 ns early and 4.491 ns late, and the top
+had no views. The delay is now read from the first path of each search, at
+the load and in the timer state of that search's paths. Without the derate
+the two should agree. Where they do not, the abstract says so in its log,
+the early arcs lose the larger delay and the late arcs the smaller, so that
+each errs on its own safe side.
+
+**Boundary margin.** A Liberty pin is one lumped capacitance. The top's
+driver into a partition pin sees it without the resistance of the wire
+behind it, which flat timing has, and is slower or faster by a few ps. On
+``clk_adc``, which the top's port drives alone, the driver read 0.2834 ns in
+the view and 0.2993 ns flat for the hold capture of ``u_part3`` at the slow
+corner. On ``clk_core`` the top's leaf buffer ``clkbuf_leaf_8_clk_core``,
+which also drives a partition pin, read 0.1596 ns in the view and 0.1523 ns
+flat, so the top's registers on that leaf launched 7 to 10 ps later in the
+view. Both make the view's hold at partition inputs optimistic, and the
+same lumping at the outputs makes the view's setup there optimistic. No
+Liberty table can carry the wire, so every hold constraint and every late
+clock-to-output arc is written 30 ps higher than measured. The figure covers
+the largest optimism that liberty_check_5 measured without it (24 ps for
+hold at ``cfg_nom_period``, 45 ps for setup at ``sts_period[15]``, both
+less the 20 ps tolerance). Setup constraints and early arcs are written as
+measured, since they already read less slack than flat timing.
+
+**What stays pessimistic.** The views are written with ``scan_en`` and
+``test_mode`` free, as the flow leaves them, because the top's sign-off
+times shift mode with the same views. ``rst_core_n`` then keeps its
+test-mode paths to every register's reset: its hold reads up to 0.27 ns
+less than flat timing, and ``clk_core``'s row, which holds ``rst_core_n``'s
+recovery, up to 0.57 ns less for setup.
+
+Run liberty_self_1: the partition in its own context
+---------------------------------------------------
+
+Before the top was routed, the partition's views were held to the same rule
+in a context of their own: a wrapper with the view's cell under the
+partition's hand-off constraints (``tvr_part.func.sdc`` written by
+``flow/views.tcl``), against the routed partition alone. Its clock ports are
+driven by the constraints' ``sg13g2_buf_2``, which gives 0.41 ns at
+``clk_core``, far from the 0.1 ns of the old constant. The partition was the
+main checkout's (commit fb5caaf with these changes), routed to
+``6_1_fill.odb`` by the main build and finished in a build folder of its
+own. The old views are those that the flow at
+commit 3766d6e wrote from the same database, bit for bit the same.
+
+::
+
+    before: liberty_check tvr_part slow: setup worst 0.697 flat, 0.746 view, hold worst 0.395 flat, 0.375 view ns, 302 checks optimistic and 303 pessimistic over 0.020 ns, FAIL
+    before: liberty_check tvr_part fast: setup worst 2.220 flat, 2.179 view, hold worst 0.106 flat, 0.092 view ns, 2 checks optimistic and 4 pessimistic over 0.020 ns, FAIL
+    after:  liberty_check tvr_part slow: setup worst 0.697 flat, 0.697 view, hold worst 0.395 flat, 0.410 view ns, 0 checks optimistic and 3 pessimistic over 0.020 ns, PASS
+    after:  liberty_check tvr_part fast: setup worst 2.220 flat, 2.196 view, hold worst 0.106 flat, 0.119 view ns, 0 checks optimistic and 4 pessimistic over 0.020 ns, PASS
+
+.. list-table:: View less flat slack in ns, partition in its own context
    :header-rows: 1
+   :widths: 24 19 19 19 19
+
+   * - Pins and check
+     - Slow, before
+     - Slow, after
+     - Fast, before
+     - Fast, after
+   * - ``adc_data`` setup
+     - +0.016 to +0.018
+     - -0.016 to -0.014
+     - +0.012 to +0.013
+     - -0.013 to -0.012
+   * - ``adc_data`` hold
+     - -0.020 to -0.018
+     - +0.015 to +0.017
+     - -0.014 to -0.013
+     - +0.013 to +0.014
+   * - ``cfg_*``, ``fit_*``, ``tbase_gray`` setup
+     - -0.091 to -0.087
+     - +0.000 to +0.004
+     - -0.016 to -0.014
+     - +0.001 to +0.003
+   * - ``cfg_*``, ``fit_*``, ``tbase_gray`` hold
+     - +0.097 to +0.100
+     - -0.004 to -0.001
+     - +0.015 to +0.017
+     - -0.004 to -0.002
+   * - ``det_*``, ``sts_*`` setup
+     - +0.054 to +0.064
+     - -0.004
+     - -0.003 to +0.001
+     - -0.004
+   * - ``det_*``, ``sts_*`` hold
+     - -0.070 to -0.059
+     - +0.004
+     - -0.006 to -0.001
+     - +0.003
+   * - ``rst_adc_n`` setup
+     - +1.203
+     - -0.004
+     - +0.580
+     - -0.004
+   * - ``rst_core_n`` setup
+     - +0.049
+     - -0.000
+     - -0.041
+     - -0.024
+   * - ``rst_core_n`` hold
+     - -0.162
+     - -0.262
+     - -0.114
+     - -0.133
+   * - ``scan_in`` setup
+     - -0.088 to +0.018
+     - -0.013 to +0.003
+     - -0.014 to +0.013
+     - -0.012 to +0.003
+   * - ``scan_in`` hold
+     - -0.020 to +0.097
+     - -0.004 to +0.015
+     - -0.014 to +0.015
+     - -0.004 to +0.013
+   * - ``scan_out`` setup
+     - +0.097 to +0.107
+     - -0.004 to +0.015
+     - +0.015 to +0.017
+     - -0.004 to +0.013
+   * - ``scan_out`` hold
+     - -0.102 to -0.081
+     - -0.013 to +0.004
+     - -0.017 to -0.013
+     - -0.012 to +0.003
+   * - ``clk_core`` row, setup
+     - -0.065
+     - -0.574
+     - -0.255
+     - -0.238
+   * - ``clk_adc`` row, setup
+     - +1.060
+     - -0.000
+     - +0.505
+     - +0.000
+
+The same context on the final views of this record gave the same figures.
+In this context the old views repeat the release run's figures for the reset
+pins (``rst_adc_n`` +1.203 and +0.580 ns against +1.206 and +0.584 ns) and
+read the ``clk_core`` inputs 0.1 ns optimistic for hold, since their clock
+slew was the constant. The new views are within 17 ps above flat timing
+everywhere. What is left on ``clk_adc`` (up to 17 ps for hold) is the
+driver's delay at the pin: with the view, the driver sees the pin's
+0.111 pF as one capacitance and is 15 ps faster than into the wire that
+flat timing sees. On ``clk_core`` the same difference is 3 ps the other
+way.
+
+
+Run liberty_check_5: the partition's views in the routed top
+-------------------------------------------------------------
+
+The top is run pins_1's (commit 3766d6e), taken routed before its
+routed-database repair (``5_2_route.odb``) and finished in a separate build
+folder with the flow's final report, which writes
+the netlist and the sign-off extraction. Its partition is the same database
+as above, and the hand-off constraints were written from this top by
+``flow/views.tcl``. The views are the final ones of this record (the check
+gave the same figures on an earlier set, liberty_check_4, before the clock
+drivers' timing was reordered)::
+
+    liberty_check tvr_part slow: setup worst 0.132 flat, 0.155 view, hold worst 0.541 flat, 0.543 view ns, 19 checks optimistic and 32 pessimistic over 0.020 ns, FAIL
+    liberty_check tvr_part fast: setup worst 2.723 flat, 2.715 view, hold worst 0.154 flat, 0.169 view ns, 0 checks optimistic and 10 pessimistic over 0.020 ns, PASS
+
+.. list-table:: View less flat slack in ns, partition views in the top
+   :header-rows: 1
+   :widths: 24 19 19 19 19
 
    * - Pins
-     - Setup, slow (ns)
-     - Hold, slow (ns)
-     - Setup, fast (ns)
-     - Hold, fast (ns)
+     - Setup, slow
+     - Hold, slow
+     - Setup, fast
+     - Hold, fast
    * - ``adc_data``
-     - +1.395 to +1.479
-     - -0.815 to -0.731
-     - +0.648 to +0.679
-     - -0.372 to -0.343
-   * - ``fit_*``, ``cfg_*``, ``tbase_gray``
-     - +0.056 to +0.528
-     - -0.217 to +0.263
-     - +0.033 to +0.181
-     - -0.056 to +0.115
-   * - ``det_*``, ``sts_*``
-     - -0.021 to +0.406
-     - -0.082 to +0.045
-     - +0.002 to +0.152
-     - -0.061 to +0.009
+     - -0.016 to -0.012
+     - +0.014 to +0.017
+     - -0.013
+     - +0.014 to +0.015
+   * - ``cfg_*``, ``fit_*``, ``tbase_gray``
+     - -0.023 to +0.005
+     - -0.005 to +0.024
+     - -0.016 to -0.002
+     - +0.003 to +0.016
+   * - ``det_data``, ``det_valid``
+     - -0.023 to +0.019
+     - -0.017 to +0.017
+     - -0.000 to +0.013
+     - -0.011 to -0.001
+   * - ``sts_*``
+     - -0.030 to +0.045
+     - -0.163 to +0.004
+     - +0.005 to +0.013
+     - -0.074 to -0.004
    * - ``rst_core_n``
-     - -0.778 to -0.572
-     - -0.018 to +0.178
-     - -0.278 to -0.205
-     - +0.034 to +0.104
-   * - ``scan_in``, ``scan_out``
-     - -1.146 to +1.666
-     - -1.031 to +1.043
-     - -0.534 to +0.761
-     - -0.455 to +0.483
+     - -0.976 to -0.967
+     - -0.259 to -0.250
+     - -0.361 to -0.358
+     - -0.123 to -0.119
+   * - ``rst_adc_n``
+     - -0.003 to -0.002
+     - no check
+     - -0.001 to +0.000
+     - no check
+   * - ``scan_in``
+     - -0.018 to -0.009
+     - +0.010 to +0.018
+     - -0.013 to -0.006
+     - +0.007 to +0.014
+   * - ``scan_out``
+     - +0.015 to +0.023
+     - -0.021 to -0.011
+     - +0.007 to +0.015
+     - -0.018 to -0.008
+   * - ``clk_core`` pins
+     - -0.018 to -0.009
+     - +0.006 to +0.015
+     - -0.010 to -0.006
+     - -0.005 to +0.010
+   * - ``clk_adc`` pins
+     - -0.014 to -0.010
+     - +0.016 to +0.017
+     - -0.013 to -0.010
+     - +0.014 to +0.015
 
-Causes
-------
+Against the release run's 721 and 113 pin checks over 20 ps in either
+direction, 19 checks at the slow corner are still optimistic, by 20 to
+45 ps, and none at the fast corner::
 
-**Sample inputs.** The top counts the budget of ``adcN_data`` from the mean
-arrival of ``clk_adcN`` at its registers. With the views, ``clk_adcN``
-reaches no register at the top, so the budget names no reference register
-(as in sign-off's own constraints of the top) and the timer starts it
-0.28 ns after the edge. Flat, it counts from the partition's registers,
-1.3 ns later at the slow corner (``u_part0/adc_data[5]``)::
+    FAIL u_part3/sts_period[15] setup: flat 4.511, view 4.556, optimistic by 0.045 ns
+    FAIL u_part3/cfg_nom_period[7] hold: flat 1.668, view 1.692, optimistic by 0.024 ns
+    FAIL u_part1/scan_out[1] setup: flat 0.132, view 0.155, optimistic by 0.023 ns
+    FAIL u_part2/scan_out[1] setup: flat 0.728, view 0.751, optimistic by 0.023 ns
+    FAIL u_part3/scan_out[0] setup: flat 2.403, view 2.425, optimistic by 0.022 ns
 
-    view:  0.282    0.282   clock network delay (propagated)
-           5.000    5.282 v input external delay
-    flat:  1.581    1.581   clock network delay (propagated)
-           5.000    6.581 v input external delay
+They have three causes, none of them traced further:
 
-The same reference moves the odd scan chains' ports and ``rst_adc_n``. The
-top's sign-off reads the views too, so it gives the sample inputs 1.3 ns
-more than flat timing does. This is a question of the constraints, not of
-the views, and the specification must say from which edge the 5.0 ns count.
+* 15 of ``u_part3``'s ``cfg_nom_period`` inputs, for hold, by up to 24 ps.
+  These nets reach the farthest partition slowly (a ``sg13g2_buf_1`` drove
+  0.297 pF in clean_1), and the view's data slew is a ramp at the pin. As on
+  the clock pins, a ramp times the first cell behind the pin later than the
+  driven net of flat timing, which takes hold slack away in flat timing but
+  not in the view.
+* ``scan_out`` and ``sts_period[15]``, for setup, by up to 45 ps. These
+  outputs drive long nets of the top. Each arc is measured with the load at
+  the pin, behind the partition's own wire, and the timer above reduces the
+  top's wire to an effective capacitance once more, so the arc comes out
+  early.
+* Every ``clk_adc`` check reads 14 to 17 ps high (hold of the inputs, setup
+  of ``scan_out[1]``), which is what the clock pin's lumped capacitance gives
+  the top's driver at the pin: 15 ps less than the wire that flat timing
+  sees, as in liberty_self_1. On ``clk_core`` the same effect stays within
+  15 ps.
 
-**Inputs from the spine.** The views' setup and hold constraints are single
-values, taken with the ``sg13g2_buf_2`` drive of the partition's
-constraints. Several of the top's nets to the partitions arrive much slower.
-At ``u_part3/cfg_nom_period[14]`` a ``sg13g2_buf_1`` drives 0.297 pF, the
-slew at the pin is 1.87 ns, and the partition's first hold buffer takes
-1.080 ns flat against 0.597 ns in the partition's own timing::
+The pessimism over 20 ps is ``rst_core_n`` (free test ports, above), and
+``sts_period``, ``sts_resume_block``, ``det_data``, ``cfg_nom_period`` and
+``scan_out`` on the other check by 21 to 163 ps, from the same three
+causes.
 
-    flat:  0.297    1.873    1.529    6.425 ^ place17966/X (sg13g2_buf_1)
-                    1.894    0.171    6.596 ^ u_part3/hold10770/A (sg13g2_dlygate4sd3_1)
-           0.004    0.063    1.080    7.676 ^ u_part3/hold10770/X (sg13g2_dlygate4sd3_1)
+Run liberty_check_7: run pins_1 with the boundary margin
+--------------------------------------------------------
 
-The view then reads setup 0.53 ns better than flat timing.
+Both levels are run pins_1's (commit 3766d6e, partition the same database
+as release 1.0's): the routed and finished ``6_final`` netlists, SPEFs and
+databases of both levels, and the hand-off constraints that its ``make
+views`` wrote. The partition's views were written from that database by
+``make -f flow/flow.mk tvr_part-abstract ABSTRACT_JOBS=4`` with the two
+changes above, and the check was run as
+``FLAT_SDC_DIR=<views> bash scripts/liberty_check.sh tvr_part <results>``::
 
-**Outputs.** Each output has one clock-to-output table per corner, which
-stands for both its early and its late path. The view reads setup up to
-0.41 ns better (``sts_period``) and hold up to 0.08 ns worse.
+    liberty_check tvr_part slow: setup worst 0.136 flat, 0.127 view, hold worst 0.555 flat, 0.553 view ns, 0 checks optimistic and 1027 pessimistic over 0.020 ns, PASS
+    liberty_check tvr_part fast: setup worst 2.716 flat, 2.708 view, hold worst 0.153 flat, 0.138 view ns, 0 checks optimistic and 955 pessimistic over 0.020 ns, PASS
+    liberty_check tvr_part: PASS
 
-**rst_core_n.** The view reads setup 0.57 to 0.78 ns worse. Its worst check
-at the pin is a setup arc to ``clk_core`` of 0.347 ns, while the worst flat
-path through the pin ends at the recovery check of
-``u_core_reset/retimed_n`` with 4.379 ns of slack. The cause was not traced.
+The margin moved every hold constraint and late arc by exactly 30 ps
+against the views of liberty_check_5 (``det_valid`` from ``clk_core``, rise,
+2.23774 ns late and 2.23770 ns early at the first table point before,
+2.26774 and 2.23770 ns now), and the launch driver read the same in the
+earliest and the latest path at every load, so the partition's arcs are
+otherwise unchanged. The highest figures left are 17 ps for hold at
+``det_data`` and 14 ps for setup at ``sts_period``.
+
+The same check on the views that the committed flow wrote for run pins_1
+(its hand-off ``tvr_part_*.lib``) gives the figures before these fixes on
+the same layout::
+
+    liberty_check tvr_part slow: setup worst 0.136 flat, 0.243 view, hold worst 0.555 flat, 0.583 view ns, 458 checks optimistic and 504 pessimistic over 0.020 ns, FAIL
+    liberty_check tvr_part fast: setup worst 2.716 flat, 2.701 view, hold worst 0.153 flat, 0.142 view ns, 62 checks optimistic and 159 pessimistic over 0.020 ns, FAIL
+
+.. list-table:: View less flat slack in ns, partition views in run pins_1's top
+   :header-rows: 1
+   :widths: 32 17 17 17 17
+
+   * - Pins and check
+     - Slow, before
+     - Slow, after
+     - Fast, before
+     - Fast, after
+   * - ``adc_data`` setup
+     - +0.011 to +0.016
+     - -0.016 to -0.012
+     - +0.009 to +0.011
+     - -0.014 to -0.012
+   * - ``adc_data`` hold
+     - -0.017 to -0.012
+     - -0.016 to -0.012
+     - -0.012 to -0.011
+     - -0.016 to -0.015
+   * - ``cfg_*``, ``fit_*``, ``tbase_gray`` setup
+     - -0.040 to +0.021
+     - -0.023 to +0.005
+     - -0.023 to +0.010
+     - -0.016 to -0.003
+   * - ``cfg_*``, ``fit_*``, ``tbase_gray`` hold
+     - -0.021 to +0.042
+     - -0.034 to -0.006
+     - -0.011 to +0.024
+     - -0.026 to -0.014
+   * - ``det_data``, ``det_valid`` setup
+     - -0.076 to +0.002
+     - -0.055 to -0.012
+     - -0.030 to +0.006
+     - -0.032 to -0.019
+   * - ``det_data``, ``det_valid`` hold
+     - -0.015 to +0.053
+     - -0.017 to +0.017
+     - -0.011 to +0.021
+     - -0.012 to -0.001
+   * - ``sts_*`` setup
+     - -0.061 to +0.038
+     - -0.061 to +0.014
+     - -0.025 to +0.009
+     - -0.039 to -0.018
+   * - ``sts_*`` hold
+     - -0.112 to +0.056
+     - -0.016 to +0.004
+     - -0.008 to +0.024
+     - -0.013 to -0.004
+   * - ``rst_adc_n`` setup
+     - +1.205 to +1.206
+     - -0.003 to -0.002
+     - +0.583 to +0.584
+     - -0.001 to +0.000
+   * - ``rst_core_n`` setup
+     - -0.994 to -0.953
+     - -0.977 to -0.969
+     - -0.367 to -0.345
+     - -0.361 to -0.358
+   * - ``rst_core_n`` hold
+     - -0.276 to -0.230
+     - -0.288 to -0.279
+     - -0.137 to -0.112
+     - -0.152 to -0.149
+   * - ``scan_in`` setup
+     - -0.029 to +0.017
+     - -0.014 to -0.002
+     - -0.015 to +0.013
+     - -0.013 to -0.005
+   * - ``scan_in`` hold
+     - -0.019 to +0.030
+     - -0.026 to -0.014
+     - -0.014 to +0.018
+     - -0.024 to -0.016
+   * - ``scan_out`` setup
+     - +0.007 to +0.110
+     - -0.023 to -0.008
+     - -0.001 to +0.024
+     - -0.026 to -0.016
+   * - ``scan_out`` hold
+     - -0.105 to -0.009
+     - -0.021 to -0.005
+     - -0.027 to -0.003
+     - -0.018 to -0.007
+   * - ``clk_core`` pins setup
+     - -0.029 to +0.011
+     - -0.012 to -0.002
+     - -0.015 to +0.008
+     - -0.009 to -0.005
+   * - ``clk_core`` pins hold
+     - -0.010 to +0.031
+     - -0.024 to -0.015
+     - -0.008 to +0.008
+     - -0.030 to -0.021
+   * - ``clk_adc`` pins setup
+     - +0.013 to +0.017
+     - -0.014 to -0.011
+     - +0.010 to +0.013
+     - -0.013 to -0.010
+   * - ``clk_adc`` pins hold
+     - -0.016 to -0.013
+     - -0.015 to -0.013
+     - -0.012 to -0.011
+     - -0.016 to -0.015
+
+``rst_adc_n`` loses its 1.2 ns of optimism because its bound is now timed
+without clock latency, ``scan_out`` and the other outputs lose theirs
+because the late arc is the latest path and the early arc the earliest, and
+the ``clk_core`` inputs because the clock slew is a table and the margin
+covers the lumped pin. ``rst_core_n`` stays pessimistic, as above.
+
+
+Pessimism over 20 ps
+~~~~~~~~~~~~~~~~~~~~
+
+The check lists 1027 pin checks at the slow corner and 955 at the fast
+corner that read more than 20 ps below flat timing. All are listed by port
+in the check's log. Their causes:
+
+.. list-table:: Partition views pessimistic by more than 20 ps, run pins_1
+   :header-rows: 1
+   :widths: 34 16 16 34
+
+   * - Pins and check
+     - Slow (ns)
+     - Fast (ns)
+     - Cause
+   * - ``cfg_*``, ``fit_*``, ``tbase_gray``, ``scan_in`` hold
+     - down to -0.034
+     - down to -0.026
+     - boundary margin (30 ps) less the lumped-pin error
+   * - ``det_data``, ``det_valid``, ``sts_*`` setup
+     - down to -0.061
+     - down to -0.039
+     - boundary margin on the late arcs
+   * - ``cfg_nom_period`` setup
+     - down to -0.023
+     - none
+     - lumped clock pin: the top's registers on a clock leaf that also
+       drives a partition's ``clk_core`` launch 7 to 10 ps later in the view
+   * - ``clk_core`` pins hold
+     - down to -0.024
+     - down to -0.030
+     - boundary margin on the inputs that the pin captures
+   * - ``scan_out`` setup and hold
+     - down to -0.023
+     - down to -0.026
+     - boundary margin and lumped pin
+   * - ``rst_core_n`` setup
+     - -0.977 to -0.969
+     - -0.361 to -0.358
+     - test ports free in the abstract: test-mode paths to every reset
+   * - ``rst_core_n`` hold
+     - -0.288 to -0.279
+     - -0.152 to -0.149
+     - the same, with the margin
+
+Run liberty_check_top_7: the top's views
+----------------------------------------
+
+The top's views were written from run pins_1's routed top, with the
+partition's views of liberty_check_7 as its cells, by
+``make -f flow/flow.mk tvr_top-abstract-slow tvr_top-abstract-fast -j2``
+(the typical view and the LEF were not written in this run). At
+``clk_core`` the launch driver still read differently in the earliest and
+the latest paths to the outputs, in the same timer state, and on every
+load::
+
+    Abstract: clk_core rise, driver sg13g2_buf_16 at load 0.001 pF reads 0.0464 ns in one path and 0.1512 ns in another
+    Abstract: clk_core rise, driver sg13g2_buf_8 at load 0.001 pF reads 0.0310 ns in one path and 0.1162 ns in another
+
+The first line is the slow corner, the second the fast one. The cause was
+not found. The arcs take the bounds described above, so the top's arcs
+from ``clk_core`` are pessimistic by up to that difference (0.08 to
+0.11 ns), at the early arc or the late arc. The other clocks read the same
+delay in both paths.
+
+The check was run as ``FLAT_SDC_DIR=<views> bash scripts/liberty_check.sh
+tvr_top <results>``, and once before on the views that the committed flow
+wrote for run pins_1, at the slow corner::
+
+    before: liberty_check tvr_top slow: setup worst 0.136 flat, 0.231 view, hold worst 0.368 flat, 0.277 view ns, 847 checks optimistic and 538 pessimistic over 0.020 ns, FAIL
+    after:  liberty_check tvr_top slow: setup worst 0.136 flat, 0.095 view, hold worst 0.368 flat, 0.406 view ns, 755 checks optimistic and 738 pessimistic over 0.020 ns, FAIL
+    after:  liberty_check tvr_top fast: setup worst 2.716 flat, 2.681 view, hold worst 0.092 flat, 0.045 view ns, 298 checks optimistic and 1180 pessimistic over 0.020 ns, FAIL
+
+.. list-table:: View less flat slack in ns, the top's views in their context, run pins_1
+   :header-rows: 1
+   :widths: 32 17 17 17
+
+   * - Ports and check
+     - Slow, before
+     - Slow, after
+     - Fast, after
+   * - ``adc*_data`` setup
+     - +0.017 to +0.026
+     - -0.017 to -0.013
+     - -0.014 to -0.013
+   * - ``adc*_data`` hold
+     - -0.008 to +0.002
+     - -0.045 to -0.041
+     - -0.046 to -0.044
+   * - ``svo_band*`` setup
+     - -0.048 to -0.005
+     - -0.068 to -0.057
+     - -0.049 to -0.043
+   * - ``svo_band*`` hold
+     - +0.209 to +0.258
+     - +0.032 to +0.043
+     - +0.017 to +0.023
+   * - ``wbus_in`` setup
+     - -0.039 to -0.009
+     - +0.012 to +0.044
+     - +0.010 to +0.036
+   * - ``wbus_in`` hold
+     - +0.360 to +0.399
+     - +0.049 to +0.084
+     - +0.031 to +0.055
+   * - ``reg_addr``, ``reg_wdata``, ``reg_req``, ``reg_write`` setup
+     - +2.462 to +3.061
+     - -0.013 to -0.001
+     - -0.011 to -0.000
+   * - ``rst_adc*_n``, ``rst_svo_n`` setup
+     - +1.255 to +1.375
+     - -0.004 to -0.002
+     - -0.003 to -0.000
+   * - ``rst_core_n`` setup
+     - -0.982
+     - -3.889
+     - -1.473
+   * - ``scan_in`` setup
+     - -0.144 to +0.045
+     - -0.095 to +0.045
+     - -0.067 to +0.038
+   * - ``scan_in`` hold
+     - +0.006 to +0.370
+     - -0.047 to +0.122
+     - -0.048 to +0.063
+   * - ``scan_out`` setup
+     - +0.008 to +0.139
+     - -0.105 to +0.030
+     - -0.099 to +0.014
+   * - ``scan_out`` hold
+     - -0.132 to -0.024
+     - -0.056 to +0.046
+     - -0.064 to -0.013
+   * - ``det*_data``, ``det*_valid`` setup
+     - +0.090 to +0.182
+     - -0.082
+     - -0.074
+   * - ``det*_data``, ``det*_valid`` hold
+     - -0.166 to -0.093
+     - +0.046
+     - -0.053
+   * - ``wbus_out`` setup
+     - +0.096 to +0.114
+     - -0.082
+     - -0.074
+   * - ``wbus_out`` hold
+     - -0.105 to -0.088
+     - +0.046
+     - -0.053
+   * - ``reg_rdata``, ``reg_ack``, ``irq`` setup
+     - +0.040 to +0.102
+     - -0.082
+     - -0.074
+   * - ``reg_rdata``, ``reg_ack``, ``irq`` hold
+     - -0.105 to -0.048
+     - +0.046
+     - -0.053
+   * - clock ports setup
+     - -1.387 to +0.096
+     - -0.058 to +0.030
+     - -0.049 to +0.014
+   * - clock ports hold
+     - -0.100 to +0.211
+     - -0.044 to +0.046
+     - -0.053 to +0.017
+
+
+The top's views fail at both corners, with 755 checks optimistic at the slow corner and 298 at the fast one. The reset and register-port inputs, which were optimistic by 1.3 to 3.1 ns through their latency-free bounds, now agree within 13 ps, and the wbus_in and svo_band* hold figures fell from up to +0.399 ns to +0.084 ns. What is left optimistic is wbus_in (setup up to 44 ps, hold up to 84 ps), svo_band* hold (up to 43 ps), scan_in hold (up to 122 ps), scan_out setup (up to 30 ps), and, at the slow corner only, the hold of every output by 46 ps, which is 53 ps pessimistic at the fast corner. These were not traced. The output figure is the same at every output, which points at the clock-to-output arcs of clk_core and their driver bound above, but that was not checked. The top's views are therefore not yet fit for hand-off, and this miss stands.
+
+
+Time of the views
+~~~~~~~~~~~~~~~~~
+
+``tvr_part-abstract`` writes the LEF and the three corners' views in four
+sessions side by side, one thread each (``ABSTRACT_JOBS=4``, ``NUM_CORES=1``).
+On run pins_1's partition it took 1230 s (20.5 min), where the three
+corners one after the other took about 19 min with the old, much shorter
+abstract. Each corner's session now times every input at 11 slew points and
+every output at 35 clock slews and loads, and the wall time is that of the
+slowest corner. The top's slow and fast views, side by side in two sessions
+beside the partition's check, took 4143 s (69 min) on run pins_1's top,
+most of it in the 11 input sweeps over 1811 input constraints.
 
 Bad input
 ---------
 
-The comparison was seen to fail on a changed table. Compared with itself,
-the flat table of the slow corner passes with every difference at 0.000 ns.
-With the setup slack of ``u_part2/fit_vel[7]`` lowered by 25 ps in a copy,
-the check fails on that pin alone::
+``tests/liberty_check/bad_input.sh`` (``make check-faults``) compares
+hand-made tables and runs the check on views made optimistic at one pin.
+A view table 24 ps above flat timing at ``u_part0/fit_vel[3]``, a clock
+row 25 ps above, a hold check that the view leaves out, a missing pin, an
+unreadable slack, an empty and a missing table each fail; the same table
+100 ps below flat timing passes and lists the pin as pessimistic::
 
-    FAIL u_part2/fit_vel[7] setup: flat 4.196, abstract 4.171, difference -0.025 ns
-    liberty_check slow: setup worst 0.330 flat, 0.330 abstract, largest difference -0.025, hold worst 0.203 flat, 0.203 abstract, largest difference +0.000 ns, 1 pin checks over 0.020 ns, FAIL
+    FAIL u_part0/fit_vel[3] setup: flat 4.196, view 4.220, optimistic by 0.024 ns
+    FAIL u_part0/clk_core hold: flat 0.200, view 0.225, optimistic by 0.025 ns
+    FAIL u_part0/det_valid hold: flat 0.5000, the view has no check
+    PESSIMISTIC fit_vel setup: 1 pins over, lowest -0.100 ns, 0 checked in the view only
 
-A missing table fails as well (``FAIL no slack table at ...``). With the
-views of clean_1 changed so that the setup arc of ``fit_vel[3]`` is 0.5 ns
-larger at both corners, the view's setup slack at the four instances of
-that pin fell by exactly 0.5 ns at both corners, and nothing else moved. The
-slow corner:
+The partition's planted view fails the check on ``cfg_enable`` as it must
+(by 0.068 to 0.077 ns for hold, run pins_1). The top's planted view was not
+run, because the top had no views of the new flow when the test ran.
 
-.. list-table::
-   :header-rows: 1
+Not run
+-------
 
-   * - Pin
-     - Flat setup, slow (ns)
-     - View as written (ns)
-     - View with the changed arc (ns)
-   * - ``u_part0/fit_vel[3]``
-     - 4.384
-     - 4.513
-     - 4.013
-   * - ``u_part1/fit_vel[3]``
-     - 4.495
-     - 4.870
-     - 4.370
-   * - ``u_part2/fit_vel[3]``
-     - 4.170
-     - 4.613
-     - 4.113
-   * - ``u_part3/fit_vel[3]``
-     - 4.108
-     - 4.514
-     - 4.014
-
-Runs liberty_check_2 and liberty_check_3 (clean_4)
---------------------------------------------------
-
-From commit db6f8cd both models read the hand-off constraints
-(``FLAT_SDC_DIR``, which ``make liberty-check`` sets to the views folder).
-Their budgets name the reference registers that the top's sign-off takes,
-so the sample inputs no longer count from the partitions' registers.
-liberty_check_2 ran on the results and views of clean_4 (commit 1a9cfd3).
-liberty_check_3 ran on the same results with views written by commit
-d6de2f4 from clean_4's partition, whose input constraints are tables over
-the slew at the pin (see *Partition views with input-slew tables*)::
-
-    liberty_check_2 slow: setup worst 0.589 flat, 0.689 abstract, largest difference -1.253, hold worst 0.629 flat, 0.660 abstract, largest difference +0.343 ns, 2527 pin checks over 0.020 ns, FAIL
-    liberty_check_2 fast: setup worst 2.930 flat, 2.945 abstract, largest difference +0.583, hold worst 0.276 flat, 0.286 abstract, largest difference +0.126 ns, 1798 pin checks over 0.020 ns, FAIL
-    liberty_check_3 slow: setup worst 0.589 flat, 0.689 abstract, largest difference -1.464, hold worst 0.629 flat, 0.660 abstract, largest difference +0.354 ns, 2627 pin checks over 0.020 ns, FAIL
-    liberty_check_3 fast: setup worst 2.930 flat, 2.945 abstract, largest difference +0.609, hold worst 0.276 flat, 0.286 abstract, largest difference +0.127 ns, 2226 pin checks over 0.020 ns, FAIL
-
-.. list-table::
-   :header-rows: 1
-
-   * - Pins (slow corner)
-     - Setup, scalar views
-     - Hold, scalar views
-     - Setup, slew tables
-     - Hold, slew tables
-   * - ``adc_data``
-     - +0.048 to +0.131
-     - +0.264 to +0.343
-     - +0.042 to +0.087
-     - +0.311 to +0.354
-   * - ``fit_*``, ``cfg_*``, ``tbase_gray``
-     - -0.001 to +0.536
-     - -0.234 to +0.255
-     - +0.042 to +0.138
-     - +0.177 to +0.267
-   * - ``det_*``, ``sts_*``
-     - -0.171 to +0.109
-     - -0.011 to +0.061
-     - -0.171 to +0.109
-     - -0.011 to +0.061
-   * - ``rst_core_n``
-     - -1.253 to -1.183
-     - -0.067 to -0.005
-     - -1.464 to -1.441
-     - +0.182 to +0.217
-   * - ``rst_adc_n``
-     - +1.184 to +1.188
-     -
-     - +1.256 to +1.258
-     -
-   * - ``scan_in``, ``scan_out``
-     - -0.100 to +0.298
-     - -0.100 to +0.309
-     - -0.100 to +0.103
-     - -0.100 to +0.331
-
-The hand-off constraints took the sample inputs from +1.40 to +1.48 ns
-(liberty_check_1) to about +0.1 ns. The slew tables take the spread of the
-clk_core inputs from 0.6 ns to 0.1 ns, and what is left is an offset of
-the same sign on every input. It has two causes, found on clean_3's
-results with the derate removed in both models (an uncommitted copy of the
-check): ``write_timing_model`` leaves out ``set_timing_derate``, which
-alone makes the views optimistic by 0.13 to 0.21 ns at the slow corner,
-and the abstract's clock ports are ideal, while at the top ``clk_core``
-reaches the partition with 0.111 ns of slew (45 to 135 ps). The views are
-now optimistic for hold at every clk_core input, by up to 0.27 ns at the
-slow corner and 0.11 ns at the fast one. Flat timing, the own check that
-times both levels together, met hold in clean_4 (+0.002 ns at the fast
-corner). The reset pins differ because the abstract session leaves the
-test ports free (``rst_core_n``) and because ``rst_adc_n``'s bound is a
-max-delay exception that ignores clock latency, which a Liberty arc cannot
-express.
-
-Open
-----
-
-The check stays failed. The sample inputs and the spine's slow nets are
-fixed by the hand-off constraints and the slew tables. The offset from the
-missing derate and the ideal clock ports, and the two reset pins, are
-open. Until they are fixed, flat timing is the authority for paths across
-the partition's pins. The typical corner was not compared, and neither was
-shift mode, for which no view is written. The top's own views
-(``tvr_top_*.lib``) were not compared with flat timing.
+``make signoff`` and ``signoff run signoff/tvr_top.toml`` were not run with
+the new partition views, so their effect on the top's own sign-off (30 ps
+less hold slack at the partition inputs and 30 ps less setup slack behind
+its outputs) is not measured. The top's typical view and LEF were not
+written by the new flow, and the top's views were not traced further than
+the table above.

@@ -25,30 +25,41 @@ command_stamp() {
 
 # Take only a SIGNOFF PASS from the command
 # A finished run whose stamp matches what the run would read now is kept,
-# with its verdict, and said so.
-signed_off() {
+# with its verdict, and said so. The release bars (SIGNOFF_RELEASE=1) run
+# on a level after its own command has written its rows.
+run_command() {
   local level=$1
+  local name=$2
+  shift 2
   local stamp
   stamp=$(command_stamp "$level") || return 1
-  if [ -f "$out/$level.stamp" ] && [ "$(cat "$out/$level.stamp")" = "$stamp" ] \
-    && grep -q "^SIGNOFF " "$out/$level.log"; then
-    echo "kept: $(grep "^SIGNOFF " "$out/$level.log") ($out/$level, stamp ${stamp:0:12}, inputs unchanged)"
-    grep -q "^SIGNOFF PASS" "$out/$level.log"
+  if [ -f "$out/$name.stamp" ] && [ "$(cat "$out/$name.stamp")" = "$stamp" ] \
+    && grep -q "^SIGNOFF " "$out/$name.log"; then
+    echo "kept: $(grep "^SIGNOFF " "$out/$name.log") ($out/$name, stamp ${stamp:0:12}, inputs unchanged)"
+    grep -q "^SIGNOFF PASS" "$out/$name.log"
     return
   fi
-  rm -f "$out/$level.stamp"
+  rm -f "$out/$name.stamp"
   mkdir -p "$out"
-  signoff run "signoff/$level.toml" -D "work=$work" -j "$cores" $record --out "$out/$level" \
-    > "$out/$level.log" 2>&1
+  signoff run "signoff/$level.toml" -D "work=$work" -j "$cores" "$@" --out "$out/$name" \
+    > "$out/$name.log" 2>&1
   local status=$?
-  tail -n 60 "$out/$level.log"
-  grep -q "^SIGNOFF " "$out/$level.log" && echo "$stamp" > "$out/$level.stamp"
-  [ $status -eq 0 ] && grep -q "^SIGNOFF PASS" "$out/$level.log"
+  tail -n 60 "$out/$name.log"
+  grep -q "^SIGNOFF " "$out/$name.log" && echo "$stamp" > "$out/$name.stamp"
+  [ $status -eq 0 ] && grep -q "^SIGNOFF PASS" "$out/$name.log"
+}
+signed_off() {
+  run_command "$1" "$1" $record
+}
+release=${SIGNOFF_RELEASE:-0}
+released() {
+  run_command "$1" "$1.release" --release
 }
 
 # The partition's command alone, run beside the top's flow
 if [ "${1:-}" = "--partition" ]; then
   step "tvr_part: signoff" signed_off tvr_part
+  [ $failed -eq 0 ] && [ "$release" = 1 ] && step "tvr_part: release bars" released tvr_part
   [ $failed -eq 0 ]
   exit
 fi
@@ -59,49 +70,74 @@ floorplan() {
   make --no-print-directory -f flow/flow.mk "$level-check" TVR_STAGE=6_final
 }
 
-# Make the top's floorplan and placement again beside the command
-# Its verdict is taken with the own checks below.
-mkdir -p "$out"
-make --no-print-directory repeat-check > "$out/repeat_check.log" 2>&1 &
-repeat_job=$!
-repeated() {
-  wait "$repeat_job"
-  local status=$?
-  grep "^repeat_check" "$out/repeat_check.log"
-  [ $status -eq 0 ]
-}
-
-# Run the bench on both levels' final netlists beside the command
-gatesim_work=$(dirname "$out")/gatesim_both
-GATESIM_JOBS=3 GATESIM_WORK=$gatesim_work bash scripts/gatesim_both.sh "$top/6_final.v" "$part/6_final.v" \
-  > "$out/gatesim_both.log" 2>&1 &
-gatesim_job=$!
-simulated() {
-  wait "$gatesim_job"
-  local status=$?
-  tail -n 12 "$out/gatesim_both.log"
-  [ $status -eq 0 ]
-}
-
-# The command on each level, the partition first
+# The partition's command first
 step "tvr_part: signoff" signed_off tvr_part
-step "tvr_top: signoff" signed_off tvr_top
+[ "$release" = 1 ] && step "tvr_part: release bars" released tvr_part
 
 # Own checks of the targets that the command does not measure
-step "tvr_part: utilization and floorplan" floorplan tvr_part
-step "tvr_top: channels and floorplan" floorplan tvr_top
-step "tvr_top: floorplan and placement repeat" repeated
-step "tvr_part: scan shift" bash scripts/scan_shift.sh tvr_part "$part/6_final.v"
-step "tvr_top: scan shift" bash scripts/scan_shift.sh tvr_top "$top/6_final.v" "$part/6_final.v"
-step "both levels: gate-level bench runs" simulated
-step "flat timing" env FLAT_SDC_DIR="$work/views" bash scripts/flat_timing.sh "$top/6_final.v" "$top/6_final.spef" "$part/6_final.v" "$part/6_final.spef"
-step "flat clock insertion and skew" env FLAT_SDC_DIR="$work/views" bash scripts/clock_tree.sh "$top/6_final.v" "$top/6_final.spef" "$part/6_final.v" "$part/6_final.spef"
-step "tvr_part: timing views against flat timing" env FLAT_SDC_DIR="$work/views" bash scripts/liberty_check.sh tvr_part "$work/results/ihp-sg13g2"
-step "tvr_top: timing views against flat timing" env FLAT_SDC_DIR="$work/views" bash scripts/liberty_check.sh tvr_top "$work/results/ihp-sg13g2"
-step "tvr_top: TopMetal2 spacing" "${PYTHON_EXE:-python3}" scripts/tm2_spacing.py "$top/6_final.gds" tvr_top
-step "tvr_part: TopMetal2 spacing" "${PYTHON_EXE:-python3}" scripts/tm2_spacing.py "$part/6_final.gds" tvr_part --no-topmetal2
-step "proofs of the surviving mutants" bash tests/mutants/run.sh
+# They read only the layout and the views, so they run beside the top's
+# command, whose DRC keeps one core busy for most of its two hours. Their
+# counts come back through a file.
+own_checks() {
+  # Make the top's floorplan and placement again beside the command
+  # Its verdict is taken with the own checks below.
+  make --no-print-directory repeat-check > "$out/repeat_check.log" 2>&1 &
+  repeat_job=$!
+  repeated() {
+    wait "$repeat_job"
+    local status=$?
+    grep "^repeat_check" "$out/repeat_check.log"
+    [ $status -eq 0 ]
+  }
+
+  # Run the bench on both levels' final netlists beside the command
+  gatesim_work=$(dirname "$out")/gatesim_both
+  GATESIM_JOBS=3 GATESIM_WORK=$gatesim_work bash scripts/gatesim_both.sh "$top/6_final.v" "$part/6_final.v" \
+    > "$out/gatesim_both.log" 2>&1 &
+  gatesim_job=$!
+  simulated() {
+    wait "$gatesim_job"
+    local status=$?
+    tail -n 12 "$out/gatesim_both.log"
+    [ $status -eq 0 ]
+  }
+
+  step "tvr_part: utilization and floorplan" floorplan tvr_part
+  step "tvr_top: channels and floorplan" floorplan tvr_top
+  step "tvr_top: floorplan and placement repeat" repeated
+  step "tvr_part: scan shift" bash scripts/scan_shift.sh tvr_part "$part/6_final.v"
+  step "tvr_top: scan shift" bash scripts/scan_shift.sh tvr_top "$top/6_final.v" "$part/6_final.v"
+  step "both levels: gate-level bench runs" simulated
+  step "flat timing" env FLAT_SDC_DIR="$work/views" bash scripts/flat_timing.sh "$top/6_final.v" "$top/6_final.spef" "$part/6_final.v" "$part/6_final.spef"
+  step "flat clock insertion and skew" env FLAT_SDC_DIR="$work/views" bash scripts/clock_tree.sh "$top/6_final.v" "$top/6_final.spef" "$part/6_final.v" "$part/6_final.spef"
+  step "tvr_part: timing views against flat timing" env FLAT_SDC_DIR="$work/views" bash scripts/liberty_check.sh tvr_part "$work/results/ihp-sg13g2"
+  step "tvr_top: timing views against flat timing" env FLAT_SDC_DIR="$work/views" bash scripts/liberty_check.sh tvr_top "$work/results/ihp-sg13g2"
+  step "tvr_top: TopMetal2 spacing" "${PYTHON_EXE:-python3}" scripts/tm2_spacing.py "$top/6_final.gds" tvr_top
+  step "tvr_part: TopMetal2 spacing" "${PYTHON_EXE:-python3}" scripts/tm2_spacing.py "$part/6_final.gds" tvr_part --no-topmetal2
+  step "proofs of the surviving mutants" bash tests/mutants/run.sh
+  printf '%s\n' "$passed" "$failed" "${failures[@]}" > "$out/own_checks.counts"
+}
+mkdir -p "$out"
+rm -f "$out/own_checks.counts"
+(passed=0; failed=0; failures=(); own_checks) > "$out/own_checks.log" 2>&1 &
+own_job=$!
+
+step "tvr_top: signoff" signed_off tvr_top
+
+# Merge the own checks' counts
+wait "$own_job"
+cat "$out/own_checks.log"
+if [ -f "$out/own_checks.counts" ]; then
+  mapfile -t own < "$out/own_checks.counts"
+  passed=$((passed + own[0]))
+  failed=$((failed + own[1]))
+  failures+=("${own[@]:2}")
+else
+  failed=$((failed + 1))
+  failures+=("own checks: no counts written")
+fi
 step "IR-drop split" "${PYTHON_EXE:-python3}" scripts/ir_split.py "$out/tvr_part" "$out/tvr_top"
+[ "$release" = 1 ] && step "tvr_top: release bars" released tvr_top
 
 echo
 for name in "${failures[@]}"; do

@@ -158,12 +158,12 @@ Yosys with its built-in slang front end, Verilator 5 and Icarus Verilog.
 | `make lint` | Verilator lint of the whole RTL |
 | `make tvr_part-check`, `make tvr_top-check` | the placed design against the floorplan and scan targets |
 | `make early` | `signoff run --early` on both levels |
-| `make signoff` | both levels to GDS (the partition first), the sign-off command on the partition beside the top's flow, the hand-off views, then `scripts/signoff.sh`: the sign-off command on the top and the own checks (flat timing, flat clock tree, scan shift, utilization and channels, the repeat of the top's floorplan and placement, the bench on both levels' netlists, TopMetal2 spacing, proofs of the surviving mutants, IR-drop split); each level's stages are kept by the content of their inputs, so a stopped run resumes, and each stage's wall-clock time goes to `build/stage_times.csv`; hours, outside CI |
+| `make signoff` | both levels to GDS (the partition first), the sign-off command on the partition beside the top's flow, the hand-off views, then `scripts/signoff.sh`: the sign-off command on the top with the own checks beside it (flat timing, flat clock tree, both levels' timing views against flat timing, scan shift, utilization and channels, the repeat of the top's floorplan and placement, the bench on both levels' netlists, TopMetal2 spacing, proofs of the surviving mutants), then the IR-drop split; each level's stages are kept by the content of their inputs, so a stopped run resumes, and each stage's wall-clock time goes to `build/stage_times.csv`; hours, outside CI. `make signoff SIGNOFF_RELEASE=1` also runs `signoff run --release` on each level once its own command has written its rows |
 | `make views` | the hand-off views of both routed levels in `build/flow/views`: GDS, LEF (the partition's with its pins' antenna areas), Liberty and SPEF for each corner, netlist, each mode's constraints, the pin tables (`scripts/pin_table.py`) and a manifest naming the run and commit of each view |
 | `make mutant-proofs` | the SymbiYosys proofs that three surviving mutants change no output, and the adder-level proof of the fourth (`runs/mutants.rst`) |
 | `make check-faults` | each own check run once on a planted fault, which it must fail |
 | `make eco-drift` | the drift of the paths that each level's routed repair left alone (`scripts/eco_drift.sh`), a measurement of the flow outside the sign-off verdict |
-| `make liberty-check` | the top timed with the partition's Liberty views against flat timing of both levels, pin by pin (`scripts/liberty_check.sh`) |
+| `make liberty-check` | each level's Liberty views against flat timing of both levels, pin by pin, setup and hold at the slow and fast corners; a view may read less slack than flat timing, never more than 20 ps above it (`scripts/liberty_check.sh`) |
 | `make repeat-check` | the top's synthesis, floorplan and placement made again in `build/repeat/flow` from the same partition, and every pin and cell compared with the first build (`scripts/repeat_check.sh`) |
 | `make gatesim-both` | the bench's stop, slow-clock and reset cases on the top's final netlist with the partition's final netlist in all four places, zero-delay (`scripts/gatesim_both.sh`) |
 | `make integration-figures RUN=name` | the integration notes' tables and figures written from one finished `make signoff` build (`scripts/integration_figures.py`) |
