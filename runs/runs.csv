@@ -68,3 +68,6 @@ pins_1,3766d6e,tvr_part,6_final,0.629,0.000,0.043,0,0,1679071,make signoff of th
 pins_1,3766d6e,tvr_top,5_1_grt,-0.15,,-0.08,0,,,global route of the new pins: no overflow; 603 hold buffers after the tree
 pins_1,3766d6e,tvr_top,5_4_eco,-0.35,,0.02,0,0,,routed repair: +0.24 ns setup before routing again and -0.35 ns after (u_lane0 step to select; scan_en to u_lane1); not signed off (run stopped at landing)
 repeat_1,3766d6e,tvr_top,3_place,,,,,,,make repeat-check beside pins_1: 1008 pin shapes and 50872 cells identical at 2_floorplan and 3_place
+eco_cap_1,dbfe259,tvr_top,5_4_eco,0.52,,0.01,0,0,,new routed repair (setup on 40% more slow-corner capacitance) on pins_1's routed top: 32 drivers sized up; -0.35 ns in pins_1
+val_1,dbfe259,tvr_top,5_1_grt,-0.07,,-0.03,0,,,top of dbfe259 on pins_1's partition and the committed views: 5.32 m of wire; 636 hold buffers after the tree
+val_1,dbfe259,tvr_top,5_4_eco,0.70,,0.08,0,0,,routed repair: 24 drivers sized up and 517 hold buffers; flow's view after the new routes

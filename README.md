@@ -71,14 +71,27 @@ yet. The RTL stays frozen, and release 1.0 stays buildable at b1736ed.
   partition's netlist in all four places (`runs/stop_restart.rst`).
 - `make integration-figures` writes the integration notes' tables from one
   finished build.
+- The top's routed repair fixes setup on the slow corner's extraction with
+  40% more capacitance (commit dbfe259), so that paths through weak gates on
+  long nets keep their setup when every wire is routed again
+  (`runs/top_eco_setup.rst`).
+- Both levels' timing views are written corner by corner side by side, with
+  early and late clock-to-output arcs, and `make signoff` holds them to
+  flat timing: a view may read less slack than the layout, never more than
+  20 ps above it (`runs/liberty_check.rst`). The partition's views pass at
+  both corners on run pins_1's layout. The top's views do not yet.
+- `scripts/signoff.sh` runs the own checks beside the top's sign-off
+  command, and `make signoff SIGNOFF_RELEASE=1` adds `--release` on each
+  level.
 
 Run pins_1 (`make signoff` of commit 3766d6e, `runs/pins_1.rst`) repeated
 the partition of clean_6 stage for stage (SIGNOFF PASS, setup +0.629 ns,
-hold +0.043 ns) and routed the top with the new pins. The top's routed
-repair reached +0.24 ns of setup, and routing every wire again took it to
--0.35 ns in the flow's view, on a decoder path in the solver's lane 0 and
-on `scan_en`, whose pin now lies farther from lane 1. The run was stopped
-during the top's sign-off, so these commits are not signed off.
+hold +0.043 ns) and routed the top with the new pins. Its routed repair
+reached +0.24 ns of setup, and routing every wire again took it to
+-0.35 ns in the flow's view. The new repair, run on the same routed top
+(run eco_cap_1), ended at +0.52 ns of setup and +0.01 ns of hold, and the
+top of commit dbfe259 with `scan_en` beside the write bus (run val_1) at
++0.70 ns and +0.08 ns. None of these commits is signed off yet.
 
 The RTL is frozen at commit d854c8f (`runs/rtl_freeze.rst`).
 
@@ -128,7 +141,7 @@ are the project's scripts (`make signoff` runs them after the command).
 | Partition outline (locked goal on die_area_um2) | at most 1,680,000 um2 | 1,679,071 um2 (1,295.04 x 1,296.54 um), goal passes at sign-off | b1736ed, clean_6 |
 | Top die (locked goal on die_area_um2) | at most 10,150,000 um2 | 10,149,815 um2 (3,744.96 x 2,710.26 um), goal passes at sign-off | b1736ed, clean_6 |
 | Four-state control outputs after reset | never unknown | none unknown in 8,030 checked cycles | d854c8f, `scripts/xcheck.sh` |
-| Partition timing views against flat timing (`make liberty-check`) | within about 20 ps, pin by pin | fails: 721 pin checks over 20 ps at the slow corner and 113 at the fast one; adc_data inputs within 18 ps, clk_core inputs within 29 ps, detector outputs up to 74 ps and status outputs up to 0.197 ns later in the views, and the reset pins (rst_adc_n +1.206 ns, rst_core_n -0.982 ns) and scan_out stay over (`runs/clean_6.rst`, `runs/liberty_check.rst`) | b1736ed, clean_6 |
+| Timing views against flat timing (`make liberty-check`) | a view never more than 20 ps optimistic, pin by pin, both levels (since 1a9960b; within about 20 ps both ways before) | at 1a9960b on pins_1's layout: the partition's views pass at both corners (0 checks optimistic over 20 ps, 458 and 62 with the views of 3766d6e), the top's views fail (755 checks optimistic at the slow corner, 298 at the fast one, `runs/liberty_check.rst`); in clean_6 the partition's views failed: 721 pin checks over 20 ps at the slow corner and 113 at the fast one; adc_data inputs within 18 ps, clk_core inputs within 29 ps, detector outputs up to 74 ps and status outputs up to 0.197 ns later in the views, and the reset pins (rst_adc_n +1.206 ns, rst_core_n -0.982 ns) and scan_out stay over (`runs/clean_6.rst`, `runs/liberty_check.rst`) | 1a9960b, pins_1; b1736ed, clean_6 |
 | Paths that the routed repair leaves alone (`make eco-drift`) | move by less than about 10 ps | fails: setup at the slow corner moved by 11.8 ps at the median and 91.0 ps at most at the partition, and 14.1 ps and 170.3 ps at the top; an incremental repair, not run by `make`, gave 5.8 ps and 139.3 ps on clean_4's top (`runs/top_eco_incremental_2.rst`) | b1736ed, clean_6; eco_inc_7 |
 | Top bus pins in bit order along their edges | expected by integrators | met at 3766d6e, not yet in a release run: every bus in bit order at a fixed pitch and the write bus straight through, checked on pins_1's floorplan; identical pins and placement in two builds (`runs/top_pins_repeat.rst`) | 3766d6e, pins_1 and repeat_1 |
 
