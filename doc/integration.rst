@@ -563,25 +563,38 @@ timed on the routed layout. Read them as follows:
   both arcs takes the later for setup and the earlier for hold, so leave
   both modes active. The arcs are not derated: apply your early and late
   cell derate to them as to any cell.
-* The tables span the slews that ``sg13g2_buf_16`` to ``sg13g2_buf_1``
-  give at each clock pin (0.07 to 0.80 ns on the partition's ``clk_core``
-  at the slow corner), data slews of 0.02 to 2.5 ns and loads of 1 fF to
-  0.8 pF. Outside them the timer extrapolates.
+* Every latency and arc counts from the clock edge that your timer
+  computes at the pin, which it sees as one capacitance. The views were
+  timed with ``sg13g2_buf_16`` to ``sg13g2_buf_1`` driving each clock pin,
+  and the delay that each of them has into the pin's capacitance alone is
+  taken off, so your driver adds back the delay that it has into that
+  capacitance, and the wire behind the pin stays in the view.
+* The tables span the slews that those drivers give at each clock pin
+  (0.07 to 0.81 ns on the partition's ``clk_core`` and 0.11 to 1.51 ns on
+  the top's at the slow corner), data slews of 0.02 to 2.5 ns and loads of
+  1 fF to 0.8 pF. Outside them the timer extrapolates.
 * Output pins have no capacitance, because each arc already holds the wire
   behind the pin.
+* Each constraint table follows a ramp at the port over the data slews,
+  raised where needed to the constraint that ``sg13g2_buf_2``, the hand-off
+  constraints' driver, gives at its own slew, with its delay into the pin's
+  capacitance taken off. A ramp reaches the first gate behind a long port
+  wire later than a driven edge does, so a driver much weaker than that
+  reads the table less exactly.
 * Every hold constraint and every late clock-to-output arc holds 30 ps more
-  than was measured. A Liberty pin is one lumped capacitance, so your
-  drivers see it faster or slower than the wire behind it, and without this
-  margin the partition's views read up to 24 ps more hold slack at its
-  inputs and 45 ps more setup slack at its outputs than flat timing.
+  than was measured. A Liberty pin is one lumped capacitance, so a data pin
+  or a load that differs from those above sees it faster or slower than the
+  wire behind it, and without this margin the partition's views read up to
+  24 ps more hold slack at its inputs and 45 ps more setup slack at its
+  outputs than flat timing.
 * The constraints of the asynchronous inputs (``reg_*`` and ``rst_*`` of
   the top, ``rst_adc_n`` of the partition) count no clock latency. Time them
   under the hand-off constraints' ``set_max_delay -ignore_clock_latency``,
   as the block's own sign-off does.
 * The views are written with ``scan_en`` and ``test_mode`` free, so
   ``rst_core_n`` keeps its test-mode paths to every register's reset. In
-  functional mode these read up to 0.27 ns less hold slack than the layout
-  has.
+  functional mode these read up to 0.29 ns less hold slack than the layout
+  has at the partition, and up to 3.9 ns less setup slack at the top.
 
 Every ``make signoff`` holds both levels' views to the layout
 (``scripts/liberty_check.sh``). Each pin's setup and hold slack through the
@@ -593,7 +606,7 @@ never more than 20 ps above it.
 
 The table gives the partition's views in the routed top of run pins_1,
 as the view's slack less the flat slack, so a negative figure is
-pessimistic. Both corners pass with no pin above the tolerance.
+pessimistic.
 
 .. list-table:: Partition views against flat timing in ns, run pins_1
    :header-rows: 1
@@ -605,62 +618,67 @@ pessimistic. Both corners pass with no pin above the tolerance.
      - Setup, fast
      - Hold, fast
    * - ``adc_data``
-     - -0.016 to -0.012
-     - -0.016 to -0.012
-     - -0.014 to -0.012
-     - -0.016 to -0.015
+     - -0.003 to +0.001
+     - -0.032 to -0.028
+     - -0.002 to -0.001
+     - -0.029 to -0.028
    * - ``cfg_*``, ``fit_*``, ``tbase_gray``
-     - -0.023 to +0.005
-     - -0.034 to -0.006
-     - -0.016 to -0.003
-     - -0.026 to -0.014
+     - -0.027 to +0.003
+     - -0.034 to -0.004
+     - -0.019 to -0.006
+     - -0.024 to -0.010
    * - ``det_data``, ``det_valid``
-     - -0.055 to -0.012
-     - -0.017 to +0.017
-     - -0.032 to -0.019
-     - -0.012 to -0.001
+     - -0.053 to -0.008
+     - -0.020 to +0.015
+     - -0.029 to -0.015
+     - -0.015 to -0.004
    * - ``sts_*``
-     - -0.061 to +0.014
-     - -0.016 to +0.004
-     - -0.039 to -0.018
-     - -0.013 to -0.004
+     - -0.058 to +0.017
+     - -0.020 to +0.002
+     - -0.035 to -0.014
+     - -0.016 to +0.053
    * - ``rst_core_n``
-     - -0.977 to -0.969
-     - -0.288 to -0.279
-     - -0.361 to -0.358
-     - -0.152 to -0.149
+     - -0.980 to -0.971
+     - -0.286 to -0.276
+     - -0.364 to -0.361
+     - -0.149 to -0.146
    * - ``rst_adc_n``
      - -0.003 to -0.002
      - no check
      - -0.001 to +0.000
      - no check
    * - ``scan_in``
-     - -0.014 to -0.002
-     - -0.026 to -0.014
-     - -0.013 to -0.005
-     - -0.024 to -0.016
+     - -0.015 to +0.002
+     - -0.032 to -0.016
+     - -0.012 to +0.001
+     - -0.031 to -0.017
    * - ``scan_out``
-     - -0.023 to -0.008
-     - -0.021 to -0.005
-     - -0.026 to -0.016
-     - -0.018 to -0.007
+     - -0.029 to -0.013
+     - -0.018 to -0.002
+     - -0.030 to -0.016
+     - -0.014 to -0.001
    * - ``clk_core`` pins
-     - -0.012 to -0.002
-     - -0.024 to -0.015
-     - -0.009 to -0.005
-     - -0.030 to -0.021
+     - -0.015 to -0.005
+     - -0.022 to -0.014
+     - -0.012 to -0.007
+     - -0.026 to -0.018
    * - ``clk_adc`` pins
-     - -0.014 to -0.011
-     - -0.015 to -0.013
-     - -0.013 to -0.010
-     - -0.016 to -0.015
+     - -0.001 to +0.002
+     - -0.030 to -0.028
+     - -0.001 to +0.001
+     - -0.029 to -0.028
 
-The top's own views do not pass this check yet. In run pins_1 they read up
-to 84 ps more hold slack than flat timing at ``wbus_in``, 122 ps at
-``scan_in`` and 46 ps at every output at the slow corner (run record
-*Timing views against flat timing*). Until they pass, time the block's
-``wbus_in``, ``svo_band*``, ``scan_in`` and output ports with at least that
-much extra hold margin, or time the block flat from its netlist and SPEF.
+The one figure above the tolerance, ``sts_*`` hold at the fast corner
+(+0.053 ns at ``u_part1/sts_period[17]``), comes from the check's rows and
+not from the view: the worst hold path through that pin reads 0.52 ns flat
+and 0.51 ns through the view (run record *Timing views against flat
+timing*).
+
+The top's views pass at both corners. Their outputs agree with flat timing
+within 1 ps for hold and read 31 to 62 ps less setup slack, and their
+inputs read up to 1 ps more setup slack and 30 to 62 ps less hold slack
+than the layout has, apart from ``rst_core_n`` (up to 3.9 ns less setup
+slack, for the test-mode paths above).
 
 Open items
 ----------

@@ -156,6 +156,7 @@ tvr_part-clean:
 # Partition views, written again whenever the partition is placed again
 tvr_part-views: tvr_part-place
 	@$(STAMP) tvr_part-views $(STAMPS)/tvr_part-views --inputs flow/abstract.tcl flow/antenna_lef.py flow/liberty_tables.py \
+		scripts/pin_drivers.tcl \
 		--text "$(call stamp_of,tvr_part-front)" "$(call stamp_of,tvr_part-eco)" \
 		--clear '$(PART_RESULTS)/tvr_part.lef' '$(PART_RESULTS)/tvr_part_*.lib' >/dev/null
 	if [ ! -f $(PART_RESULTS)/tvr_part.lef ] || [ $(PART_RESULTS)/3_place.odb -nt $(PART_RESULTS)/tvr_part.lef ] \

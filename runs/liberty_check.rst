@@ -80,11 +80,36 @@ slew at the partition's pins as constants measured on clean_4's top
 Every constraint is now a table over the slew at its clock pin and the slew
 at the data pin, and the timer above reads each instance at its own slews.
 The clock pin is driven by ``sg13g2_buf_16``, ``_8``, ``_4``, ``_2`` and
-``_1`` in turn, whose slews at the pin form that pin's index (0.066 to
-0.803 ns on ``clk_core`` at the slow corner), and each driver's delay is
-taken off. A ramp at the port instead of a driver made the first clock
+``_1`` in turn. A ramp at the port instead of a driver made the first clock
 buffer 11 ps slower at 0.41 ns than the driven net in flat timing, because
 the partition's ``clk_core`` wire carries 0.127 pF before its first buffer.
+
+**Drivers are timed at the written pin.** The level above sees each pin of
+a view as one capacitance, and its timer puts a driver's delay into that
+capacitance between the edge at its port and the view's arcs. The abstract
+therefore times each driver into the model's pin on its own
+(``scripts/pin_drivers.tcl``, a wrapper with the written model as its one
+cell, read with the constraints' derates and without), takes that delay
+off every latency and arc, and indexes the tables by that driver's slew at
+the pin (0.069 to 0.806 ns on the partition's ``clk_core`` and 0.112 to
+1.509 ns on the top's at the slow corner). The level above then adds back
+exactly the delay that it takes off, and the wire behind the pin stays in
+the view. Earlier sets of views took the delay off as the figure that a
+path report shows at the port. The timer puts a driving cell's delay on
+each wire from the port together with that wire's own delay, so that
+figure depends on the branch: at the top's ``clk_core`` it read 0.046 ns
+towards the register tree and 0.151 ns towards the other tree, whose first
+buffer is 0.1 ns of wire away. Taking off the wrong branch's figure put the
+hold of ``wbus_in`` up to 84 ps and ``scan_in`` up to 122 ps high, and the
+gap between the lumped pin and the wire put every output's hold 46 ps high
+(``sg13g2_buf_2`` read 0.51 ns into the view's pin and 0.46 ns at the
+nearest load flat). Every data input is timed once more with the driver
+that the constraints give the inputs (``sg13g2_buf_2``), its delay into the
+pin taken off in the same way, and each constraint table is raised by its
+difference from the ramped table at that driver's slew where the driven
+constraint is the larger. A ramp reaches the first load behind a long port
+wire later than a driven edge does, which the raise covers, and the ramps
+keep the table's slope over the rest of its range.
 
 **Each output has an early and a late arc.** The late arc is the latest
 path from the clock pin and the early arc the earliest, each over the clock
@@ -93,45 +118,21 @@ the arcs as to any cell. The two arcs are two timing groups of one pin,
 ``mode(delay_path, "late")`` and ``mode(delay_path, "early")``, so every
 corner stays one file, which is what the top's sign-off configuration takes
 for a macro's Liberty view. A timer takes the later arc for setup and the
-earlier for hold. The loads are swept inside each clock driver, with the
-SPEF read again at each load: a driving cell set after ``set_load`` left
-the timer on the loads that it had before, even with the SPEF read again,
-which wrote every output's arcs flat over the load until the loops were
-turned round. The measured arcs already hold the partition's wire behind
+earlier for hold. The measured arcs already hold the partition's wire behind
 the pin, which the model counts as the pin's capacitance (42 fF at
 ``det_data[63]``), so outputs are written with no capacitance. Counted
 twice, that wire put ``det_data`` up to 0.209 ns later in the view.
 
-**The launch clock's driver is read in each search.** The arcs count
-from the edge at the clock pin, so the delay of the buffer that drives the
-port in the abstract session is taken off every path. It used to be read
-once per driver from two path reports, before the output loads were set and
-the SPEF read again, and at the top's ``clk_core`` it came out 0.106 to
-0.125 ns apart between the earliest and the latest path, which put all 886
-early arcs of that clock after their late ones: ``liberty_tables.py``
-refused ``det1_data[18]`` at 4.597 ns early and 4.491 ns late, and the top
-had no views. The delay is now read from the first path of each search, at
-the load and in the timer state of that search's paths. Without the derate
-the two should agree. Where they do not, the abstract says so in its log,
-the early arcs lose the larger delay and the late arcs the smaller, so that
-each errs on its own safe side.
-
-**Boundary margin.** A Liberty pin is one lumped capacitance. The top's
-driver into a partition pin sees it without the resistance of the wire
-behind it, which flat timing has, and is slower or faster by a few ps. On
-``clk_adc``, which the top's port drives alone, the driver read 0.2834 ns in
-the view and 0.2993 ns flat for the hold capture of ``u_part3`` at the slow
-corner. On ``clk_core`` the top's leaf buffer ``clkbuf_leaf_8_clk_core``,
-which also drives a partition pin, read 0.1596 ns in the view and 0.1523 ns
-flat, so the top's registers on that leaf launched 7 to 10 ps later in the
-view. Both make the view's hold at partition inputs optimistic, and the
-same lumping at the outputs makes the view's setup there optimistic. No
-Liberty table can carry the wire, so every hold constraint and every late
-clock-to-output arc is written 30 ps higher than measured. The figure covers
-the largest optimism that liberty_check_5 measured without it (24 ps for
-hold at ``cfg_nom_period``, 45 ps for setup at ``sts_period[15]``, both
-less the 20 ps tolerance). Setup constraints and early arcs are written as
-measured, since they already read less slack than flat timing.
+**Boundary margin.** Every hold constraint and every late clock-to-output
+arc is written 30 ps higher than measured. The margin covers what the
+lumped pin still leaves at data pins and outputs: a data pin's table
+follows a ramp wherever the driven constraint is not the larger, and an
+output's arc is measured
+with the load at the pin, behind the level's own wire, while the timer
+above reduces its own wire to an effective capacitance once more. Without
+the margin, liberty_check_5 read up to 24 ps more hold slack at
+``cfg_nom_period`` and 45 ps more setup slack at ``sts_period[15]`` than
+flat timing. Setup constraints and early arcs are written as measured.
 
 **What stays pessimistic.** The views are written with ``scan_en`` and
 ``test_mode`` free, as the flow leaves them, because the top's sign-off
@@ -676,21 +677,277 @@ wrote for run pins_1, at the slow corner::
      - -0.053 to +0.017
 
 
-The top's views fail at both corners, with 755 checks optimistic at the slow corner and 298 at the fast one. The reset and register-port inputs, which were optimistic by 1.3 to 3.1 ns through their latency-free bounds, now agree within 13 ps, and the wbus_in and svo_band* hold figures fell from up to +0.399 ns to +0.084 ns. What is left optimistic is wbus_in (setup up to 44 ps, hold up to 84 ps), svo_band* hold (up to 43 ps), scan_in hold (up to 122 ps), scan_out setup (up to 30 ps), and, at the slow corner only, the hold of every output by 46 ps, which is 53 ps pessimistic at the fast corner. These were not traced. The output figure is the same at every output, which points at the clock-to-output arcs of clk_core and their driver bound above, but that was not checked. The top's views are therefore not yet fit for hand-off, and this miss stands.
+The top's views failed at both corners, with 755 checks optimistic at the
+slow corner and 298 at the fast one. The reset and register-port inputs,
+which were optimistic by 1.3 to 3.1 ns through their latency-free bounds,
+agreed within 13 ps. What was left optimistic is ``wbus_in`` (setup up to
+44 ps, hold up to 84 ps), ``svo_band*`` hold (up to 43 ps), ``scan_in``
+hold (up to 122 ps), ``scan_out`` setup (up to 30 ps) and, at the slow
+corner only, the hold of every output by 46 ps. The causes were traced in
+the runs below.
 
+
+Run liberty_check_11: drivers timed at the pin, and faster abstracts
+--------------------------------------------------------------------
+
+Both levels are run pins_1's as in liberty_check_7, with the hand-off
+constraints that its ``make views`` wrote. The views were written by
+``make -f flow/flow.mk tvr_part-abstract`` and then ``tvr_top-abstract``
+(``ABSTRACT_JOBS=4``) with the changes of this record, and the checks were
+run as before. Three intermediate sets of views were checked on the way
+(liberty_check_8 to _10), and their findings led to the last three
+changes.
+
+The top's outputs all read 46 ps more hold slack than flat timing at the
+slow corner, and the hand-off constraints drive every port with
+``sg13g2_buf_2``. A path report in each model showed the difference at the
+clock port (flat timing first, then the context with the top's view)::
+
+    0.76    0.46    0.46 ^ clk_core (in)              flat, towards the register tree
+    0.76    0.57    0.57 ^ clk_core (in)              flat, towards the other tree
+    0.76    0.51    0.51 ^ clk_core (in)              context
+    0.76    0.00    0.51 ^ u_level/clk_core (tvr_top)
+
+and the abstract's session read the port delay of its own driver
+differently on the two trees as well (``sg13g2_buf_16`` at the slow
+corner: the slew, then the figure read in a setup path and in a hold
+path)::
+
+    PROBE drivers clk_core {0.081220 0.046441 0.151201} clk_svo {0.090085 0.194856 0.194857} ...
+
+Both are the driver at a lumped pin against the driver at a wire, as
+described under *Drivers are timed at the written pin*. With each driver
+timed at the model's pin, liberty_check_8 gave::
+
+    liberty_check tvr_top slow: setup worst 0.136 flat, 0.081 view, hold worst 0.368 flat, 0.344 view ns, 2 checks optimistic and 786 pessimistic over 0.020 ns, FAIL
+    liberty_check tvr_top fast: setup worst 2.716 flat, 2.639 view, hold worst 0.092 flat, 0.064 view ns, 1 checks optimistic and 858 pessimistic over 0.020 ns, FAIL
+    FAIL reg_wdata[8] setup: flat 6.194, view 6.335, optimistic by 0.142 ns
+    FAIL scan_in[6] hold: flat 2.059, view 2.108, optimistic by 0.049 ns
+
+Every output's hold came to within 1 ps of flat timing. ``reg_wdata[8]``
+was a search miss: the first group searches made the paths unique by their
+pins, and five of ``reg_wdata``'s setup constraints came out up to 0.48 ns
+below those of a search from each input. Without unique paths,
+``reg_wdata`` reads 1 to 13 ps less setup slack than flat timing.
+``scan_in[6]`` has a port wire of 0.67 ns behind it with ``sg13g2_buf_2``,
+which the ramped data slews time later than a driven edge. Moving every
+data table onto the driven constraint (liberty_check_9) fixed it, but put
+three setup checks above flat timing (``reg_addr[2]`` by 39 ps) and the
+hold of ``wbus_in`` up to 0.105 ns below, so each table now keeps the
+larger of the ramped and the driven constraint (liberty_check_10, which
+passed at the top). Those views still took the driver's delay at its
+rising edge for both edges of the data. Taken at each edge, as in the
+final views, the hold of ``wbus_in`` and ``svo_band*`` reads exactly the
+30 ps margin below flat timing, where it read up to 0.105 ns below.
+
+The final views, ``tvr_part-abstract`` then ``tvr_top-abstract``::
+
+    liberty_check tvr_top slow: setup worst 0.136 flat, 0.081 view, hold worst 0.368 flat, 0.338 view ns, 0 checks optimistic and 903 pessimistic over 0.020 ns, PASS
+    liberty_check tvr_top fast: setup worst 2.716 flat, 2.639 view, hold worst 0.092 flat, 0.062 view ns, 0 checks optimistic and 889 pessimistic over 0.020 ns, PASS
+    liberty_check tvr_part slow: setup worst 0.136 flat, 0.112 view, hold worst 0.555 flat, 0.551 view ns, 0 checks optimistic and 1159 pessimistic over 0.020 ns, PASS
+    liberty_check tvr_part fast: setup worst 2.716 flat, 2.705 view, hold worst 0.153 flat, 0.125 view ns, 1 checks optimistic and 694 pessimistic over 0.020 ns, FAIL
+    FAIL u_part1/sts_period[17] hold: flat 0.454, view 0.507, optimistic by 0.053 ns
+
+.. list-table:: View less flat slack in ns, the top's views in their context, run pins_1
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Ports and check
+     - Slow, liberty_check_top_7
+     - Slow, liberty_check_11
+     - Fast, liberty_check_11
+   * - ``adc*_data`` setup
+     - -0.017 to -0.013
+     - -0.004 to -0.000
+     - -0.003 to -0.002
+   * - ``adc*_data`` hold
+     - -0.045 to -0.041
+     - -0.062 to -0.058
+     - -0.059 to -0.058
+   * - ``svo_band*`` setup
+     - -0.068 to -0.057
+     - -0.012 to -0.001
+     - -0.008 to -0.001
+   * - ``svo_band*`` hold
+     - +0.032 to +0.043
+     - -0.030
+     - -0.030
+   * - ``wbus_in`` setup
+     - +0.012 to +0.044
+     - -0.034 to -0.002
+     - -0.029 to -0.002
+   * - ``wbus_in`` hold
+     - +0.049 to +0.084
+     - -0.030
+     - -0.030
+   * - ``reg_addr``, ``reg_wdata``, ``reg_req``, ``reg_write`` setup
+     - -0.013 to -0.001
+     - -0.013 to -0.001
+     - -0.011 to -0.000
+   * - ``rst_adc*_n``, ``rst_svo_n`` setup
+     - -0.004 to -0.002
+     - -0.004 to -0.002
+     - -0.003 to -0.000
+   * - ``rst_core_n`` setup
+     - -3.889
+     - -3.889
+     - -1.473
+   * - ``scan_in`` setup
+     - -0.095 to +0.045
+     - -0.107 to +0.001
+     - -0.077 to +0.001
+   * - ``scan_in`` hold
+     - -0.047 to +0.122
+     - -0.062 to -0.030
+     - -0.061 to -0.030
+   * - ``scan_out`` setup
+     - -0.105 to +0.030
+     - -0.061 to -0.031
+     - -0.062 to -0.031
+   * - ``scan_out`` hold
+     - -0.056 to +0.046
+     - -0.018 to +0.000
+     - -0.014 to +0.000
+   * - ``det*_data``, ``det*_valid``, ``wbus_out`` setup
+     - -0.082
+     - -0.032 to -0.031
+     - -0.032 to -0.031
+   * - ``det*_data``, ``det*_valid``, ``wbus_out`` hold
+     - +0.046
+     - -0.000
+     - -0.000
+   * - ``reg_rdata``, ``reg_ack``, ``irq`` setup
+     - -0.082
+     - -0.032 to -0.031
+     - -0.032 to -0.031
+   * - ``reg_rdata``, ``reg_ack``, ``irq`` hold
+     - +0.046
+     - -0.000
+     - +0.000
+   * - clock ports setup
+     - -0.058 to +0.030
+     - -0.107 to -0.032
+     - -0.077 to -0.032
+   * - clock ports hold
+     - -0.044 to +0.046
+     - -0.060 to +0.000
+     - -0.059 to +0.000
+
+
+The top's views pass at both corners. Every output now agrees with flat
+timing within 1 ps for hold, and reads 31 to 32 ps less setup slack, which
+is the 30 ps margin of the late arcs. No input reads more than 1 ps of
+setup slack above flat timing, and ``wbus_in`` and ``svo_band*`` read
+exactly the 30 ps margin below it for hold.
+
+The partition's views fail at the fast corner on one pin, and the cause is
+the check, not the view. A row's slack is the pin's own slack, which the
+timer keeps without the clock reconvergence pessimism removal that a path
+gets. The worst hold path through ``u_part1/sts_period[17]`` reads 0.52 ns
+flat (through the partition's ``output2986/X``) and 0.51 ns through the
+view, both with 0.06 ns removed, so the view is 10 ps pessimistic on the
+path. The flat row reads 0.454 ns, the path's slack without the removal,
+and the view's row reads 0.507 ns. The views of liberty_check_7 read the
+same 0.51 ns on that path, and the miss is the same in liberty_check_8 to
+_11. It stands until the check times each row from the worst path through
+the pin in both models.
+
+.. list-table:: Views pessimistic by more than 20 ps, liberty_check_11
+   :header-rows: 1
+   :widths: 34 16 16 34
+
+   * - Pins and check
+     - Slow (ns)
+     - Fast (ns)
+     - Cause
+   * - top ``rst_core_n`` setup
+     - -3.889
+     - -1.473
+     - test ports free in the abstract, so every register's reset keeps
+       its test-mode paths
+   * - partition ``rst_core_n`` setup and hold
+     - down to -0.980
+     - down to -0.364
+     - the same
+   * - top ``scan_in`` setup and the ``clk_core`` row's setup
+     - down to -0.107
+     - down to -0.077
+     - ``scan_in[6]`` and ``scan_in[7]``, whose port wires are long: the
+       ramped table, kept where it is the larger
+   * - every data input's hold, both levels
+     - down to -0.062
+     - down to -0.061
+     - boundary margin (30 ps), and at ``adc*_data`` and ``scan_in`` the
+       ramped constraint where it is the larger (up to 32 ps more)
+   * - every output's setup, both levels
+     - down to -0.061
+     - down to -0.062
+     - boundary margin on the late arcs, and up to 31 ps more at the top's
+       ``scan_out`` and 28 ps more at the partition's ``sts_state`` and
+       ``sts_resume_block`` (not separated)
+   * - top clock rows, ``clk_adc*`` and ``clk_svo``
+     - down to -0.061
+     - down to -0.062
+     - the inputs and outputs that each clock captures or launches, as
+       above
 
 Time of the views
 ~~~~~~~~~~~~~~~~~
 
-``tvr_part-abstract`` writes the LEF and the three corners' views in four
-sessions side by side, one thread each (``ABSTRACT_JOBS=4``, ``NUM_CORES=1``).
-On run pins_1's partition it took 1230 s (20.5 min), where the three
-corners one after the other took about 19 min with the old, much shorter
-abstract. Each corner's session now times every input at 11 slew points and
-every output at 35 clock slews and loads, and the wall time is that of the
-slowest corner. The top's slow and fast views, side by side in two sessions
-beside the partition's check, took 4143 s (69 min) on run pins_1's top,
-most of it in the 11 input sweeps over 1811 input constraints.
+``tvr_part-abstract`` and ``tvr_top-abstract`` write the LEF and the three
+corners' views in four sessions side by side, one thread each
+(``ABSTRACT_JOBS=4``, ``NUM_CORES=1``), and the wall time is that of the
+slowest corner. The first abstract of this record took 1230 s on run
+pins_1's partition and, for the top's slow and fast views alone, 4143 s
+(69 min) on its top. A probe of the top's slow session showed where the
+time went:
+
+::
+
+    PROBE    247.6 s  one input sweep           (2019 searches, one for each input, edge and check)
+    PROBE      2.3 s  group search max all inputs 100000x4
+    PROBE     31.9 s  annotate                  (the whole SPEF read again)
+    PROBE     12.2 s  output arrivals one load  (24 searches, one from each clock)
+
+Each corner swept the inputs 11 times and read the SPEF again and searched
+the outputs at 35 points. The abstract now searches all inputs at once for
+each edge and check, with at most 8 paths to an endpoint, and searches an
+input on its own only where one of its endpoints fills that count (20
+inputs of the top for setup, none of the partition). The outputs are searched once
+for each edge and analysis for all clocks, which gave the same arcs as a
+search from each clock at the first point of both levels. The clock
+drivers are swept at one load and the loads at one driver, and each table
+is their sum less the common point, so the SPEF is read 7 times instead of
+35. The tables of the first abstract, which timed every load at every
+driver, were additive in this way within 1 ps wherever their driver delay
+read the same in every path. Against the first abstract, the partition's
+new tables differ only by the driver's delay at the pin (up to 16.5 ps at
+``clk_adc``, 3.9 ps at ``clk_core``), the group searches and the sums
+adding nothing.
+
+.. list-table:: Wall time of the abstract targets, run pins_1
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Target
+     - Before
+     - After
+   * - ``tvr_part-abstract`` (LEF and three corners)
+     - 1230 s
+     - 250 s
+   * - ``tvr_top-abstract`` (LEF and three corners)
+     - not run (slow and fast alone 4143 s)
+     - 705 s
+
+Both figures after are those of the views of liberty_check_10, on a
+machine that other jobs kept at a load of 11 to 16. The final views of
+liberty_check_11 took 192 s (partition, three sessions at a time) and
+637 s (top). The top's slow
+session spent about 150 s reading the database, extracting and writing the
+model, 330 s on the 12 input sweeps (20 inputs searched on their own for
+setup at each), 30 s on the clock drivers at the outputs and 180 s on the
+six loads, each with the SPEF read again. The same target on the views of
+liberty_check_8 took 658 s.
 
 Bad input
 ---------
@@ -707,16 +964,26 @@ unreadable slack, an empty and a missing table each fail; the same table
     FAIL u_part0/det_valid hold: flat 0.5000, the view has no check
     PESSIMISTIC fit_vel setup: 1 pins over, lowest -0.100 ns, 0 checked in the view only
 
-The partition's planted view fails the check on ``cfg_enable`` as it must
-(by 0.068 to 0.077 ns for hold, run pins_1). The top's planted view was not
-run, because the top had no views of the new flow when the test ran.
+On the views of liberty_check_10, run as ``FLAT_SDC_DIR=<views> bash
+tests/liberty_check/bad_input.sh <results>``, both planted views fail the
+check as they must and the test passes with 12 cases of 12. The
+partition's view with every ``cfg_enable`` constraint 0.1 ns lower fails
+on that pin (up to 0.101 ns for setup), and the top's view with every
+``irq`` arc 0.3 ns earlier fails on ``irq``::
+
+    FAIL irq setup: flat 3.156, view 3.440, optimistic by 0.284 ns
+    liberty_check tvr_top slow: setup worst 0.136 flat, 0.081 view, hold worst 0.368 flat, 0.279 view ns, 1 checks optimistic and 904 pessimistic over 0.020 ns, FAIL
+    case planted_tvr_top: failed on irq, as it must
+    liberty_check bad_input: 12 passed, 0 failed
 
 Not run
 -------
 
 ``make signoff`` and ``signoff run signoff/tvr_top.toml`` were not run with
-the new partition views, so their effect on the top's own sign-off (30 ps
-less hold slack at the partition inputs and 30 ps less setup slack behind
-its outputs) is not measured. The top's typical view and LEF were not
-written by the new flow, and the top's views were not traced further than
-the table above.
+the new views, so their effect on the top's own sign-off (up to 34 ps less
+hold slack at the partition's inputs and 58 ps less setup slack behind its
+outputs, liberty_check_11) is not measured. The top's typical views were
+written but not checked, since the check covers the slow and fast corners
+only. The ``u_part1/sts_period[17]`` miss of the partition's check at the
+fast corner stands, as above. The bad-input test ran on the views of
+liberty_check_10, not on the final ones.
