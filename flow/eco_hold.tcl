@@ -342,6 +342,47 @@ proc tvr_size_up_loaded_drivers {margin} {
     puts "ECO: $sized drivers sized up for load, [llength $left] left to the repair[expr {[llength $left] ? ": [lrange $left 0 4]" : ""}]"
 }
 
+# Size up the driver of each pin over its slew limit, as the timer reads it now
+# repair_design plans its fixes on estimated wires, of which the routed
+# database has none (EST-0027), and found these nets repaired untouched.
+proc tvr_size_up_slow_drivers {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set report [sta::redirect_string_end]
+
+    set sized [dict create]
+    set left {}
+    foreach line [split $report \n] {
+        if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} continue
+        set iterm [[ord::get_db_block] findITerm $name]
+        set inst ""
+        if {$iterm ne "NULL" && [$iterm isOutputSignal]} {
+            set inst [$iterm getInst]
+        } elseif {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+            foreach other [[$iterm getNet] getITerms] {
+                if {[$other isOutputSignal]} {
+                    set inst [$other getInst]
+                }
+            }
+        }
+        if {$inst eq ""} {
+            lappend left $name
+            continue
+        }
+        if {[dict exists $sized [$inst getName]]} continue
+        set master [[$inst getMaster] getName]
+        set larger [tvr_next_size $master]
+        if {$larger eq ""} {
+            lappend left $name
+            continue
+        }
+        $inst swapMaster [[ord::get_db] findMaster $larger]
+        dict set sized [$inst getName] 1
+        puts "ECO: $name slew [lindex $line 2] ns against [lindex $line 1] ns, [$inst getName] $master to $larger"
+    }
+    puts "ECO: [dict size $sized] drivers sized up for slew, [llength $left] pins left[expr {[llength $left] ? ": [lrange $left 0 4]" : ""}]"
+}
+
 # Next larger cell of a standard cell's family that the flow may use
 proc tvr_next_size {master} {
     if {![regexp {^(sg13g2_.*_)([0-9]+)$} $master -> family size]} {
@@ -437,7 +478,7 @@ if {[env_var_equals TVR_ECO_REPAIR 1]} {
     foreach net $held {
         $net setDoNotTouch 0
     }
-    # Repair setup against longer wires (TVR_ECO_SETUP_CAP_MARGIN, percent)
+    # Repair against longer wires (TVR_ECO_SETUP_CAP_MARGIN, percent)
     # Every wire is routed again below. In run pins_1 three nets of the first
     # lane's step decoder, each driven by a single-strength gate, came back
     # with up to 35% more capacitance, and the paths through them lost up to
@@ -450,8 +491,14 @@ if {[env_var_equals TVR_ECO_REPAIR 1]} {
         set scale [expr {[dict get $::tvr_cap_scale slow] * (100.0 + $::env(TVR_ECO_SETUP_CAP_MARGIN)) / 100.0}]
         tvr_write_scaled_spef $setup_spef.spef $setup_spef.setup.spef $scale
         read_spef -corner slow $setup_spef.setup.spef
-        puts "ECO: setup repaired with the slow corner's capacitance times [format %.3f $scale]"
+        puts "ECO: slew, load and setup repaired with the slow corner's capacitance times [format %.3f $scale]"
         report_worst_slack -max
+
+        # Size up the drivers of slow edges on the longer wires too
+        # In run val_1 a sg13g2_buf_2 came back from the new routes with
+        # 131 fF of wire to a stamp SRAM's A_ADDR[0], whose slew of 0.621 ns
+        # broke the pin's 0.595 ns limit at sign-off.
+        tvr_size_up_slow_drivers
     }
     set setup_margin [expr {[env_var_exists_and_non_empty TVR_ECO_SETUP_MARGIN] ? $::env(TVR_ECO_SETUP_MARGIN) : 0.1}]
     repair_timing -setup -setup_margin $setup_margin -verbose

@@ -111,11 +111,45 @@ made from synthesis at eight threads on pins_1's partition::
      - +0.70
      - +0.08
 
+Sign-off's timing checks on val_1
+---------------------------------
+
+``signoff run signoff/tvr_top.toml --only timing`` on val_1's finished top
+passed slack at every mode and corner, and failed one slew limit::
+
+    FAIL  electrical   17 of 19 items passed, 350 s
+            fail slew/func/slow_1p08V_125C: 1 pins over; worst u_fit_solver/u_stamp_ram1/u_macro/A_ADDR[0] 0.6213 ns (at most 0.5952)
+    PASS  slack        42 of 42 items passed, 353 s
+    figures: period_ns=8.333 setup_slack_ns=0.69963 hold_slack_ns=0.075338 timed_endpoints=35105 exceptions=10 excepted_endpoints=1218 max_delays_ns=8.333
+
+A ``sg13g2_buf_2`` (``u_fit_solver/place18709``) drives 131 fF of wire
+from lane 1's window logic to the SRAM's address pin, 350 um away. The
+routed repair had passed the net with its 20% slew margin before the new
+routes. On the extraction with 40% more capacitance the repair now also
+sizes up the driver of every pin over its slew limit. ``repair_design`` could
+not serve here: it plans on estimated wires, which the routed database does
+not have (EST-0027), and reported the 34 nets over their limits as repaired
+without changing a cell.
+
+The new step ran alone on val_1's routed database before the repair, with
+the scaled extraction::
+
+    ECO: u_fit_solver/u_stamp_ram1/u_macro/A_ADDR[0] slew 0.91 ns against 0.60 ns, u_fit_solver/place18709 sg13g2_buf_2 to sg13g2_buf_4
+    ECO: u_stamp_cdc0/u_hold_gate/u_cell/GATE slew 4.40 ns against 2.51 ns, u_stamp_cdc0/_19_ sg13g2_nor3_1 to sg13g2_nor3_2
+    ECO: 10 drivers sized up for slew, 7 pins left: {u_fit_solver/u_stamp_ram0/u_macro/A_DIN[22]} ...
+
+The seven pins left are stamp SRAM data inputs whose drivers have no
+larger size. Each reads its limit with the 40% margin and stays for the
+repair that follows.
+
 Not run
 -------
 
-These figures are the flow's own view with its own extraction, not
-sign-off's. Neither database has been through the sign-off command, and
-eco_cap_1's hold of +0.01 ns leaves little for sign-off's extraction. Both
+The whole routed repair with the slew step (run eco_cap_2, on val_1's
+routed database) was started at the end of the session and had not ended
+when the work was landed. Apart from val_1's timing checks above, these
+figures are the flow's own view with its own extraction. The rest of sign-off did not run on val_1,
+and eco_cap_1 did not go through sign-off at all. eco_cap_1's hold of
++0.01 ns leaves little for sign-off's extraction. Both
 runs read the partition's views of the committed flow before the views were
 reworked (commit 1a9960b). The top on the new views is run val_2.

@@ -89,6 +89,7 @@ export TVR_ECO_CLOCK_SLEW = 0.15
 export TVR_ECO_CLOCK_DELAY = clk_svo sg13g2_buf_2 clk_test 1.1 2.65
 export TVR_ECO_DONT_USE = sg13g2_buf_1
 
-# Repair setup on the routed database with 40% more capacitance at the slow
-# corner, since a net routed again came back with 35% more in run pins_1
+# Repair slew, load and setup on the routed database with 40% more
+# capacitance at the slow corner, since a net routed again came back with 35%
+# more in run pins_1
 export TVR_ECO_SETUP_CAP_MARGIN = 40
