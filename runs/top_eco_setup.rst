@@ -138,9 +138,10 @@ the scaled extraction::
     ECO: u_stamp_cdc0/u_hold_gate/u_cell/GATE slew 4.40 ns against 2.51 ns, u_stamp_cdc0/_19_ sg13g2_nor3_1 to sg13g2_nor3_2
     ECO: 10 drivers sized up for slew, 7 pins left: {u_fit_solver/u_stamp_ram0/u_macro/A_DIN[22]} ...
 
-The seven pins left are stamp SRAM data inputs whose drivers have no
-larger size. Each reads its limit with the 40% margin and stays for the
-repair that follows.
+The seven pins left are stamp SRAM data inputs whose drivers the step could
+not size up (no larger cell of the family that the flow may use, or no
+driver found); which of the two was not looked at. They break the limit only
+on the extraction with the margin.
 
 Not run
 -------
