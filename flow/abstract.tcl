@@ -172,7 +172,7 @@ set channel [open $work/pin_drivers.txt]
 while {[gets $channel line] >= 0} {
     lassign $line derated cell port edge slew late early
     foreach value [list $slew $late $early] {
-        if {![string is double -strict $value] || $value < 0 || $value > 10} {
+        if {![string is double -strict $value] || $value < 0 || $value > 100} {
             error "abstract: unreadable pin timing in $work/pin_drivers.txt: $line"
         }
     }

@@ -51,6 +51,21 @@ leaves out counts as optimistic. Pessimism over 20 ps is listed by port,
 with the lowest figure, and the check passes with it. A model that does not
 finish, a missing file, table or row, or an unreadable line fails the check.
 
+**Rows timed as paths.** A data row's slack is the pin's own slack, which
+the timer keeps without the clock reconvergence pessimism removal (CRPR)
+that each path through the pin gets, and the removal left out is not the
+same in the two models. Every row that reads more than 20 ps optimistic on
+pin slack is therefore timed again in both models as the worst path
+through the pin, with the same check, the same corner and the removal as
+the timer applies it: ``find_timing_paths -through`` the partition pin in
+the view (flat, the same loads or driver that give the row) and ``-from``
+an input or ``-to`` an output of the top. The row is then judged on those
+two path slacks by the same 20 ps rule, and a row without a path in either
+model fails. Clock rows are path slacks already and keep their figures.
+Both models stay loaded while their tables are compared, so the paths take
+seconds, and the check prints each such row on a ``PATHS`` line with both
+pin slacks and both path slacks.
+
 Causes and fixes
 ----------------
 
@@ -142,7 +157,7 @@ less than flat timing, and ``clk_core``'s row, which holds ``rst_core_n``'s
 recovery, up to 0.57 ns less for setup.
 
 Run liberty_self_1: the partition in its own context
----------------------------------------------------
+----------------------------------------------------
 
 Before the top was routed, the partition's views were held to the same rule
 in a context of their own: a wrapper with the view's cell under the
@@ -849,8 +864,7 @@ view, both with 0.06 ns removed, so the view is 10 ps pessimistic on the
 path. The flat row reads 0.454 ns, the path's slack without the removal,
 and the view's row reads 0.507 ns. The views of liberty_check_7 read the
 same 0.51 ns on that path, and the miss is the same in liberty_check_8 to
-_11. It stands until the check times each row from the worst path through
-the pin in both models.
+_11. The check now times such a row as paths (liberty_check_12 below).
 
 .. list-table:: Views pessimistic by more than 20 ps, liberty_check_11
    :header-rows: 1
@@ -949,6 +963,68 @@ setup at each), 30 s on the clock drivers at the outputs and 180 s on the
 six loads, each with the SPEF read again. The same target on the views of
 liberty_check_8 took 658 s.
 
+Run liberty_check_12: flagged rows timed as paths
+-------------------------------------------------
+
+The views, layout and hand-off constraints are those of liberty_check_11
+(run pins_1's routed top and partition, views from ``tvr_part-abstract``
+and ``tvr_top-abstract`` of the committed abstract). Only the check changed:
+each row that reads more than 20 ps optimistic on pin slack is timed again
+as the worst path through the pin in both models, as described under
+*Rows timed as paths*. Both checks ran side by side as
+``FLAT_SDC_DIR=<hand-off constraints> scripts/liberty_check.sh LEVEL
+<results>``, the partition's at the fast corner first.
+
+At the fast corner the partition's tables flagged the one row of
+liberty_check_11, and its paths cleared it::
+
+    Rows over 0.020 ns optimistic on pin slack, to be timed as paths: 1
+      u_part1/sts_period[17] hold
+    PATHS u_part1/sts_period[17] hold: pin slack flat 0.454, view 0.507 (+0.053); worst path through the pin flat 0.516, view 0.507 (-0.010 ns), within 0.020 ns, pass
+    liberty_check tvr_part fast: setup worst 2.716 flat, 2.705 view, hold worst 0.153 flat, 0.125 view ns, 0 checks optimistic and 694 pessimistic over 0.020 ns, PASS
+
+Both worst paths run from the partition's ``sts_period[17]`` register to
+``u_regport/reg_rdata[17]`` in the top. No other row of either level read
+more than 20 ps optimistic on pin slack, so every other figure is that of
+liberty_check_11::
+
+    liberty_check tvr_part slow: setup worst 0.136 flat, 0.112 view, hold worst 0.555 flat, 0.551 view ns, 0 checks optimistic and 1159 pessimistic over 0.020 ns, PASS
+    liberty_check tvr_top slow: setup worst 0.136 flat, 0.081 view, hold worst 0.368 flat, 0.338 view ns, 0 checks optimistic and 903 pessimistic over 0.020 ns, PASS
+    liberty_check tvr_top fast: setup worst 2.716 flat, 2.639 view, hold worst 0.092 flat, 0.062 view ns, 0 checks optimistic and 889 pessimistic over 0.020 ns, PASS
+
+.. list-table:: Checks optimistic by more than 20 ps, run pins_1
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Check
+     - Partition, slow
+     - Partition, fast
+     - Top, slow
+     - Top, fast
+   * - liberty_check_11 (pin slack)
+     - 0
+     - 1
+     - 0
+     - 0
+   * - liberty_check_12 (flagged rows as paths)
+     - 0
+     - 0
+     - 0
+     - 0
+
+The paths of the flagged row took 5 s in each model, and the selection
+between the tables about 1 s. The partition's two models took 235 s at the
+slow corner and 271 s at the fast one, paths included, against 201 and
+216 s in liberty_check_11. The difference lies in loading the models,
+which other jobs on the machine slow down, since the paths and the
+selection add 6 s at most. The top's check took 4.8 min in all.
+
+With this check, both levels' views pass at the slow and fast corners on
+run pins_1's layout, with no check more than 20 ps optimistic. They still
+rest on the 30 ps boundary margin on every hold constraint and late
+clock-to-output arc, which covers the lumped pin capacitance, and on
+``make signoff`` having run neither check with them yet (see *Not run*).
+
 Bad input
 ---------
 
@@ -964,17 +1040,29 @@ unreadable slack, an empty and a missing table each fail; the same table
     FAIL u_part0/det_valid hold: flat 0.5000, the view has no check
     PESSIMISTIC fit_vel setup: 1 pins over, lowest -0.100 ns, 0 checked in the view only
 
-On the views of liberty_check_10, run as ``FLAT_SDC_DIR=<views> bash
-tests/liberty_check/bad_input.sh <results>``, both planted views fail the
-check as they must and the test passes with 12 cases of 12. The
-partition's view with every ``cfg_enable`` constraint 0.1 ns lower fails
-on that pin (up to 0.101 ns for setup), and the top's view with every
-``irq`` arc 0.3 ns earlier fails on ``irq``::
+Six more hand-made cases give a row of ``fit_vel[3]`` that reads 53 ps
+optimistic on pin slack, with both models' worst path through the pin. The
+row passes where the paths read 10 ps pessimistic and is listed on a
+``PATHS`` line, and it fails where they read 30 ps optimistic, where either
+model has no path, where the path table lacks the row and where a path
+slack is unreadable.
 
-    FAIL irq setup: flat 3.156, view 3.440, optimistic by 0.284 ns
+On the views of liberty_check_11, run as ``FLAT_SDC_DIR=<hand-off
+constraints> bash tests/liberty_check/bad_input.sh <results>`` with the
+check of liberty_check_12, both planted views fail as they must, each on
+its planted pin confirmed as optimistic on the worst path through it, and
+the test passes with 19 cases of 19. The partition's view with every
+``cfg_enable`` constraint 0.1 ns lower flags eight rows, and the paths
+read the same as the pins (68 to 101 ps optimistic). The top's view with
+every ``irq`` arc 0.3 ns earlier fails on ``irq``::
+
+    PATHS u_part2/cfg_enable setup: pin slack flat 5.152, view 5.253 (+0.101); worst path through the pin flat 5.152, view 5.253 (+0.101 ns), optimistic, FAIL
+    case planted_tvr_part: failed on cfg_enable, optimistic on its worst path, as it must
+    PATHS irq setup: pin slack flat 3.156, view 3.440 (+0.284); worst path through the pin flat 3.156, view 3.440 (+0.284 ns), optimistic, FAIL
+    FAIL irq setup: flat 3.156, view 3.440, optimistic by 0.284 ns on the worst path through the pin (pin slack +0.284)
     liberty_check tvr_top slow: setup worst 0.136 flat, 0.081 view, hold worst 0.368 flat, 0.279 view ns, 1 checks optimistic and 904 pessimistic over 0.020 ns, FAIL
-    case planted_tvr_top: failed on irq, as it must
-    liberty_check bad_input: 12 passed, 0 failed
+    case planted_tvr_top: failed on irq, optimistic on its worst path, as it must
+    liberty_check bad_input: 19 passed, 0 failed
 
 Not run
 -------
@@ -984,6 +1072,13 @@ the new views, so their effect on the top's own sign-off (up to 34 ps less
 hold slack at the partition's inputs and 58 ps less setup slack behind its
 outputs, liberty_check_11) is not measured. The top's typical views were
 written but not checked, since the check covers the slow and fast corners
-only. The ``u_part1/sts_period[17]`` miss of the partition's check at the
-fast corner stands, as above. The bad-input test ran on the views of
-liberty_check_10, not on the final ones.
+only. On run pins_1's layout the only row timed as paths was
+``u_part1/sts_period[17]``, so the top's path searches ran on planted views
+alone, at the slow corner: to the output ``irq`` in the bad-input test,
+and from the input ``reg_req`` on a view with its constraints 0.1 ns
+lower, which failed as it must on setup (``reg_req`` has no hold check in
+either model)::
+
+    PATHS reg_req setup: pin slack flat 7.030, view 7.129 (+0.098); worst path through the pin flat 7.030, view 7.129 (+0.098 ns), optimistic, FAIL
+
+The bad-input test's planted views were checked at the slow corner only.

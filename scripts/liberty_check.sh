@@ -67,6 +67,7 @@ start_model() {
     parasitics="{} $top_spef u_part0 $part_spef u_part1 $part_spef u_part2 $part_spef u_part3 $part_spef"
   fi
   FLAT_CORNER=$corner FLAT_WORK=$work/$run LIBERTY_MODEL=$model LIBERTY_TABLE=$work/$run.txt \
+    LIBERTY_CONFIRM=$work/confirm.$corner.txt LIBERTY_PATHS=$work/$run.paths.txt \
     LIBERTY_VIEW=$views/${level}_$corner.lib LIBERTY_ARRIVALS=$work/arrivals.$corner.txt \
     LIBERTY_LEVEL_NETLIST=$top_netlist FLAT_NETLISTS="$netlists" FLAT_PARASITICS="$parasitics" \
     timeout "${LIBERTY_TIMEOUT:-3600}" sta -no_init -no_splash -threads 1 -exit scripts/liberty_check.tcl \
@@ -75,10 +76,24 @@ start_model() {
 }
 
 # Wait for the started models, showing each one's steps
+# With runs named, wait only until each of them has written its slack table
+# or ended.
 wait_models() {
-  local started=$SECONDS entry pid run step status final
+  local started=$SECONDS entry pid run step status final waiting
   declare -A shown=()
-  while jobs -r | grep -q .; do
+  while :; do
+    waiting=0
+    if [ $# -eq 0 ]; then
+      jobs -r | grep -q . && waiting=1
+    fi
+    for entry in "${pids[@]}"; do
+      pid=${entry%%:*}
+      run=${entry#*:}
+      if [ $# -gt 0 ] && [[ " $* " == *" $run "* ]] && [ ! -f "$work/$run.txt" ] && kill -0 "$pid" 2>/dev/null; then
+        waiting=1
+      fi
+    done
+    [ $waiting -eq 0 ] && break
     sleep 5
     for entry in "${pids[@]}"; do
       run=${entry#*:}
@@ -89,6 +104,10 @@ wait_models() {
       fi
     done
   done
+  if [ $# -gt 0 ]; then
+    echo "  tables after $((SECONDS - started)) s"
+    return
+  fi
   for entry in "${pids[@]}"; do
     pid=${entry%%:*}
     run=${entry#*:}
@@ -108,12 +127,30 @@ wait_models() {
   pids=()
 }
 
+# Send the models the rows that read optimistic on pin slack
+# Both models then time the worst path through each of them. Should the
+# tables not compare, the request is empty and the comparison below fails.
+select_rows() {
+  local corner=$1 view_model=$2 request=$work/confirm.$corner.txt
+  echo "Selecting the rows to time as paths at the $corner corner"
+  LIBERTY_MODEL=compare LIBERTY_CORNER=$corner LIBERTY_TOLERANCE=$tolerance LIBERTY_SELECT=$request.part \
+    LIBERTY_FLAT_TABLE=$work/flat.$corner.txt LIBERTY_VIEW_TABLE=$work/$view_model.$corner.txt \
+    tclsh scripts/liberty_check.tcl > "$work/select.$corner.log" 2>&1
+  if [ $? -ne 0 ] || [ ! -f "$request.part" ]; then
+    grep "^FAIL " "$work/select.$corner.log"
+    : > "$request.part"
+  fi
+  grep -v "^FAIL " "$work/select.$corner.log"
+  mv "$request.part" "$request"
+}
+
 # Compare the view's table with the flat one
 compare() {
   local corner=$1 view_model=$2 status line
   echo "Comparing at the $corner corner"
   LIBERTY_MODEL=compare LIBERTY_CORNER=$corner LIBERTY_TOLERANCE=$tolerance \
     LIBERTY_FLAT_TABLE=$work/flat.$corner.txt LIBERTY_VIEW_TABLE=$work/$view_model.$corner.txt \
+    LIBERTY_FLAT_PATHS=$work/flat.$corner.paths.txt LIBERTY_VIEW_PATHS=$work/$view_model.$corner.paths.txt \
     tclsh scripts/liberty_check.tcl > "$work/compare.$corner.log" 2>&1
   status=$?
   cat "$work/compare.$corner.log"
@@ -132,6 +169,8 @@ if [ "$level" = tvr_part ]; then
     echo "Timing tvr_top at the $corner corner with the partition's views and flat (logs in $work)"
     start_model flat "$corner"
     start_model view "$corner"
+    wait_models "flat.$corner" "view.$corner"
+    select_rows "$corner" view
     wait_models
     compare "$corner" view
   done
@@ -139,16 +178,21 @@ fi
 
 # Time both levels flat, then the top's views in their context
 # The context takes the reference pins' arrivals from the flat run of its
-# corner, so the flat runs of both corners come first.
+# corner, so the flat runs of both corners come first. They wait, idle, for
+# the rows to time as paths.
 if [ "$level" = tvr_top ]; then
   echo "Timing both levels flat at the corners $corners (logs in $work)"
   for corner in $corners; do
     start_model flat "$corner"
   done
-  wait_models
+  wait_models $(printf 'flat.%s ' $corners)
   echo "Timing the top's views in their context at the corners $corners"
   for corner in $corners; do
     start_model context "$corner"
+  done
+  wait_models $(printf 'context.%s ' $corners)
+  for corner in $corners; do
+    select_rows "$corner" context
   done
   wait_models
   for corner in $corners; do

@@ -44,12 +44,39 @@ if {$model eq "compare"} {
         return $rows
     }
 
+    # Read a model's worst path slack through each flagged row
+    proc read_paths {file} {
+        if {![file exists $file]} {
+            puts "FAIL no path table at $file"
+            exit 1
+        }
+        set paths {}
+        set channel [open $file]
+        while {[gets $channel line] >= 0} {
+            if {[llength $line] != 3 || [lindex $line 1] ni {setup hold}
+                || ([lindex $line 2] ne "none" && ![string is double -strict [lindex $line 2]])} {
+                puts "FAIL unreadable line in $file: $line"
+                exit 1
+            }
+            dict set paths [lrange $line 0 1] [lindex $line 2]
+        }
+        close $channel
+        return $paths
+    }
+
     set flat [read_table $::env(LIBERTY_FLAT_TABLE)]
     set view [read_table $::env(LIBERTY_VIEW_TABLE)]
+    set confirming [info exists ::env(LIBERTY_FLAT_PATHS)]
+    if {$confirming} {
+        set flat_paths [read_paths $::env(LIBERTY_FLAT_PATHS)]
+        set view_paths [read_paths $::env(LIBERTY_VIEW_PATHS)]
+    }
     puts "Comparing [dict size $view] pins of the $views_of views at the $corner corner, tolerance [format %.3f $tolerance] ns"
 
     # Compare each pin's worst setup and hold slack
     set optimistic {}
+    set flagged {}
+    set confirmed {}
     set pessimistic 0
     set groups {}
     set worst {}
@@ -88,6 +115,38 @@ if {$model eq "compare"} {
                 }
             }
             set difference [expr {$view_slack - $flat_slack}]
+
+            # Judge a flagged row on the worst path through the pin
+            # The pin's slack leaves out the clock reconvergence pessimism
+            # removal that its paths get, so both models time that path.
+            if {$difference > $tolerance} {
+                lappend flagged [list $pin $check]
+            }
+            if {$difference > $tolerance && $confirming} {
+                set flat_path [expr {[dict exists $flat_paths [list $pin $check]] ? [dict get $flat_paths [list $pin $check]] : "none"}]
+                set view_path [expr {[dict exists $view_paths [list $pin $check]] ? [dict get $view_paths [list $pin $check]] : "none"}]
+                if {$flat_path eq "none" || $view_path eq "none"} {
+                    set missing [expr {$flat_path eq "none" ? "flat" : "view"}]
+                    lappend confirmed [format "%s %s: pin slack flat %.3f, view %.3f (%+.3f ns); no path through the pin in the %s model, FAIL" \
+                        $pin $check $flat_slack $view_slack $difference $missing]
+                    dict with groups $key { incr over }
+                    lappend optimistic [list inf [format "%s %s: flat %.3f, view %.3f, optimistic by %.3f ns on pin slack, and no path through the pin in the %s model" \
+                        $pin $check $flat_slack $view_slack $difference $missing]]
+                    continue
+                }
+                set path_difference [expr {$view_path - $flat_path}]
+                set line [format "%s %s: pin slack flat %.3f, view %.3f (%+.3f); worst path through the pin flat %.3f, view %.3f (%+.3f ns)" \
+                    $pin $check $flat_slack $view_slack $difference $flat_path $view_path $path_difference]
+                if {$path_difference > $tolerance} {
+                    lappend confirmed "$line, optimistic, FAIL"
+                    dict with groups $key { incr over }
+                    lappend optimistic [list $path_difference [format "%s %s: flat %.3f, view %.3f, optimistic by %.3f ns on the worst path through the pin (pin slack %+.3f)" \
+                        $pin $check $flat_path $view_path $path_difference $difference]]
+                    continue
+                }
+                lappend confirmed "$line, within [format %.3f $tolerance] ns, pass"
+                set difference $path_difference
+            }
             dict with groups $key {
                 if {$low eq "" || $difference < $low} { set low $difference }
                 if {$high eq "" || $difference > $high} { set high $difference }
@@ -101,6 +160,16 @@ if {$model eq "compare"} {
                 incr pessimistic
             }
         }
+    }
+
+    # Hand the flagged rows to the models and stop
+    if {[info exists ::env(LIBERTY_SELECT)]} {
+        set channel [open $::env(LIBERTY_SELECT) w]
+        foreach row $flagged { puts $channel [join $row " "] }
+        close $channel
+        puts "Rows over [format %.3f $tolerance] ns optimistic on pin slack, to be timed as paths: [llength $flagged]"
+        foreach row [lrange $flagged 0 19] { puts "  [join $row { }]" }
+        exit 0
     }
 
     # Report by port
@@ -126,6 +195,12 @@ if {$model eq "compare"} {
             set range [expr {$low eq "" ? "" : [format ", lowest %+.3f ns" $low]}]
             puts "PESSIMISTIC [join [lrange $key 0 end-1]] [lindex $key end]: $under pins over$range, $extra checked in the view only"
         }
+    }
+
+    # List the rows judged on paths
+    if {$confirming} {
+        puts "Rows optimistic on pin slack and timed as paths in both models: [llength $confirmed]"
+        foreach line $confirmed { puts "PATHS $line" }
     }
 
     # List the optimistic checks, largest first
@@ -177,34 +252,84 @@ proc worst {values} {
     return $result
 }
 
-# Worst setup and hold slack of the paths that a search returns
+# Worst slack of the paths that a search returns, or none
 # With a capture clock given, only paths that it captures count.
-proc paths_slack {capture args} {
-    set slacks {}
-    foreach {side delay} {setup max hold min} {
-        set found none
-        set where ""
-        foreach path [find_timing_paths {*}$args -path_delay $delay -group_path_count 200 -endpoint_path_count 1] {
-            set clock [get_property $path endpoint_clock]
-            if {$capture ne "" && ($clock in {"" NULL} || [get_name $clock] ne $capture)} continue
-            set slack [format %.4f [expr {[$path slack] * 1e9}]]
-            if {$found eq "none" || $slack < $found} {
-                set found $slack
-                set where "[get_full_name [get_property $path startpoint]] to [get_full_name [get_property $path endpoint]]"
-            }
+proc worst_path {side capture args} {
+    set found none
+    set where ""
+    set delay [dict get {setup max hold min} $side]
+    foreach path [find_timing_paths {*}$args -path_delay $delay -group_path_count 200 -endpoint_path_count 1] {
+        set clock [get_property $path endpoint_clock]
+        if {$capture ne "" && ($clock in {"" NULL} || [get_name $clock] ne $capture)} continue
+        set slack [format %.4f [expr {[$path slack] * 1e9}]]
+        if {$found eq "none" || $slack < $found} {
+            set found $slack
+            set where "[get_full_name [get_property $path startpoint]] to [get_full_name [get_property $path endpoint]]"
         }
-        puts "  $side [expr {$capture eq "" ? "" : "captured by $capture "}]$found $where"
-        lappend slacks $found
     }
-    return $slacks
+    puts "  $side [expr {$capture eq "" ? "" : "captured by $capture "}]$found $where"
+    return $found
+}
+
+proc paths_slack {capture args} {
+    return [list [worst_path setup $capture {*}$args] [worst_path hold $capture {*}$args]]
+}
+
+# Time the worst path through each row that the comparison flags
+# Clock rows are path slacks already. The request names the rows once
+# both models have written their tables.
+set searches {}
+proc confirm_rows {rows} {
+    set request $::env(LIBERTY_CONFIRM)
+    puts "== wait for the rows to confirm"
+    while {![file exists $request]} {
+        after 2000
+    }
+    set results {}
+    step "worst path through each flagged row" {} {
+        set channel [open $request]
+        set lines [split [string trim [read $channel]] "\n"]
+        close $channel
+        foreach line $lines {
+            if {[llength $line] != 2} {
+                error "unreadable request line: $line"
+            }
+            lassign $line pin check
+            set row [lsearch -inline -index 0 -exact $rows $pin]
+            if {![dict exists $::searches $pin] || ![llength $row]} {
+                puts "  $pin is not a row of this model"
+                lappend results [list $pin $check none]
+                continue
+            }
+            set search [dict get $::searches $pin]
+            if {$search eq "row"} {
+                set slack [lindex $row [dict get {setup 2 hold 3} $check]]
+                puts "  $pin $check: the row is a path slack already, $slack"
+            } else {
+                puts "  $pin $check through [llength [lindex $search 1]] pins"
+                set slack [worst_path $check "" {*}$search]
+            }
+            lappend results [list $pin $check $slack]
+        }
+    }
+    set paths $::env(LIBERTY_PATHS)
+    set channel [open $paths.part w]
+    foreach result $results { puts $channel [join $result " "] }
+    close $channel
+    file rename -force $paths.part $paths
+    puts "Path slacks of [llength $results] rows written to $paths"
 }
 
 # Write a slack table and end the run
 proc write_table {rows} {
-    set channel [open $::table w]
+    set channel [open $::table.part w]
     foreach row $rows { puts $channel [join $row " "] }
     close $channel
+    file rename -force $::table.part $::table
     puts "Slack table of [llength $rows] pins written to $::table"
+    if {[info exists ::env(LIBERTY_CONFIRM)]} {
+        confirm_rows $rows
+    }
     puts "== worst paths"
     foreach side {max min} {
         report_checks -path_delay $side -group_path_count 1 -format end
@@ -483,6 +608,7 @@ if {$views_of eq "tvr_part" && $level eq "tvr_top"} {
                     set hold [worst [lmap other $through { pin_slack $other min }]]
                 }
                 dict lappend sides $direction {*}$through
+                dict set searches $full [list -through $through]
                 lappend rows [list $full $direction $setup $hold]
             }
             foreach port {clk_core clk_adc} clock [list clk_core clk_adc$index] {
@@ -492,6 +618,7 @@ if {$views_of eq "tvr_part" && $level eq "tvr_top"} {
                     set captured [paths_slack $clock -through [dict get $sides input]]
                 }
                 set launched [paths_slack "" -from [get_clocks $clock] -through [dict get $sides output]]
+                dict set searches $name/$port row
                 lappend rows [list $name/$port clock [worst [list [lindex $captured 0] [lindex $launched 0]]] \
                     [worst [list [lindex $captured 1] [lindex $launched 1]]]]
             }
@@ -515,11 +642,14 @@ step "slack at every port of the top" {} {
     foreach port [concat [all_inputs] [all_outputs]] {
         set name [get_full_name $port]
         if {[dict exists $clock_ports $name]} continue
-        lappend rows [list $name [get_property $port direction] [pin_slack $port max] [pin_slack $port min]]
+        set direction [get_property $port direction]
+        dict set searches $name [list [expr {$direction eq "input" ? "-from" : "-to"}] $port]
+        lappend rows [list $name $direction [pin_slack $port max] [pin_slack $port min]]
     }
     dict for {name clock} $clock_ports {
         set captured [paths_slack [get_name $clock] -from [all_inputs -no_clocks]]
         set launched [paths_slack "" -from $clock -to [all_outputs]]
+        dict set searches $name row
         lappend rows [list $name clock [worst [list [lindex $captured 0] [lindex $launched 0]]] \
             [worst [list [lindex $captured 1] [lindex $launched 1]]]]
     }

@@ -38,10 +38,37 @@ else
   failed=$((failed + 1))
 fi
 
+# Judge a row that reads optimistic on pin slack by its worst paths
+# The hold row of fit_vel[3] reads 53 ps above flat timing on pin slack.
+# Each case gives both models' worst path through the pin.
+confirm() {
+  printf '%s\n' "$2" > "$work/$1.flat_paths.txt"
+  printf '%s\n' "$3" > "$work/$1.view_paths.txt"
+  LIBERTY_MODEL=compare LIBERTY_LEVEL=tvr_part LIBERTY_CORNER=fast LIBERTY_TOLERANCE=0.020 \
+    LIBERTY_FLAT_TABLE=$work/flat.txt LIBERTY_VIEW_TABLE=$work/pin_optimistic.txt \
+    LIBERTY_FLAT_PATHS=$work/$1.flat_paths.txt LIBERTY_VIEW_PATHS=$work/$1.view_paths.txt \
+    tclsh "$root/scripts/liberty_check.tcl"
+}
+sed 's/0.3000$/0.3530/' "$work/flat.txt" > "$work/pin_optimistic.txt"
+expect path_pessimistic 0 confirm path_pessimistic "u_part0/fit_vel[3] hold 0.3600" "u_part0/fit_vel[3] hold 0.3500"
+expect path_optimistic 1 confirm path_optimistic "u_part0/fit_vel[3] hold 0.3200" "u_part0/fit_vel[3] hold 0.3500"
+expect path_missing_flat 1 confirm path_missing_flat "u_part0/fit_vel[3] hold none" "u_part0/fit_vel[3] hold 0.3500"
+expect path_missing_view 1 confirm path_missing_view "u_part0/fit_vel[3] hold 0.3600" "u_part0/fit_vel[3] hold none"
+expect path_row_missing 1 confirm path_row_missing "u_part0/det_valid hold 0.5000" "u_part0/fit_vel[3] hold 0.3500"
+expect path_unreadable 1 confirm path_unreadable "u_part0/fit_vel[3] hold 0.36x0" "u_part0/fit_vel[3] hold 0.3500"
+if grep -q "^PATHS u_part0/fit_vel\[3\] hold: .*, within 0.020 ns, pass" "$work/path_pessimistic.log"; then
+  echo "case path_listed: the row judged on paths is listed, as expected"
+  passed=$((passed + 1))
+else
+  echo "case path_listed: the row judged on paths is not listed"
+  failed=$((failed + 1))
+fi
+
 # Plant an optimistic view and run the check on the routed run at the slow corner
 # The partition's view loses 0.1 ns from every constraint of cfg_enable and
 # the top's view 0.3 ns from every clock-to-output arc of irq. The check
-# must fail and name those pins, whatever else it finds.
+# must fail and name those pins as optimistic on their worst paths, not on
+# pin slack alone.
 plant() {
   local level=$1 pin=$2 tables=$3 shift=$4
   local view=$results/$level/base/${level}_slow.lib
@@ -61,11 +88,12 @@ plant() {
     bash "$root/scripts/liberty_check.sh" "$level" "$results" > "$work/planted_$level.log" 2>&1
   local status=$?
   grep -E "^FAIL .*optimistic|^liberty_check $level" "$work/planted_$level.log" | head -n 8 | sed 's/^/    /'
-  if [ $status -ne 0 ] && grep -qE "^FAIL (u_part[0-3]/)?$pin (setup|hold): .* optimistic by" "$work/planted_$level.log"; then
-    echo "case planted_$level: failed on $pin, as it must"
+  grep -E "^PATHS (u_part[0-3]/)?$pin " "$work/planted_$level.log" | head -n 4 | sed 's/^/    /'
+  if [ $status -ne 0 ] && grep -qE "^FAIL (u_part[0-3]/)?$pin (setup|hold): .* optimistic by .* on the worst path through the pin" "$work/planted_$level.log"; then
+    echo "case planted_$level: failed on $pin, optimistic on its worst path, as it must"
     passed=$((passed + 1))
   else
-    echo "case planted_$level: exit $status without $pin reported optimistic"
+    echo "case planted_$level: exit $status without $pin reported optimistic on its worst path"
     failed=$((failed + 1))
   fi
 }
