@@ -72,3 +72,5 @@ eco_cap_1,dbfe259,tvr_top,5_4_eco,0.52,,0.01,0,0,,new routed repair (setup on 40
 val_1,dbfe259,tvr_top,5_1_grt,-0.07,,-0.03,0,,,top of dbfe259 on pins_1's partition and the committed views: 5.32 m of wire; 636 hold buffers after the tree
 val_1,dbfe259,tvr_top,5_4_eco,0.70,,0.08,0,0,,routed repair: 24 drivers sized up and 517 hold buffers; flow's view after the new routes
 val_1,dbfe259,tvr_top,6_final,0.700,,0.075,0,,,signoff run --only timing: slack passed at every mode and corner; electrical failed on one slew (stamp SRAM A_ADDR[0] 0.6213 ns against 0.5952)
+liberty_check_12,2dc2629,tvr_part,6_final,,,,,,,views check on pins_1's layout with the reworked views: 0 checks optimistic over 20 ps at slow and fast (1159 and 694 pessimistic)
+liberty_check_12,2dc2629,tvr_top,6_final,,,,,,,views check on pins_1's layout with the reworked views: 0 checks optimistic over 20 ps at slow and fast (903 and 889 pessimistic); views written in 637 s

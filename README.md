@@ -78,8 +78,9 @@ yet. The RTL stays frozen, and release 1.0 stays buildable at b1736ed.
 - Both levels' timing views are written corner by corner side by side, with
   early and late clock-to-output arcs, and `make signoff` holds them to
   flat timing: a view may read less slack than the layout, never more than
-  20 ps above it (`runs/liberty_check.rst`). The partition's views pass at
-  both corners on run pins_1's layout. The top's views do not yet.
+  20 ps above it (`runs/liberty_check.rst`). Both levels' views pass at
+  both corners on run pins_1's layout, with a 30 ps guard band for the
+  lumped pin capacitance. `make signoff` has not yet run the check.
 - `scripts/signoff.sh` runs the own checks beside the top's sign-off
   command, and `make signoff SIGNOFF_RELEASE=1` adds `--release` on each
   level.
@@ -141,7 +142,7 @@ are the project's scripts (`make signoff` runs them after the command).
 | Partition outline (locked goal on die_area_um2) | at most 1,680,000 um2 | 1,679,071 um2 (1,295.04 x 1,296.54 um), goal passes at sign-off | b1736ed, clean_6 |
 | Top die (locked goal on die_area_um2) | at most 10,150,000 um2 | 10,149,815 um2 (3,744.96 x 2,710.26 um), goal passes at sign-off | b1736ed, clean_6 |
 | Four-state control outputs after reset | never unknown | none unknown in 8,030 checked cycles | d854c8f, `scripts/xcheck.sh` |
-| Timing views against flat timing (`make liberty-check`) | a view never more than 20 ps optimistic, pin by pin, both levels (since 1a9960b; within about 20 ps both ways before) | at 1a9960b on pins_1's layout: the partition's views pass at both corners (0 checks optimistic over 20 ps, 458 and 62 with the views of 3766d6e), the top's views fail (755 checks optimistic at the slow corner, 298 at the fast one, `runs/liberty_check.rst`); in clean_6 the partition's views failed: 721 pin checks over 20 ps at the slow corner and 113 at the fast one; adc_data inputs within 18 ps, clk_core inputs within 29 ps, detector outputs up to 74 ps and status outputs up to 0.197 ns later in the views, and the reset pins (rst_adc_n +1.206 ns, rst_core_n -0.982 ns) and scan_out stay over (`runs/clean_6.rst`, `runs/liberty_check.rst`) | 1a9960b, pins_1; b1736ed, clean_6 |
+| Timing views against flat timing (`make liberty-check`) | a view never more than 20 ps optimistic, pin by pin, both levels (since 1a9960b; within about 20 ps both ways before) | at 2dc2629 on pins_1's layout both levels' views pass at both corners, 0 checks optimistic over 20 ps (the partition's views of 3766d6e: 458 at the slow corner and 62 at the fast one; the top's first new views: 755 and 298; `runs/liberty_check.rst`), not yet in a `make signoff`; in clean_6 the partition's views failed: 721 pin checks over 20 ps at the slow corner and 113 at the fast one; adc_data inputs within 18 ps, clk_core inputs within 29 ps, detector outputs up to 74 ps and status outputs up to 0.197 ns later in the views, and the reset pins (rst_adc_n +1.206 ns, rst_core_n -0.982 ns) and scan_out stay over (`runs/clean_6.rst`, `runs/liberty_check.rst`) | 2dc2629, pins_1 (liberty_check_12); b1736ed, clean_6 |
 | Paths that the routed repair leaves alone (`make eco-drift`) | move by less than about 10 ps | fails: setup at the slow corner moved by 11.8 ps at the median and 91.0 ps at most at the partition, and 14.1 ps and 170.3 ps at the top; an incremental repair, not run by `make`, gave 5.8 ps and 139.3 ps on clean_4's top (`runs/top_eco_incremental_2.rst`) | b1736ed, clean_6; eco_inc_7 |
 | Top bus pins in bit order along their edges | expected by integrators | met at 3766d6e, not yet in a release run: every bus in bit order at a fixed pitch and the write bus straight through, checked on pins_1's floorplan; identical pins and placement in two builds (`runs/top_pins_repeat.rst`) | 3766d6e, pins_1 and repeat_1 |
 
