@@ -147,8 +147,9 @@ Not run
 -------
 
 The whole routed repair with the slew step (run eco_cap_2, on val_1's
-routed database) was started at the end of the session and had not ended
-when the work was landed. Apart from val_1's timing checks above, these
+routed database) sized 8 drivers for slew with no pin left, reached +0.53 ns
+of setup before the new routes, and was stopped in its detailed routing when
+the work was landed. Apart from val_1's timing checks above, these
 figures are the flow's own view with its own extraction. The rest of sign-off did not run on val_1,
 and eco_cap_1 did not go through sign-off at all. eco_cap_1's hold of
 +0.01 ns leaves little for sign-off's extraction. Both
