@@ -25,6 +25,7 @@
     "rtl/tvr_phase.sv",
     "rtl/tvr_regfile.sv",
     "rtl/tvr_regport.sv",
+    "rtl/tvr_reset_bypass.sv",
     "rtl/tvr_reset_retime.sv",
     "rtl/tvr_reset_status.sv",
     "rtl/tvr_reset_sync.sv",

@@ -52,6 +52,7 @@ module tvr_top (
 
   // Resets
   logic rst_core_sync_n;
+  logic rst_part_n;
   logic rst_north_n;
   logic rst_solver_n;
   logic rst_south_n;
@@ -118,6 +119,14 @@ module tvr_top (
     .clk(clk_core),
     .rst_in_n(rst_core_n),
     .rst_out_n(rst_core_sync_n)
+  );
+
+  // The partitions retime the core reset themselves and take the port in test mode
+  tvr_reset_bypass u_part_reset (
+    .test_mode(test_mode),
+    .rst_raw_n(rst_core_n),
+    .rst_func_n(rst_core_sync_n),
+    .rst_out_n(rst_part_n)
   );
 
   tvr_reset_retime u_north_reset (
@@ -328,7 +337,7 @@ module tvr_top (
     .rst_adc_n(rst_adc0_n),
     .adc_data(adc0_data),
     .clk_core(clk_core),
-    .rst_core_n(rst_core_sync_n),
+    .rst_core_n(rst_part_n),
     .tbase_gray(tbase_gray),
     .fit_valid(fit_valid),
     .fit_vel(fit_vel),
@@ -356,7 +365,7 @@ module tvr_top (
     .rst_adc_n(rst_adc1_n),
     .adc_data(adc1_data),
     .clk_core(clk_core),
-    .rst_core_n(rst_core_sync_n),
+    .rst_core_n(rst_part_n),
     .tbase_gray(tbase_gray),
     .fit_valid(fit_valid),
     .fit_vel(fit_vel),
@@ -384,7 +393,7 @@ module tvr_top (
     .rst_adc_n(rst_adc2_n),
     .adc_data(adc2_data),
     .clk_core(clk_core),
-    .rst_core_n(rst_core_sync_n),
+    .rst_core_n(rst_part_n),
     .tbase_gray(tbase_gray),
     .fit_valid(fit_valid),
     .fit_vel(fit_vel),
@@ -412,7 +421,7 @@ module tvr_top (
     .rst_adc_n(rst_adc3_n),
     .adc_data(adc3_data),
     .clk_core(clk_core),
-    .rst_core_n(rst_core_sync_n),
+    .rst_core_n(rst_part_n),
     .tbase_gray(tbase_gray),
     .fit_valid(fit_valid),
     .fit_vel(fit_vel),

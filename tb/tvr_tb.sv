@@ -51,6 +51,7 @@ module tvr_tb;
   localparam int STALE_CYCLES = 400;
   localparam int DELIVERY_SLACK = 200;
   localparam longint EDGE_MARGIN_PS = 30;
+  localparam int unsigned TEST_PERIOD_PS = 40000;
 
   // Servo pulse shapes
   localparam logic [7:0] STRONG_PULSE [5] = '{8'd70, 8'd140, 8'd230, 8'd140, 8'd70};
@@ -1230,6 +1231,12 @@ module tvr_tb;
   // End of a run
 
   task automatic final_checks(input bit allow_drops);
+    end_checks(allow_drops);
+    finish_run();
+  endtask
+
+  // The checks at the end of a run, without its verdict
+  task automatic end_checks(input bit allow_drops);
     read_registers();
     wait_core(DELIVERY_SLACK + 100);
     delivery_check("end of run", allow_drops);
@@ -1244,7 +1251,6 @@ module tvr_tb;
             $sformatf("band %0d made %0d stamps, fewer than the %0d this run needs", band, stamps_per_band[band], min_stamps));
       check(CHECK_DIRECTED, !humps_on || humps_sent[band] > 0, $sformatf("band %0d sent no hump inside the dead time", band));
     end
-    finish_run();
   endtask
 
   task automatic finish_run();
@@ -1559,6 +1565,118 @@ module tvr_tb;
   endtask
 
   // Each reset alone in mid-traffic, with an access just after its release
+  // ---------------------------------------------------------------------------
+  // Test mode: rst_core_n drives every core region's reset directly
+
+  // Stop every clock and wait until each rests low
+  task automatic stop_all_clocks();
+    u_clock_core.stop();
+    u_clock_svo.stop();
+    for (int q = 0; q < 4; q++) begin
+      adc_clock_stop(q);
+    end
+    while (u_clock_core.next_rise_ps != -1000000 || u_clock_svo.next_rise_ps != -1000000
+           || u_clock_adc0.next_rise_ps != -1000000 || u_clock_adc1.next_rise_ps != -1000000
+           || u_clock_adc2.next_rise_ps != -1000000 || u_clock_adc3.next_rise_ps != -1000000) begin
+      #1.0;
+    end
+  endtask
+
+  // Start clk_test on every clock port, all ports in phase
+  task automatic start_test_clock();
+    u_clock_core.set_period(TEST_PERIOD_PS);
+    u_clock_svo.set_period(TEST_PERIOD_PS);
+    for (int q = 0; q < 4; q++) begin
+      adc_clock_period(q, TEST_PERIOD_PS);
+    end
+    u_clock_core.start(TEST_PERIOD_PS / 4);
+    u_clock_svo.start(TEST_PERIOD_PS / 4);
+    for (int q = 0; q < 4; q++) begin
+      adc_clock_start(q, TEST_PERIOD_PS / 4);
+    end
+  endtask
+
+  // In shift mode with clk_test stopped, assert and release rst_core_n with a read of addr
+  // requested, then run clk_test in capture mode (scan_en 0, test_mode 1, since with scan_en
+  // at 1 a netlist's flops shift) and return the clk_test edge of the read access, counted
+  // from the release, with the data it read. Also check that the write bus's north and south
+  // registers take data from the first and second edges.
+  task automatic test_reset_read(input logic [7:0] addr, output int access_edge, output logic [31:0] data);
+    longint unsigned released;
+    int edge_count;
+    logic [143:0] bus_first;
+    stop_all_clocks();
+    scan_en = 1'b1;
+    test_mode = 1'b1;
+    #(10.0);
+    rst_core_n = 1'b0;
+    #(10.0);
+    reg_write = 1'b0;
+    reg_addr = addr;
+    reg_wdata = 32'd0;
+    reg_req = 1'b1;
+    #(10.0);
+    rst_core_n = 1'b1;
+    #(10.0);
+    scan_en = 1'b0;
+    #(10.0);
+    released = u_clock_core.rises;
+    access_edge = -1;
+    data = 32'hxxxx_xxxx;
+    bus_first = '0;
+    start_test_clock();
+    do begin
+      @(posedge clk_core);
+      edge_count = int'(u_clock_core.rises - released);
+      if (edge_count == 1) begin
+        bus_first = wbus_in;
+      end
+      #(1.0);
+      if (edge_count == 2) begin
+        check(CHECK_DIRECTED, wbus_out === bus_first,
+              $sformatf("test mode: wbus_out after the second clk_test edge is %h, not the first edge's wbus_in %h",
+                        wbus_out, bus_first));
+      end
+      if (reg_ack === 1'b1 && access_edge < 0) begin
+        access_edge = edge_count;
+        data = reg_rdata;
+      end
+    end while (edge_count < 8);
+    reg_req = 1'b0;
+    repeat (4) @(posedge clk_core);
+    check(CHECK_DIRECTED, reg_ack === 1'b0, "test mode: reg_ack stays high after reg_req fell");
+  endtask
+
+  // rst_core_n in test mode: each region leaves reset at the release, before any clk_test edge
+  task automatic check_test_mode_reset();
+    int access_edge;
+    logic [31:0] data;
+    compare_on = 1'b0;
+    note("rst_core_n in test mode, clk_test stopped");
+
+    // North (register port) and solver (time base): the time base counts from the first edge
+    test_reset_read(REG_TIME_LO, access_edge, data);
+    check(CHECK_DIRECTED, access_edge == 3,
+          $sformatf("test mode: a read held across the release was made at clk_test edge %0d, not 3", access_edge));
+    check(CHECK_DIRECTED, data === 32'd2,
+          $sformatf("test mode: TIME_LO read at the third clk_test edge is %0d, not 2", data));
+
+    // Each partition's core region: PSTATq[24] is 0 in the core reset and reads 1 for two edges
+    // after the region leaves reset, so a read at the third edge sees 1 only if the region left
+    // reset at the release
+    for (int q = 0; q < 4; q++) begin
+      test_reset_read(REG_PSTAT + 8'(q), access_edge, data);
+      check(CHECK_DIRECTED, access_edge == 3,
+            $sformatf("test mode: a read of PSTAT%0d held across the release was made at clk_test edge %0d, not 3",
+                      q, access_edge));
+      check(CHECK_DIRECTED, data[24] === 1'b1,
+            $sformatf("test mode: PSTAT%0d[24] read at the third clk_test edge is %b, so partition %0d's core region left reset after the release",
+                      q, data[24], q));
+    end
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+  endtask
+
   task automatic run_resets();
     int unsigned segments [4];
     real phase_ns;
@@ -1608,7 +1726,9 @@ module tvr_tb;
       wait_core(RESTART_LIMIT);
     end
     wait_us(3.0);
-    final_checks(1'b1);
+    end_checks(1'b1);
+    check_test_mode_reset();
+    finish_run();
   endtask
 
   // Resets at their minimum lengths from a random start, together and alone
