@@ -24,7 +24,8 @@ Connect ``clk_core`` to the chip PLL's 120 MHz output, each ``clk_adcN`` to
 its quad's sample clock, and ``clk_svo`` to the servo AFE's clock. The four
 sample clocks and ``clk_svo`` are asynchronous to ``clk_core`` and to each
 other. A sample clock may run at 90 or 60 MHz and must never be faster than
-``clk_core``. ``clk_adcN`` and ``clk_svo`` may stop at any time.
+``clk_core``. ``clk_adcN`` and ``clk_svo`` may stop at any time. A stopped
+``clk_adcN`` may start again only while ``rst_adcN_n`` is asserted.
 
 Insertion is measured flat across both levels, from the block's clock port
 to every register and SRAM clock pin, at the slow and fast corners with the
@@ -207,7 +208,8 @@ What the outputs show during and after a reset:
 4. Release ``rst_adcN_n``.
 
 The write side starts within 3 ``clk_adc`` edges of the release, and the read
-side leaves its reset state 4 core edges after its status is released. With
+side leaves its reset state at the fourth ``clk_core`` edge after
+``rst_adcN_n`` rises, when its status is released. With
 a valid fit, ``detN_valid`` rises again once the writer is D samples ahead,
 about ``D * Ts`` core cycles later plus about 40 cycles of synchronizers and
 pipeline. The specification requires this within 800 core cycles. At 60 MHz
@@ -221,7 +223,7 @@ Bring-up
 After rst_core_n is released, program the block through the register port
 in this order:
 
-1. FIT_CFG: the time scale, so that 127 stripe intervals fit in
+1. FIT_CFG: the smallest time scale for which 127 stripe intervals fit in
    2^(16 + scale) core cycles, and the fit timeout, longer than four stripe
    intervals and shorter than the longest tape stop you want to catch.
 2. SVO_CFG and STRIPE_PRESET, while both bands are disabled.
@@ -248,7 +250,8 @@ Interrupts and status
 
 irq is the OR of the enabled STATUS bits. Clear a bit by writing 1 to it.
 Overruns, dropped stamps and lane clears each point to a setting or a
-signal out of its specified range. fit_lost is set when the broadcast fit
+signal out of its specified range. A servo reset in mid-traffic can also
+drop and count one stamp per band. fit_lost is set when the broadcast fit
 times out, which is normal when the tape stops or clk_svo stops.
 
 Port budgets

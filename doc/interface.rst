@@ -342,8 +342,8 @@ When requests meet
 
 * **A register written while its logic runs.** A new fit_select applies from
   the next broadcast load. A new scale is taken by a lane only when a stamp
-  enters its empty window. A new timeout applies at once to the idle counts
-  and the broadcast age. A new pitch applies from the next take, and a take
+  enters its empty window. A new timeout applies from the edge after the
+  access edge to the idle counts and to fit_valid. A new pitch applies from the next take, and a take
   at the edge after the write still uses the old pitch. A new D applies at
   once to the follow and issue rules. A new nominal period applies at the
   next reset state of the partition's read side. part_enable 0 puts the read
@@ -365,5 +365,6 @@ When requests meet
 * **Overrun and a block without velocity** in the same cycle: the overrun is
   reported, and the read side follows from the overrun block.
 * **The register port during core reset**: no access is made, and an access
-  whose request is still high at the reset release is made once the
-  synchronizer sees it.
+  whose request is still high at the reset release is made at the third
+  clk_core edge after the core regions leave reset, because the core reset
+  also clears the request synchronizer.

@@ -85,7 +85,8 @@ Clocks
      - every clock port in shift mode
 
 clk_adcN and clk_svo may stop at any time, and every clock is asynchronous
-to the others. A sample clock must not be faster than clk_core, because the
+to the others. A stopped clk_adcN may start again only while rst_adcN_n is
+asserted. A sample clock must not be faster than clk_core, because the
 read side expects the synchronized write count to advance by at most one a
 core cycle.
 
@@ -98,8 +99,8 @@ asynchronously, released after two edges of the destination clock). The
 core regions leave reset at the third clk_core edge after rst_core_n rises
 (two synchronizer edges and the retiming flop). In a partition, the core
 reset's status in clk_adc is synchronized from the partition's rst_core_n
-pin, which is the top's synchronized core reset, so it is released two
-clk_adc edges after that signal.
+pin, which is the top's synchronized core reset (in test mode the
+rst_core_n port), so it is released two clk_adc edges after that signal.
 
 .. list-table::
    :header-rows: 1
@@ -124,7 +125,9 @@ clk_adc edges after that signal.
      - write side of partition N
    * - rst_adcN_n
      - clk_core (in partition N)
-     - status for the read side of partition N
+     - status for the read side of partition N; also asserted by the
+       partition's core reset, and released two clk_core edges after the
+       partition's core region leaves reset
 
 A status that crosses into clk_core (rst_svo_n, rst_adcN_n) passes through
 the reset synchronizer and then through two plain clk_core flops before any logic uses it. The status therefore reaches the logic no later than the
@@ -293,7 +296,8 @@ applied first at that edge. Every effect of the stamp on the lane state
 (count, positions, interval, sums, idle count, FIT_STAT lane counts) appears
 at the accept edge, and STATUS.lane_clear and the clear count are set one
 edge later. A stamp captured 1 to 63 edges after the last accepted capture
-finds the lane busy and is dropped. STATUS.stamp_drop and the drop count are
+finds the lane busy and is dropped, also when a servo reset came between
+them. STATUS.stamp_drop and the drop count are
 then set 2 edges after its capture edge.
 
 Accepting a stamp
@@ -305,7 +309,8 @@ mod 2^40`` and ``n = (s - last_stripe) mod 2^24``.
 1. **Empty window** (``count == 0``): the stamp is the first. ``pos = s``.
    ``scale`` is copied from FIT_CFG. Both sets take the stamp as their
    epoch with sums ``S0 = 1`` and all others 0. ``live = A``,
-   ``young_count = 1``, ``count = 1``. The stamp is written to ``slot``.
+   ``young_count = 1``, ``count = 1``. The stamp is written to ``slot``, and
+   ``slot`` increments.
 2. **Missed stripes.** Otherwise the number of stripe intervals ``m`` that
    the gap spans is found.
 
@@ -389,8 +394,8 @@ so the sums cancel exactly. The sums are unsigned and never negative.
 Solution
 ~~~~~~~~
 
-After the update, if ``count >= 8`` the lane solves the normal equations of
-the live set. The solve uses a normalized number format with a 32-bit
+After the hand-over (step 6), if ``count >= 8`` the lane solves the normal
+equations of the set that is then live. The solve uses a normalized number format with a 32-bit
 two's-complement mantissa ``m`` and an exponent ``e`` (value ``m * 2^e``).
 A number is normalized when ``m == 0`` (then ``e == 0``) or bit 31 of ``m``
 differs from bit 30. Every operation is exact up to one final rounding
@@ -454,8 +459,8 @@ Schedule
 
 The lane's result register is loaded exactly LANE_LATENCY (64) core edges
 after the capture edge of its stamp. The dead time keeps two stamps of one
-band at least 144 core cycles apart, so a lane is never busy when a stamp
-arrives. A stamp that finds its lane busy is dropped like a stamp that meets
+band at least 144 core cycles apart, so a lane is busy only for a peak
+found just after a servo reset, which clears the dead time. A stamp that finds its lane busy is dropped like a stamp that meets
 a busy holding register.
 
 With about 20 core cycles from a stamp's time value to its capture edge, 64
@@ -474,10 +479,11 @@ The broadcast register (in tvr_fit_solver) holds ``fit_vel``, ``fit_acc``,
   newest: band 0's if both are done in the same cycle.
 * A taken result loads the register, increments the sequence number and
   restarts ``age`` at 0. Otherwise ``age`` counts up, saturating.
-* ``fit_valid`` is 1 when the register has been loaded since the core reset
-  and ``age < FIT_CFG.timeout``.
+* ``fit_valid`` is a register. Each edge loads it with 1 when the broadcast
+  register has been loaded since the core reset and the ``age`` that the edge
+  leaves is below FIT_CFG.timeout as held before the edge.
 
-When fit_valid falls, STATUS.fit_lost is set. The broadcast goes to the four
+STATUS.fit_lost is set one edge after the edge at which fit_valid falls. The broadcast goes to the four
 partitions on clk_core, one register stage at each partition's pins.
 
 Partition write side
@@ -737,7 +743,8 @@ At an edge with ``req_sync == 1`` and ``reg_ack == 0`` the access is made:
 a write updates the addressed register, a read loads reg_rdata from it, and
 reg_ack is set. At an edge with ``req_sync == 0`` reg_ack is cleared.
 reg_write, reg_addr and reg_wdata must be stable from the rise of reg_req to
-the rise of reg_ack. reg_rdata changes only at a read access. The requester
+the rise of reg_ack. reg_rdata changes only at a read access and is cleared to 0 by the core
+reset. The requester
 may raise reg_req again once reg_ack has fallen. The register map is in
 *Revati-TVR interface*.
 
@@ -824,7 +831,9 @@ Limits
 * **Stripe interval.** Two stripes at least 48 clk_svo cycles apart (the
   dead time), so at least 144 core cycles. The time scale must satisfy
   ``127 * interval < 2^(16 + scale)`` core cycles, and
-  FIT_CFG.timeout must be longer than 4 intervals.
+  FIT_CFG.timeout must be longer than 4 intervals. Use the smallest scale
+  that meets this, because each larger one halves the time resolution of the
+  sums.
 * **Velocity.** ``0 < v < 2^-4`` stripes per core cycle.
 * **D** is 128 to 256 samples. Larger values are stored as 256 and smaller
   ones as 128.
@@ -833,8 +842,8 @@ Restart
 -------
 
 After rst_adcN_n is released, the write side starts within 3 clk_adc edges
-and the read side leaves its reset state 4 core edges after the status is
-released. The first take is block 0. With a valid fit, output resumes at
+and the read side leaves its reset state at the fourth clk_core edge after
+rst_adcN_n rises, when its status is released. The first take is block 0. With a valid fit, output resumes at
 sample 0 when wcount reaches D, about ``D * Ts`` core cycles later, plus the
 synchronizers, the SRAM read, the window and the Farrow pipeline. At 60 MHz
 and D = 256 this is about 512 + 40 core cycles, inside the 800 that are
