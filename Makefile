@@ -43,7 +43,7 @@ signoff:
 	bash scripts/timed.sh views $(MAKE) -f flow/flow.mk views
 	bash scripts/timed.sh checks bash scripts/signoff.sh
 
-.PHONY: signoff-partition signoff-top-flow eco-drift liberty-check repeat-check gatesim-both integration-figures
+.PHONY: signoff-partition signoff-top-flow eco-drift liberty-check repeat-check gatesim-both integration-figures reset-path
 # The partition's verdict is read again by scripts/signoff.sh at the end, so
 # a failing partition lets the top's flow, the views and the checks go on.
 signoff-partition:
@@ -86,6 +86,12 @@ repeat-check:
 gatesim-both:
 	bash scripts/gatesim_both.sh $(TOP_RESULTS)/6_final.v $(PART_RESULTS)/6_final.v
 
+# Recovery and removal of the core reset through each partition's rst_core_n
+# pin, flat across both levels, in both modes at both corners
+reset-path:
+	FLAT_CHECK=reset_path FLAT_SDC_DIR=$(FLOW_WORK)/views bash scripts/flat_timing.sh \
+		$(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef $(PART_RESULTS)/6_final.v $(PART_RESULTS)/6_final.spef
+
 # Figures of the integration notes from a finished make signoff
 integration-figures:
 	$(PYTHON_EXE) scripts/integration_figures.py --run $(RUN) --flow $(FLOW_WORK) --signoff $(SIGNOFF_OUT)
@@ -105,6 +111,7 @@ check-faults:
 	bash tests/scan/bad_input.sh $(FLOW_WORK)/results/ihp-sg13g2/tvr_part/base/6_final.v
 	FLAT_RUN=$(FLOW_WORK)/results/ihp-sg13g2/tvr_part/base bash tests/flat/bad_input.sh
 	bash tests/tm2/bad_input.sh
+	RESET_PATH_RESULTS=$(FLOW_WORK)/results/ihp-sg13g2 bash tests/reset_path/bad_input.sh
 	bash tests/ir/bad_input.sh
 	bash tests/mutants/bad_input.sh
 	bash tests/drift/bad_input.sh
