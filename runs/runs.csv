@@ -74,3 +74,7 @@ val_1,dbfe259,tvr_top,5_4_eco,0.70,,0.08,0,0,,routed repair: 24 drivers sized up
 val_1,dbfe259,tvr_top,6_final,0.700,,0.075,0,,,signoff run --only timing: slack passed at every mode and corner; electrical failed on one slew (stamp SRAM A_ADDR[0] 0.6213 ns against 0.5952)
 liberty_check_12,2dc2629,tvr_part,6_final,,,,,,,views check on pins_1's layout with the reworked views: 0 checks optimistic over 20 ps at slow and fast (1159 and 694 pessimistic)
 liberty_check_12,2dc2629,tvr_top,6_final,,,,,,,views check on pins_1's layout with the reworked views: 0 checks optimistic over 20 ps at slow and fast (903 and 889 pessimistic); views written in 637 s
+clean_7,176d01c,tvr_part,6_final,0.629,0.000,0.043,0,0,526748,make signoff SIGNOFF_RELEASE=1 from a clean clone: SIGNOFF PASS (29 checks); results equal pins_1's; --release SIGNOFF PASS (30 checks)
+clean_7,176d01c,tvr_top,5_1_grt,-0.11,,-0.03,0,,,test-mode reset bypass for the partitions; 663 hold buffers after the tree
+clean_7,176d01c,tvr_top,5_4_eco,-0.70,,0.06,0,0,,routed repair: 9 drivers sized for load and 8 for slew and 59 cells for setup on the extraction with 40% more capacitance; 666 hold buffers; flow's view after the new routes: -0.70 is the flow's own scan_en bound (register paths +0.42)
+clean_7,176d01c,tvr_top,6_final,0.423,0.000,0.071,0,0,948505,make signoff SIGNOFF_RELEASE=1 from a clean clone: SIGNOFF PASS (30 checks) incl. DRC and LVS; every own check passes; both levels' views pass the views check

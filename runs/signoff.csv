@@ -24,16 +24,16 @@ tvr_top,bench_restart_cycles_max,193
 tvr_top,bench_track_msps,90.001
 tvr_top,bench_window_end_ns,377866
 tvr_top,bench_window_start_ns,16521.9
-tvr_top,cell_area_um2,958711
+tvr_top,cell_area_um2,948505
 tvr_top,core_area_um2,9.76306e+06
 tvr_top,die_area_um2,1.01498e+07
-tvr_top,excepted_endpoints,1234
+tvr_top,excepted_endpoints,1220
 tvr_top,exceptions,10
-tvr_top,hold_slack_ns,0.079546
+tvr_top,hold_slack_ns,0.07072
 tvr_top,max_delays_ns,8.333
 tvr_top,period_ns,8.333
-tvr_top,power_mw,280.86
-tvr_top,setup_slack_ns,0.103741
-tvr_top,synth_cells,43174
-tvr_top,timed_endpoints,35113
-tvr_top,wire_length_um,4.6194e+06
+tvr_top,power_mw,277.595
+tvr_top,setup_slack_ns,0.423312
+tvr_top,synth_cells,43178
+tvr_top,timed_endpoints,35106
+tvr_top,wire_length_um,4.2953e+06
