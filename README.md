@@ -30,10 +30,10 @@ both modes and all three corners.
 The hand-off is in `build/flow/views` after `make views` or `make signoff`:
 GDS, LEF, Liberty and SPEF for each corner, the final netlist and the
 constraints of both modes for each level, with a manifest naming the run
-and commit (clean_6, b1736ed, tree clean). The integration notes
-(`doc/integration.rst`) and the stop/restart record (`runs/stop_restart.rst`)
-give this run's figures, except where they name run clean_7 (below).
-Release 1.0 stays buildable at its commit.
+and commit (clean_6, b1736ed, tree clean). The stop/restart record
+(`runs/stop_restart.rst`) gives this run's figures. The integration notes
+(`doc/integration.rst`) now give those of run clean_7 (below). Release 1.0
+stays buildable at its commit.
 
 Open at release 1.0, as listed then in `signoff/pending`; all but the
 routed repair's drift and the missing gate-level delays have been dealt
